@@ -1,0 +1,34 @@
+{
+  "top": "cabrera_exu",
+  "files": [
+    "rtl/exu_pkg.sv",
+    "rtl/lib/exu_sram_128x64.sv",
+    "rtl/lib/exu_clock_gate.sv",
+    "rtl/lib/exu_sync2.sv",
+    "rtl/slice/exu_slice.sv",
+    "rtl/shuffle/exu_shuffle.sv",
+    "rtl/top/cabrera_exu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "axi_clk", "period_ns": 1.818, "target_ns": 1.818}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cabrera_exu_tb",
+    "files": ["model/cells/fakeregfile_128x64.sv", "model/cells/ICGx1_ASAP7_75t_R.sv", "tb/cabrera_exu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/exu_ref_model.sv",
+  "macros": ["fakeregfile_128x64", "exu_slice", "exu_shuffle"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/cabrera_exu.func.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Origami: Folding Warps for Energy Efficient GPUs (slides on folding granularity and lane shifting)"]}
+}

@@ -1,0 +1,58 @@
+{
+  "top": "exu_shuffle",
+  "files": [
+    "rtl/exu_pkg.sv",
+    "rtl/lib/exu_clock_gate.sv",
+    "rtl/shuffle/exu_shuffle.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cabrera_exu_tb",
+    "files": [
+      "rtl/lib/exu_sram_128x64.sv",
+      "rtl/lib/exu_sync2.sv",
+      "rtl/slice/exu_slice.sv",
+      "rtl/top/cabrera_exu.sv",
+      "model/cells/fakeregfile_128x64.sv",
+      "model/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cabrera_exu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_shuffle",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/exu_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/exu_shuffle.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

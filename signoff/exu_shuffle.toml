@@ -1,0 +1,22 @@
+# Shuffle unit: implementation settings for sign-off
+include = "signoff/exu_shuffle.limits.toml"
+design = "designs/exu_shuffle.json"
+
+[files]
+synth = "build/exu_shuffle/1_synth.v"
+def = "build/exu_shuffle/6_final.def"
+gds = "build/exu_shuffle/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_shuffle.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_shuffle.shift.sdc"]
+
+# Scan flops and chains are inserted in layout; the RTL declares the ports only
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
