@@ -1,0 +1,41 @@
+# Shuffle unit, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Scan enable is held low in functional mode, so the scan inputs of the flops are not timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Spine interface
+# Every partition port is registered on both sides, so the outside gets 70% of the period.
+set_input_delay {*}$outside -max 636 [get_ports {rst_n op_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n op_*}]
+
+# Slice exchange
+set_input_delay {*}$outside -max 636 [get_ports shf_src*]
+set_input_delay {*}$outside -min 0 [get_ports shf_src*]
+set_output_delay {*}$outside -max 636 [get_ports shf_dst*]
+set_output_delay {*}$outside -min 0 [get_ports shf_dst*]
+
+# Scan data
+# Chain ends are functional flops, so they keep the partition budget in this mode too.
+set_input_delay {*}$outside -max 636 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 636 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
