@@ -1,0 +1,123 @@
+# Floorplan: outline, macros, taps, power grid, pins and scan flops
+
+source flow/platform.tcl
+read_verilog $results/1_synth.v
+link_design $level
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Area after the scan swap
+# Each flop is counted at the size of its scan twin, so the utilization holds for the netlist that is placed.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $name -> drive suffix]} {
+    set master [$db findMaster SDFHx${drive}_$suffix]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core size
+# Taps stand one per row every second tap distance, and two end caps close each row.
+set tap_master [$db findMaster $tap_cell]
+set tap_width [um [$tap_master getWidth]]
+set row_height 0.27
+set site_width 0.054
+set grid_x 0.432
+set grid_y 2.16
+if {[info exists macro_rows]} {
+  # Tall outline: the height holds the macro columns, and the width gives the utilization.
+  set macro_master [$db findMaster $macro_name]
+  set height [expr {$macro_rows * [um [$macro_master getHeight]] + ($macro_rows - 1) * $macro_gap + 2 * $macro_edge_margin}]
+  set width [expr {($cell_area + $macro_area) / ($utilization * $height)}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set tap_share [expr {$tap_width * (0.5 / $tap_distance + 2.0 / $width)}]
+    set width [expr {($cell_area + $macro_area) / (($utilization - $tap_share) * $height)}]
+  }
+} else {
+  # Outline of a given aspect (height over width)
+  set area [expr {($cell_area + $macro_area) / $utilization}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set width [expr {sqrt($area / $aspect)}]
+    set tap_share [expr {$tap_width * (0.5 / $tap_distance + 2.0 / $width)}]
+    set area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+  }
+  set width [expr {sqrt($area / $aspect)}]
+  set height [expr {$width * $aspect}]
+}
+set width [expr {round($width / $grid_x) * $grid_x}]
+set height [expr {round($height / $grid_y) * $grid_y}]
+
+# The margin is a whole number of rows, sites and M4/M5 tracks, so macros and pins stay on the grids.
+set margin 2.16
+set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set die [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $width $height]
+
+# Macros
+if {[file exists flow/macros_$level.tcl]} {
+  source flow/macros_$level.tcl
+}
+
+# Taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/power_grid.tcl
+source flow/pins.tcl
+source flow/scan_swap.tcl
+
+# Legality of macros
+set core_box [$block getCoreArea]
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $placed_macros {
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+        [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend placed_macros $inst
+}
+
+# Utilization of the floorplan
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set tap_area [expr {$tap_area + $tap_width * $row_height}]
+  }
+}
+set core_area [expr {[um [$core_box dx]] * [um [$core_box dy]]}]
+set report [open $reports/2_floorplan.rpt w]
+puts $report [format "core_width_um %.3f" [um [$core_box dx]]]
+puts $report [format "core_height_um %.3f" [um [$core_box dy]]]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "tap_area_um2 %.1f" $tap_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+close $report
+
+write_db $results/2_floorplan.odb

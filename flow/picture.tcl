@@ -1,0 +1,9 @@
+# Layout picture from the DEF
+
+set stage $env(STAGE)
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $env(RESULTS)/$stage.def
+save_image -resolution 0.1 $env(RESULTS)/$stage.png

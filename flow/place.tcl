@@ -1,0 +1,35 @@
+# Global placement, scan stitching and placement repair
+
+source flow/platform.tcl
+read_db $results/2_floorplan.odb
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $env(DONT_USE)
+set block [ord::get_db_block]
+
+# First placement, for the chain order
+global_placement -density $place_density -random_seed $env(SEED) -skip_io
+source flow/scan_stitch.tcl
+
+# Timing-driven placement with the chains in
+global_placement -timing_driven -density $place_density -random_seed $env(SEED) -skip_io
+
+# The low-density bands before the macro pins only steer global placement, and go before
+# legalization, which would count the end caps under them as misplaced.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Electrical repair, which also builds the scan-enable tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+global_connect
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
