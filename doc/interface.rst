@@ -1,0 +1,481 @@
+===================================
+Cabrera-EXU interface specification
+===================================
+
+Cabrera-EXU takes decoded warp operations on its west edge, sends memory
+operands to the load-store unit (LSU) and takes load data back on its south
+edge, and has a small AXI4-Lite register file for software. Everything except
+the AXI4-Lite registers runs on ``clk``. This document covers what can be seen
+at the pins of the top level (``cabrera_exu``) and of its two partitions, and
+what happens when two requests meet on one register, bank or port. How the
+block reaches that behaviour is described in the Cabrera-EXU specification.
+
+Throughout, a thread ``t`` (0 to 31) belongs to slice ``s = t / 8``, half (or
+pass) ``p = (t / 4) mod 2`` and row position ``j = t mod 4``.
+
+Top-level ports
+===============
+
+A budget is the share of the clock period taken outside the block. An input
+with a 360 ps budget arrives 360 ps after the rising edge at the pin, and an
+output with a 360 ps budget must be stable at the pin 360 ps before the next
+rising edge. Every ready signal is driven from a flop or lands in one.
+
+================  ===  =====  =========  ======  =====================================================
+Port              Dir  Width  Clock      Budget  Meaning
+================  ===  =====  =========  ======  =====================================================
+clk               in   1                         Core clock, 909 ps (1.1 GHz)
+axi_clk           in   1                         AXI4-Lite clock, 1818 ps, ``clk`` divided by 2
+rst_n             in   1      async              Core-domain reset, active low
+axi_rst_n         in   1      async              AXI-domain reset, active low
+issue_valid       in   1      clk        360 ps  A decoded op is offered on ``issue_op``
+issue_ready       out  8      clk        360 ps  Bit ``w`` is high when warp ``w``'s instruction buffer can take an op
+issue_op          in   96     clk        360 ps  Decoded op (see Decoded operation)
+axil_awvalid      in   1      axi_clk    800 ps  Write address valid
+axil_awready      out  1      axi_clk    800 ps  Write address ready
+axil_awaddr       in   12     axi_clk    800 ps  Write byte address
+axil_wvalid       in   1      axi_clk    800 ps  Write data valid
+axil_wready       out  1      axi_clk    800 ps  Write data ready
+axil_wdata        in   32     axi_clk    800 ps  Write data
+axil_wstrb        in   4      axi_clk    800 ps  Write byte strobes
+axil_bvalid       out  1      axi_clk    800 ps  Write response valid
+axil_bready       in   1      axi_clk    800 ps  Write response ready
+axil_bresp        out  2      axi_clk    800 ps  Write response
+axil_arvalid      in   1      axi_clk    800 ps  Read address valid
+axil_arready      out  1      axi_clk    800 ps  Read address ready
+axil_araddr       in   12     axi_clk    800 ps  Read byte address
+axil_rvalid       out  1      axi_clk    800 ps  Read data valid
+axil_rready       in   1      axi_clk    800 ps  Read data ready
+axil_rdata        out  32     axi_clk    800 ps  Read data
+axil_rresp        out  2      axi_clk    800 ps  Read response
+ld_ret_valid      in   1      clk        450 ps  A load-return beat is offered
+ld_ret_ready      out  1      clk        450 ps  The block can take a beat at the next edge
+ld_ret_data       in   512    clk        450 ps  Bits ``128s+32j+31:128s+32j`` carry thread ``8s+4p+j``
+ld_ret_reg        in   5      clk        450 ps  Destination register
+ld_ret_warp       in   3      clk        450 ps  Warp
+ld_ret_pass       in   1      clk        450 ps  Half ``p`` that the beat carries
+ld_ret_mask       in   16     clk        450 ps  Bit ``4s+j`` enables the write of thread ``8s+4p+j``
+lsu_op_valid      out  1      clk        410 ps  An operand beat is on the port
+lsu_op_ready      in   1      clk        410 ps  The LSU takes the beat at this edge
+lsu_op_data       out  512    clk        410 ps  Same layout as ``ld_ret_data``
+lsu_op_reg        out  5      clk        410 ps  ``dst`` of a load, ``src_b`` of a store
+lsu_op_warp       out  3      clk        410 ps  Warp
+lsu_op_pass       out  1      clk        410 ps  Half ``p`` that the beat carries
+lsu_op_mask       out  16     clk        410 ps  Active threads of that half, same layout as ``ld_ret_mask``
+lsu_op_kind       out  2      clk        410 ps  0 load address, 1 store address, 2 store data
+scan_en           in   1                         Scan shift enable, constant in each mode
+scan_in           in   58     shift      5 ns    Scan chain inputs (see Scan)
+scan_out          out  58     shift      5 ns    Scan chain outputs
+================  ===  =====  =========  ======  =====================================================
+
+The data fields of the load-return and operand ports are meaningful only when
+their valid signal is high. Slice ``s`` owns bits ``128s`` to ``128s+127`` of
+both data buses and bits ``4s`` to ``4s+3`` of both masks, so each slice's
+share of the south edge lies directly below it.
+
+Decoded operation
+=================
+
+``issue_op`` carries one warp operation.
+
+=======  =======  ===========================================================
+Bits     Field    Meaning
+=======  =======  ===========================================================
+2:0      warp     Warp number, which also selects the ``issue_ready`` bit
+6:3      opcode   Operation, see the opcode table
+11:7     dst      Destination register
+16:12    src_a    Source a
+21:17    src_b    Source b
+26:22    src_c    Source c
+27       use_imm  ALU operations take ``imm`` as b, and MOV takes it as its value
+31:28             Reserved, ignored
+63:32    imm      32-bit immediate, or the shuffle parameters for SHFL
+95:64    mask     Active mask, bit ``t`` for thread ``t``
+=======  =======  ===========================================================
+
+All arithmetic is 32-bit two's complement and wraps. Byte ``i`` of a value is
+bits ``8i+7:8i``. A source that an opcode does not read may hold any value,
+and ``use_imm`` is ignored by every opcode other than the ALU operations and
+MOV.
+
+====  =====  ============  =====  =================================================================
+Code  Name   Reads         Dst    Result for each active thread
+====  =====  ============  =====  =================================================================
+0     ADD    a, b          yes    a + b
+1     SUB    a, b          yes    a - b
+2     AND    a, b          yes    a AND b
+3     OR     a, b          yes    a OR b
+4     XOR    a, b          yes    a XOR b
+5     SHL    a, b          yes    a shifted left by b[4:0]
+6     SHR    a, b          yes    a shifted right by b[4:0], zeros in
+7     SRA    a, b          yes    a shifted right by b[4:0], sign in
+8     MIN    a, b          yes    Signed minimum of a and b
+9     MAX    a, b          yes    Signed maximum of a and b
+10    MOV    a             yes    ``imm`` when ``use_imm`` is set, else a
+11    DOT4   a, b, c       yes    c + sum over i of sext(a byte i) * sext(b byte i)
+12    DOT4U  a, b, c       yes    c + sum over i of zext(a byte i) * zext(b byte i)
+13    SHFL   a             yes    Register a of the source thread (see Shuffle)
+14    LD     a             later  Load from the address in a, written by the load return
+15    ST     a, b          no     Store b at the address in a
+====  =====  ============  =====  =================================================================
+
+With ``use_imm`` set, operations 0 to 9 read only a and use the whole of
+``imm`` as b, and MOV reads no register. A thread whose mask bit is 0 keeps its
+destination unchanged, but its sources are still read, so a shuffle can take a
+value from an inactive thread and a memory operation still carries the
+inactive threads' values on the operand port.
+
+Shuffle
+-------
+
+SHFL takes its parameters from ``imm``: the lane value ``v = imm[4:0]``, the
+width code ``imm[10:8]`` and the mode ``imm[13:12]``. The width ``W`` is
+``2^code`` for codes 0 to 5 and 32 for codes 6 and 7, so the warp is split
+into segments of ``W`` threads. For a destination thread ``L`` let
+``seg = L AND NOT (W-1)`` and ``pos = L AND (W-1)``. The source thread is then:
+
+====  =====  ============================================================
+Mode  Name   Source thread of destination ``L``
+====  =====  ============================================================
+0     IDX    ``seg OR (v AND (W-1))``
+1     UP     ``L - v`` if ``pos >= v``, else ``L``
+2     DOWN   ``L + v`` if ``pos + v < W``, else ``L``
+3     BFLY   ``L XOR v`` if ``v AND NOT (W-1)`` is 0, else ``L``
+====  =====  ============================================================
+
+For example, DOWN with ``v = 1`` and code 2 (``W = 4``) gives thread 3 its own
+value and thread 2 the value of thread 3. BFLY with ``v = 16`` and ``W = 32``
+exchanges the two halves of the warp, while the same ``v`` with ``W = 8``
+leaves every thread with its own value.
+
+Issue port
+==========
+
+An op transfers at a rising edge of ``clk`` when ``issue_valid`` is high and
+``issue_ready[w]`` is high, where ``w = issue_op[2:0]``. Each warp has an
+instruction buffer of two ops, and ``issue_ready[w]`` is high only when that
+buffer has room for one more op at the next edge, counting a transfer at the
+current edge, so a transferred op is never lost. A warp whose buffer is full
+therefore never blocks another warp. The block samples ``issue_op`` only at an
+edge where a transfer takes place, so the source may hold, change or withdraw
+an op that was not taken.
+
+Ops of one warp take effect in the order in which they were transferred. Ops
+of different warps are independent, and their relative order is free. The
+block's scoreboard holds back any op whose sources or destination are still
+pending, so results are those of running each warp's ops one after another.
+A warp whose bit in WARP_ENABLE is 0 still fills its buffer, but none of its
+ops starts until the bit is set again.
+
+Load return
+===========
+
+A beat transfers at a rising edge of ``clk`` when ``ld_ret_valid`` and
+``ld_ret_ready`` are both high. ``ld_ret_ready`` comes from a flop, can fall
+at any edge, and falls before any of the block's load-return queues could
+overflow. The block takes at most one beat per cycle and samples the beat
+only at a transfer edge.
+
+A beat writes half ``ld_ret_pass`` of register ``ld_ret_reg`` of warp
+``ld_ret_warp``. Thread ``8s+4p+j`` takes bits ``128s+32j+31:128s+32j`` when
+mask bit ``4s+j`` is set and keeps its old value otherwise.
+
+The LSU must answer every load with exactly two beats, one for each half,
+even when a half has no active thread. The two beats of one load may arrive in
+either order and may interleave with the beats of other loads in any way. The
+load's destination stays pending until both halves have been written, and an
+op that reads it or writes it is held back until then. The LSU must not send a
+beat for a register that has no load pending. Such a beat is written like any
+other, but it can release a later load's destination before that load's data
+has arrived.
+
+Operand port
+============
+
+Every LD and ST sends its operands out through a queue of four beats. The
+head of the queue drives the ``lsu_op_*`` pins from flops, and a beat leaves
+at a rising edge where ``lsu_op_valid`` and ``lsu_op_ready`` are both high.
+While ``lsu_op_ready`` is low the beat on the pins stays unchanged. The LSU
+can hold ready low for any number of cycles and no beat is lost, because the
+scheduler issues a memory operation only when the queue has room for all of
+its beats.
+
+=====  =========  ================  ==============================================
+Op     Beat       ``lsu_op_kind``   ``lsu_op_data`` and ``lsu_op_reg``
+=====  =========  ================  ==============================================
+LD     1          0 load address    Half 0 of source a, ``reg`` = dst
+LD     2          0 load address    Half 1 of source a, ``reg`` = dst
+ST     1          1 store address   Half 0 of source a, ``reg`` = src_b
+ST     2          1 store address   Half 1 of source a, ``reg`` = src_b
+ST     3          2 store data      Half 0 of source b, ``reg`` = src_b
+ST     4          2 store data      Half 1 of source b, ``reg`` = src_b
+=====  =========  ================  ==============================================
+
+``lsu_op_pass`` gives the half, ``lsu_op_warp`` the warp, and
+``lsu_op_mask`` the op's active bits for that half. Every beat leaves even
+when its mask is all zero, and it carries the values of the inactive threads
+as well, which the LSU must ignore. Beats leave in the order in which their
+ops were issued, and the beats of two ops never interleave. Kind 3 is never
+sent.
+
+AXI4-Lite registers
+===================
+
+The AXI4-Lite port runs on ``axi_clk`` with a 12-bit byte address and 32-bit
+data, without the protection signals. The slave handles one write and one
+read at a time, and a read and a write may be in progress together.
+
+A write is taken only when ``axil_awvalid`` and ``axil_wvalid`` are both
+high. ``axil_awready`` and ``axil_wready`` rise together, so both handshakes
+complete at the same edge. The slave then asserts ``axil_bvalid`` and takes no
+other write until the response handshake (``axil_bvalid`` and
+``axil_bready``). A read is taken when ``axil_arvalid`` is high and no read is
+outstanding. Its data and response are held on ``axil_rdata`` and
+``axil_rresp`` until the read data handshake.
+
+A read returns the register as it was just before the edge of its address
+handshake. A write takes effect at the edge of its handshake for registers in
+the AXI domain, and at both ``clk`` edges of the following ``axi_clk`` cycle
+for registers in the core domain. Reads and writes therefore touch the
+registers in the order of their handshakes, and a read and a write whose
+handshakes complete at the same edge on one register return the old value.
+Because a core-domain write is held for a whole ``axi_clk`` cycle and
+applying it twice gives the same result, the block does not need to know
+which ``clk`` edge is aligned with ``axi_clk``.
+
+Register map
+------------
+
+Addresses are decoded on bits 11:2, and bits 1:0 are ignored.
+
+======  ===========  ==============  ===========  ===========  ================================================
+Offset  Name         Access          Domain       Reset value  Content
+======  ===========  ==============  ===========  ===========  ================================================
+0x000   ID           RO              AXI          0xCAB0E001   Block identifier
+0x004   STATUS       RO              AXI          0x00000000   Bit 0 core_ready, bit 1 idle, other bits 0
+0x008   SCRATCH      RW              AXI          0x00000000   Free for software, written byte by byte
+0x010   WARP_ENABLE  RW              core         0x000000FF   Bit ``w`` lets warp ``w`` issue, bits 31:8 read 0
+0x014   ISSUE_COUNT  RO, write 0     core         0x00000000   Ops issued since reset or the last clear, wraps
+0x018   CYCLE_COUNT  RO, write 0     core         0x00000000   ``clk`` cycles since reset or the last clear, wraps
+======  ===========  ==============  ===========  ===========  ================================================
+
+SCRATCH takes each byte whose ``axil_wstrb`` bit is set. WARP_ENABLE takes
+bits 7:0 when ``axil_wstrb[0]`` is set and ignores the rest. Any write to
+ISSUE_COUNT or CYCLE_COUNT clears it, whatever the data and strobes. A write to
+ID or STATUS is answered OKAY and changes nothing.
+
+STATUS.core_ready is 1 when the core domain is out of reset and its ports are
+open, and it is the bit that decides whether a core-domain access is served.
+STATUS.idle is 1 when the core is out of reset, every instruction buffer is
+empty, no op is in the pipeline, no destination is pending in the scoreboard
+(loads awaiting their return included), the load-return queues are empty and
+the operand queue is empty. Both bits read 0 while the core domain is in
+reset.
+
+ISSUE_COUNT counts an op once, when the scheduler starts it. A clear is
+applied at both ``clk`` edges of the ``axi_clk`` cycle after the write
+handshake, and takes priority over a count at those edges, so an op started at
+either edge is not counted. For example, with the write handshake at
+``axi_clk`` edge 0, CYCLE_COUNT reads 0 for a read handshake at edge 1, 1 at
+edge 2 and 3 at edge 3.
+
+=======================================================  =================  =============
+Access                                                   Response           Read data
+=======================================================  =================  =============
+Listed register, core out of reset                       OKAY (0b00)        Register
+AXI-domain register while the core domain is in reset    OKAY (0b00)        Register
+Core-domain register while STATUS.core_ready is 0        SLVERR (0b10)      0
+Offset not listed                                        DECERR (0b11)      0
+=======================================================  =================  =============
+
+An access that gets SLVERR or DECERR changes nothing. The response is decided
+at the handshake edge. If the core domain enters reset after that edge, the
+response is delivered as decided and stays unchanged until its handshake, as
+the protocol requires, and the reset then returns the register to its reset
+value.
+
+Resets
+======
+
+Each clock domain has its own reset. ``rst_n`` resets the core domain (every
+flop on ``clk``, both partitions included) and ``axi_rst_n`` resets the AXI
+domain. Both are asynchronous and active low at the pins and pass through a
+two-flop synchronizer in their own domain. Each must be held low for at least
+16 cycles of its own clock.
+
+A core reset empties the instruction buffers, the scoreboard, the pipeline,
+the load-return queues and the operand queue, and sets WARP_ENABLE to 0xFF
+and both counters to 0. The register file is made of SRAM macros and is not
+reset, so every register of every warp is undefined after a core reset until
+it is written. ``issue_ready``, ``ld_ret_ready`` and ``lsu_op_valid`` are low
+from the fourth ``clk`` edge after ``rst_n`` falls at the latest. After ``rst_n`` rises the top releases its partitions first and opens
+its own ports eight cycles later, and STATUS.core_ready rises at the next
+``axi_clk`` edge. A testbench should wait for the ready signals rather than
+count these cycles. An op or beat offered in the first cycle in which its
+ready is high is taken and handled normally.
+
+An AXI reset alone leaves the core executing and all core-domain registers
+unchanged. It clears SCRATCH and drops any outstanding AXI4-Lite transfer
+without a response, so the AXI4-Lite master must be reset together with the
+AXI domain. From the first ``axi_clk`` edge after the synchronized reset
+releases, the slave takes accesses normally.
+
+==============  ===================  ======================  ===================  ======================
+Port            During core reset    After core reset        During AXI reset     After AXI reset
+==============  ===================  ======================  ===================  ======================
+issue_ready     0                    0xFF                    Unaffected           Unaffected
+ld_ret_ready    0                    1                       Unaffected           Unaffected
+lsu_op_valid    0                    0 until a memory op     Unaffected           Unaffected
+axil_awready    Served               Served                  0                    Served
+axil_wready     Served               Served                  0                    Served
+axil_arready    Served               Served                  0                    Served
+axil_bvalid     Served               Served                  0                    0 until a write
+axil_rvalid     Served               Served                  0                    0 until a read
+STATUS          Reads 0              core_ready 1, idle 1    Not accessible       Reflects the core
+==============  ===================  ======================  ===================  ======================
+
+"Served" means the AXI4-Lite port works normally, with the responses of the
+register map. A core reset in the middle of a store can leave the LSU with
+address beats whose data beats never come, and load-return beats in flight
+at the reset are lost, so the LSU must be reset together with the core.
+
+Where requests meet
+===================
+
+================================================================  ============================================================
+Case                                                              Outcome
+================================================================  ============================================================
+Load-return write and a pipeline write on one bank at one edge    The pipeline write goes ahead and the load-return entry waits in its bank's queue
+Shuffle result and lane result on one bank write port             Cannot happen, because every op writes half ``p`` a fixed 7 edges after its last pass-``p`` command, one command per cycle
+Two load-return beats for one bank                                Written in order of acceptance
+Load-return beat and an op that reads or writes that register     The op is held back until both halves of the load are written
+Load-return beat for a register with no load pending              Written like any other beat (the LSU must not send it)
+Op offered for a warp whose buffer is full                        No transfer
+Op transfer and scheduler pick on one warp's buffer at one edge   Both take place
+Two ops of one warp                                               Take effect in transfer order
+Ops of different warps                                            Order free
+Write to WARP_ENABLE while a warp's op is being started           An op already started completes, later ops follow the new value
+Two AXI4-Lite writes                                              Serialized in order of acceptance
+AXI4-Lite read and write on one register, handshakes at one edge  The read returns the old value
+AXI4-Lite read and write on one register at different edges       The later handshake sees the earlier one's effect
+Counter clear and a count at one edge                             The clear wins
+Core-domain access while STATUS.core_ready is 0                   SLVERR, read data 0, no effect
+Core reset after an access is accepted                            Response as decided at acceptance, register then reset
+Any access while the AXI domain is in reset                       Not accepted (all ready and valid outputs low)
+``lsu_op_ready`` low while a beat is on the port                  The beat stays, the queue fills, and memory ops wait for room
+================================================================  ============================================================
+
+Scan
+====
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In functional
+mode ``scan_en`` is 0. Each chain stays inside one level and one clock
+domain, and each ends on its own pair of top-level pins.
+
+=========  ==========  =====================================
+Bits       Chains      Level and domain
+=========  ==========  =====================================
+9:0        10          ``u_slice0``
+19:10      10          ``u_slice1``
+29:20      10          ``u_slice2``
+39:30      10          ``u_slice3``
+45:40      6           ``u_shuffle``
+56:46      11          Top, ``clk`` domain
+57         1           Top, ``axi_clk`` domain
+=========  ==========  =====================================
+
+Partition ports
+===============
+
+Every partition port except ``clk``, ``op_slice`` and the scan ports runs
+from a flop in one level to a flop in another, within a few microns of its
+pin at both ends. Each is budgeted with 70% of the period (636 ps) outside
+the partition, which leaves 273 ps inside the partition at each end and
+364 ps for the top-level route between them. All run on ``clk``. ``scan_in``
+and ``scan_out`` are unused and tied to 0 in the RTL, and the chains are
+stitched in layout. The edges named below are those of the pipeline tables in
+the Cabrera-EXU specification, where ``T`` is the edge at which a partition's
+``op_`` port register loads a command.
+
+Lane slice (exu_slice)
+----------------------
+
+==================  ===  =====  ======  ==============================================================
+Port                Dir  Width  Budget  Meaning
+==================  ===  =====  ======  ==============================================================
+clk                 in   1              Core clock
+rst_n               in   1      636 ps  Synchronous reset from the top's sequencer, active low
+op_valid            in   1      636 ps  A command is present
+op_last             in   1      636 ps  Last command of its pass
+op_use_imm          in   1      636 ps  ``use_imm`` of the op
+op_opcode           in   4      636 ps  Opcode
+op_warp             in   3      636 ps  Warp
+op_pass             in   2      636 ps  Half 0 or 1, 2 for a compacted pass (final revision), 3 unused
+op_read             in   3      636 ps  Sources read by this command (bit 0 a, bit 1 b, bit 2 c)
+op_src_a            in   5      636 ps  Source a
+op_src_b            in   5      636 ps  Source b
+op_src_c            in   5      636 ps  Source c
+op_dst              in   5      636 ps  Destination
+op_imm              in   32     636 ps  Immediate
+op_mask             in   32     636 ps  The whole warp's active mask
+op_slice            in   2              Slice number, tied by the top
+shf_src_valid       out  1      636 ps  A source row for the shuffle, loaded at ``T+2``
+shf_src_pass        out  1      636 ps  Half of that row
+shf_src_data        out  128    636 ps  Register a of the slice's four threads of that half
+shf_dst_valid       in   1      636 ps  A shuffled row for this slice
+shf_dst_pass        in   1      636 ps  Half of that row
+shf_dst_data        in   128    636 ps  Results for the slice's four threads of that half
+ld_ret_valid        in   1      636 ps  A load-return beat, one edge after the top accepts it
+ld_ret_pass         in   1      636 ps  Half
+ld_ret_reg          in   5      636 ps  Register
+ld_ret_warp         in   3      636 ps  Warp
+ld_ret_mask         in   4      636 ps  Write enables of the slice's four threads
+ld_ret_data         in   128    636 ps  The slice's share of the beat
+ld_ret_done_valid   out  1      636 ps  A load-return entry was written at the previous edge
+ld_ret_done_bank    out  2      636 ps  Bank of that entry
+ld_ret_done_reg     out  5      636 ps  Register of that entry
+ld_ret_done_warp    out  3      636 ps  Warp of that entry
+ld_ret_done_pass    out  1      636 ps  Half of that entry
+lsu_op_valid        out  1      636 ps  An operand beat, loaded at ``T+2``
+lsu_op_pass         out  1      636 ps  Half
+lsu_op_kind         out  2      636 ps  Beat kind as on the top's port
+lsu_op_reg          out  5      636 ps  Register as on the top's port
+lsu_op_warp         out  3      636 ps  Warp
+lsu_op_mask         out  4      636 ps  Active bits of the slice's four threads
+lsu_op_data         out  128    636 ps  The slice's share of the beat
+scan_en             in   1              Scan shift enable
+scan_in             in   10             Scan chain inputs
+scan_out            out  10             Scan chain outputs
+==================  ===  =====  ======  ==============================================================
+
+Within a 128-bit row, position ``j`` is bits ``32j+31:32j`` and belongs to
+thread ``8s+4p+j``. A slice uses bits ``8s+7:8s`` of ``op_mask``, picked by
+``op_slice``.
+
+Shuffle unit (exu_shuffle)
+--------------------------
+
+The shuffle unit takes its crossbar control from ``op_``, which the top
+drives only for SHFL commands, and its source rows from the four
+``shf_srcN_`` ports. Port group ``N`` connects to slice ``N``.
+
+==================  ===  =====  ======  ==============================================================
+Port                Dir  Width  Budget  Meaning
+==================  ===  =====  ======  ==============================================================
+clk                 in   1              Core clock
+rst_n               in   1      636 ps  Synchronous reset from the top's sequencer, active low
+op_valid            in   1      636 ps  A SHFL command is present
+op_last             in   1      636 ps  Last command of its pass
+op_opcode           in   4      636 ps  Opcode (SHFL)
+op_pass             in   2      636 ps  Half
+op_imm              in   14     636 ps  ``imm[13:0]`` of the op
+shf_srcN_valid      in   1      636 ps  Source row from slice ``N``
+shf_srcN_pass       in   1      636 ps  Half of that row
+shf_srcN_data       in   128    636 ps  Register a of threads ``8N+4p`` to ``8N+4p+3``
+shf_dstN_valid      out  1      636 ps  Result row for slice ``N``
+shf_dstN_pass       out  1      636 ps  Half of that row
+shf_dstN_data       out  128    636 ps  Results for threads ``8N+4p`` to ``8N+4p+3``
+scan_en             in   1              Scan shift enable
+scan_in             in   6              Scan chain inputs
+scan_out            out  6              Scan chain outputs
+==================  ===  =====  ======  ==============================================================
