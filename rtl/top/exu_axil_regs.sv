@@ -1,0 +1,212 @@
+// AXI4-Lite register file on axi_clk.
+// A write is taken when address and data are both valid and is answered one cycle
+// later, and reads are taken one at a time. Core-domain registers live on clk: we read
+// them directly and send each write as a request held for one axi_clk cycle, which the
+// core applies at both of its clk edges. While the core is not ready they answer SLVERR,
+// also when it drops out in the cycle after a write was taken.
+module exu_axil_regs (
+  input  logic        axi_clk,
+  input  logic        rst_n,
+
+  // Write channels
+  input  logic        axil_awvalid,
+  output logic        axil_awready,
+  input  logic [11:0] axil_awaddr,
+  input  logic        axil_wvalid,
+  output logic        axil_wready,
+  input  logic [31:0] axil_wdata,
+  input  logic [3:0]  axil_wstrb,
+  output logic        axil_bvalid,
+  input  logic        axil_bready,
+  output logic [1:0]  axil_bresp,
+
+  // Read channels
+  input  logic        axil_arvalid,
+  output logic        axil_arready,
+  input  logic [11:0] axil_araddr,
+  output logic        axil_rvalid,
+  input  logic        axil_rready,
+  output logic [31:0] axil_rdata,
+  output logic [1:0]  axil_rresp,
+
+  // Core domain
+  input  logic        core_ready,
+  input  logic        core_idle,
+  input  logic [7:0]  warp_enable,
+  input  logic [31:0] issue_count,
+  input  logic [31:0] cycle_count,
+  output logic        core_write_valid,
+  output logic [2:0]  core_write_select,
+  output logic [7:0]  core_write_data
+);
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_STATUS      = 12'h004;
+  localparam logic [11:0] ADDR_SCRATCH     = 12'h008;
+  localparam logic [11:0] ADDR_WARP_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_ISSUE_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_CYCLE_COUNT = 12'h018;
+
+  localparam logic [31:0] ID_VALUE = 32'hCAB0_E001;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  // Core-domain write selects
+  localparam int SELECT_WARP_ENABLE = 0;
+  localparam int SELECT_ISSUE_COUNT = 1;
+  localparam int SELECT_CYCLE_COUNT = 2;
+
+  logic [31:0] scratch;
+
+  // Write address decode
+  logic       write_ready;
+  logic       write_fire;
+  logic       write_core;
+  logic       write_known;
+  logic [2:0] write_select;
+
+  assign write_fire = write_ready && axil_awvalid && axil_wvalid;
+
+  always_comb begin
+    write_select                     = '0;
+    write_select[SELECT_WARP_ENABLE] = axil_awaddr == ADDR_WARP_ENABLE;
+    write_select[SELECT_ISSUE_COUNT] = axil_awaddr == ADDR_ISSUE_COUNT;
+    write_select[SELECT_CYCLE_COUNT] = axil_awaddr == ADDR_CYCLE_COUNT;
+    write_core                       = write_select != '0;
+    write_known                      = write_core
+                                    || axil_awaddr == ADDR_ID
+                                    || axil_awaddr == ADDR_STATUS
+                                    || axil_awaddr == ADDR_SCRATCH;
+  end
+
+  // Write handshake and response
+  logic       write_pending;
+  logic       write_pending_core;
+  logic [1:0] write_resp;
+
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      write_ready        <= 1'b0;
+      write_pending      <= 1'b0;
+      write_pending_core <= 1'b0;
+      write_resp         <= RESP_OKAY;
+      core_write_valid   <= 1'b0;
+      axil_bvalid        <= 1'b0;
+      axil_bresp         <= RESP_OKAY;
+    end else begin
+      write_ready      <= !write_ready && !write_pending && !axil_bvalid && axil_awvalid && axil_wvalid;
+      write_pending    <= write_fire;
+      core_write_valid <= write_fire && write_core && core_ready
+                       && (!write_select[SELECT_WARP_ENABLE] || axil_wstrb[0]);
+      if (write_fire) begin
+        write_pending_core <= write_core;
+        if (!write_known) begin
+          write_resp <= RESP_DECERR;
+        end else if (write_core && !core_ready) begin
+          write_resp <= RESP_SLVERR;
+        end else begin
+          write_resp <= RESP_OKAY;
+        end
+      end
+      if (write_pending) begin
+        axil_bvalid <= 1'b1;
+        axil_bresp  <= write_pending_core && !core_ready ? RESP_SLVERR : write_resp;
+      end else if (axil_bready) begin
+        axil_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign axil_awready = write_ready;
+  assign axil_wready  = write_ready;
+
+  always_ff @(posedge axi_clk) begin
+    if (write_fire) begin
+      core_write_select <= write_select;
+      core_write_data   <= axil_wdata[7:0];
+    end
+  end
+
+  // Scratch register
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else if (write_fire && axil_awaddr == ADDR_SCRATCH) begin
+      for (int b = 0; b < 4; b++) begin
+        if (axil_wstrb[b]) begin
+          scratch[8*b +: 8] <= axil_wdata[8*b +: 8];
+        end
+      end
+    end
+  end
+
+  // Read decode
+  logic        read_fire;
+  logic        read_core;
+  logic        read_known;
+  logic [31:0] read_value;
+
+  assign read_fire = axil_arready && axil_arvalid;
+
+  always_comb begin
+    read_core  = 1'b0;
+    read_known = 1'b1;
+    read_value = '0;
+    case (axil_araddr)
+      ADDR_ID: begin
+        read_value = ID_VALUE;
+      end
+      ADDR_STATUS: begin
+        read_value = {30'd0, core_idle, core_ready};
+      end
+      ADDR_SCRATCH: begin
+        read_value = scratch;
+      end
+      ADDR_WARP_ENABLE: begin
+        read_core  = 1'b1;
+        read_value = {24'd0, warp_enable};
+      end
+      ADDR_ISSUE_COUNT: begin
+        read_core  = 1'b1;
+        read_value = issue_count;
+      end
+      ADDR_CYCLE_COUNT: begin
+        read_core  = 1'b1;
+        read_value = cycle_count;
+      end
+      default: begin
+        read_known = 1'b0;
+      end
+    endcase
+  end
+
+  // Read handshake and response
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      axil_arready <= 1'b0;
+      axil_rvalid  <= 1'b0;
+      axil_rresp   <= RESP_OKAY;
+    end else begin
+      axil_arready <= !read_fire && !(axil_rvalid && !axil_rready);
+      axil_rvalid  <= read_fire || (axil_rvalid && !axil_rready);
+      if (read_fire) begin
+        if (!read_known) begin
+          axil_rresp <= RESP_DECERR;
+        end else if (read_core && !core_ready) begin
+          axil_rresp <= RESP_SLVERR;
+        end else begin
+          axil_rresp <= RESP_OKAY;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_fire) begin
+      axil_rdata <= read_core && !core_ready ? 32'd0 : read_value;
+    end
+  end
+
+endmodule

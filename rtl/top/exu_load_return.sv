@@ -1,0 +1,107 @@
+// Load-return input register and per-bank credits in the south strip.
+// Each accepted beat lands here and goes on to every slice, whose per-bank queue of
+// 4 entries it enters two edges later. We keep one credit per queue entry, take one
+// when a beat lands and give it back when slice 0 reports the entry written, and
+// ld_ret_ready only rises while every bank can take the beats that may still arrive.
+module exu_load_return (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Load-return port
+  input  logic         ld_ret_valid,
+  output logic         ld_ret_ready,
+  input  logic [511:0] ld_ret_data,
+  input  logic [4:0]   ld_ret_reg,
+  input  logic [2:0]   ld_ret_warp,
+  input  logic         ld_ret_pass,
+  input  logic [15:0]  ld_ret_mask,
+
+  // Beat toward the slices
+  output logic         beat_valid,
+  output logic         beat_pass,
+  output logic [4:0]   beat_reg,
+  output logic [2:0]   beat_warp,
+  output logic [15:0]  beat_mask,
+  output logic [511:0] beat_data,
+
+  // Write reports of slice 0
+  input  logic         report_valid,
+  input  logic [1:0]   report_bank,
+  input  logic [4:0]   report_reg,
+  input  logic [2:0]   report_warp,
+
+  output logic         done_valid,
+  output logic [4:0]   done_register,
+  output logic [2:0]   done_warp
+);
+
+  import exu_pkg::*;
+
+  localparam logic [2:0] QUEUE_DEPTH = 3'd4;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= ld_ret_valid && ld_ret_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_pass <= ld_ret_pass;
+    beat_reg  <= ld_ret_reg;
+    beat_warp <= ld_ret_warp;
+    beat_mask <= ld_ret_mask;
+    beat_data <= ld_ret_data;
+  end
+
+  // Write reports
+  logic [1:0] done_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= report_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_bank     <= report_bank;
+    done_register <= report_reg;
+    done_warp     <= report_warp;
+  end
+
+  // Credits per bank
+  logic [3:0][2:0] credit;
+  logic [3:0][2:0] next_credit;
+  logic [1:0]      beat_bank;
+  logic [3:0]      bank_open;
+
+  assign beat_bank = bank_of(beat_reg, beat_warp, beat_pass);
+
+  // A beat taken in this cycle is not in beat_bank yet, so while ld_ret_ready is high we
+  // keep two credits per bank in hand: one for that beat and one for a beat in the next
+  // cycle. A credit comes back three edges after the slice writes its entry, which only
+  // adds to the margin.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      next_credit[b] = credit[b]
+                     - 3'(beat_valid && beat_bank == 2'(b))
+                     + 3'(done_valid && done_bank == 2'(b));
+      bank_open[b]   = next_credit[b] >= (ld_ret_ready ? 3'd2 : 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit       <= {4{QUEUE_DEPTH}};
+      ld_ret_ready <= 1'b0;
+    end else begin
+      credit       <= next_credit;
+      ld_ret_ready <= bank_open == 4'hF;
+    end
+  end
+
+endmodule
