@@ -64,8 +64,8 @@ lsu_op_pass       out  1      clk        410 ps  Half ``p`` that the beat carrie
 lsu_op_mask       out  16     clk        410 ps  Active threads of that half, same layout as ``ld_ret_mask``
 lsu_op_kind       out  2      clk        410 ps  0 load address, 1 store address, 2 store data
 scan_en           in   1                         Scan shift enable, constant in each mode
-scan_in           in   58     shift      5 ns    Scan chain inputs (see Scan)
-scan_out          out  58     shift      5 ns    Scan chain outputs
+scan_in           in   58     shift      4 ns    Scan chain inputs (see Scan)
+scan_out          out  58     shift      4 ns    Scan chain outputs
 ================  ===  =====  =========  ======  =====================================================
 
 The data fields of the load-return and operand ports are meaningful only when
@@ -272,7 +272,8 @@ empty, no op is in the pipeline, no destination is pending in the scoreboard
 the operand queue is empty. Both bits read 0 while the core domain is in
 reset.
 
-ISSUE_COUNT counts an op once, when the scheduler starts it. A clear is
+ISSUE_COUNT counts an op once, when the scheduler starts it. CYCLE_COUNT
+counts the ``clk`` edges after the one at which STATUS.core_ready rises. A clear is
 applied at both ``clk`` edges of the ``axi_clk`` cycle after the write
 handshake, and takes priority over a count at those edges, so an op started at
 either edge is not counted. For example, with the write handshake at
@@ -304,13 +305,14 @@ two-flop synchronizer in their own domain. Each must be held low for at least
 16 cycles of its own clock.
 
 A core reset empties the instruction buffers, the scoreboard, the pipeline,
-the load-return queues and the operand queue, and sets WARP_ENABLE to 0xFF
-and both counters to 0. The register file is made of SRAM macros and is not
-reset, so every register of every warp is undefined after a core reset until
-it is written. ``issue_ready``, ``ld_ret_ready`` and ``lsu_op_valid`` are low
-from the fourth ``clk`` edge after ``rst_n`` falls at the latest. After ``rst_n`` rises the top releases its partitions first and opens
-its own ports eight cycles later, and STATUS.core_ready rises at the next
-``axi_clk`` edge. A testbench should wait for the ready signals rather than
+the load-return queues and the operand queue, and sets WARP_ENABLE to 0xFF and
+both counters to 0. The register file is made of SRAM macros and is not reset,
+so every register of every warp is undefined after a core reset until it is
+written. ``issue_ready``, ``ld_ret_ready`` and ``lsu_op_valid`` are low from
+the fourth ``clk`` edge after ``rst_n`` falls at the latest. After ``rst_n``
+rises the top releases its partitions first and its own logic eight cycles
+later, at the edge where STATUS.core_ready rises, and the ready signals rise
+one edge after that. A testbench should wait for the ready signals rather than
 count these cycles. An op or beat offered in the first cycle in which its
 ready is high is taken and handled normally.
 
@@ -393,7 +395,8 @@ pin at both ends. Each is budgeted with 70% of the period (636 ps) outside
 the partition, which leaves 273 ps inside the partition at each end and
 364 ps for the top-level route between them. All run on ``clk``. ``scan_in``
 and ``scan_out`` are unused and tied to 0 in the RTL, and the chains are
-stitched in layout. The edges named below are those of the pipeline tables in
+stitched in layout. In shift mode they have 4 ns of the 10 ns cycle outside
+the partition, as the top-level scan pins do. The edges named below are those of the pipeline tables in
 the Cabrera-EXU specification, where ``T`` is the edge at which a partition's
 ``op_`` port register loads a command.
 
