@@ -282,6 +282,7 @@ module cabrera_exu (
   logic [3:0][4:0] report_reg;
   logic [3:0][2:0] report_warp;
   logic [3:0]      report_pass;
+  logic            load_queues_empty;
 
   exu_load_return u_load_return (
     .clk           (clk),
@@ -305,7 +306,8 @@ module cabrera_exu (
     .report_warp   (report_warp[0]),
     .done_valid    (load_done_valid),
     .done_register (load_done_register),
-    .done_warp     (load_done_warp)
+    .done_warp     (load_done_warp),
+    .queues_empty  (load_queues_empty)
   );
 
   // Operand port
@@ -360,7 +362,7 @@ module cabrera_exu (
     .write_select (core_write_select),
     .write_data   (core_write_data),
     .op_issued    (op_issued),
-    .idle_now     (buffer_empty && !scoreboard_busy && operand_queue_idle),
+    .idle_now     (buffer_empty && !scoreboard_busy && operand_queue_idle && load_queues_empty),
     .warp_enable  (warp_enable),
     .issue_count  (issue_count),
     .cycle_count  (cycle_count),

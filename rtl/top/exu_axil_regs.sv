@@ -2,8 +2,8 @@
 // A write is taken when address and data are both valid and is answered one cycle
 // later, and reads are taken one at a time. Core-domain registers live on clk: we read
 // them directly and send each write as a request held for one axi_clk cycle, which the
-// core applies at both of its clk edges. While the core is not ready they answer SLVERR,
-// also when it drops out in the cycle after a write was taken.
+// core applies at both of its clk edges. Every response is decided at the handshake
+// edge, so a core reset after that edge does not change it.
 module exu_axil_regs (
   input  logic        axi_clk,
   input  logic        rst_n,
@@ -40,12 +40,13 @@ module exu_axil_regs (
   output logic [7:0]  core_write_data
 );
 
-  localparam logic [11:0] ADDR_ID          = 12'h000;
-  localparam logic [11:0] ADDR_STATUS      = 12'h004;
-  localparam logic [11:0] ADDR_SCRATCH     = 12'h008;
-  localparam logic [11:0] ADDR_WARP_ENABLE = 12'h010;
-  localparam logic [11:0] ADDR_ISSUE_COUNT = 12'h014;
-  localparam logic [11:0] ADDR_CYCLE_COUNT = 12'h018;
+  // Word addresses, bits 11:2 of the byte address
+  localparam logic [9:0] ADDR_ID          = 10'h000;
+  localparam logic [9:0] ADDR_STATUS      = 10'h001;
+  localparam logic [9:0] ADDR_SCRATCH     = 10'h002;
+  localparam logic [9:0] ADDR_WARP_ENABLE = 10'h004;
+  localparam logic [9:0] ADDR_ISSUE_COUNT = 10'h005;
+  localparam logic [9:0] ADDR_CYCLE_COUNT = 10'h006;
 
   localparam logic [31:0] ID_VALUE = 32'hCAB0_E001;
 
@@ -59,6 +60,13 @@ module exu_axil_regs (
   localparam int SELECT_CYCLE_COUNT = 2;
 
   logic [31:0] scratch;
+  logic [9:0]  write_word;
+  logic [9:0]  read_word;
+  logic        unused_byte_offsets;
+
+  assign write_word          = axil_awaddr[11:2];
+  assign read_word           = axil_araddr[11:2];
+  assign unused_byte_offsets = ^{axil_awaddr[1:0], axil_araddr[1:0]};
 
   // Write address decode
   logic       write_ready;
@@ -71,26 +79,24 @@ module exu_axil_regs (
 
   always_comb begin
     write_select                     = '0;
-    write_select[SELECT_WARP_ENABLE] = axil_awaddr == ADDR_WARP_ENABLE;
-    write_select[SELECT_ISSUE_COUNT] = axil_awaddr == ADDR_ISSUE_COUNT;
-    write_select[SELECT_CYCLE_COUNT] = axil_awaddr == ADDR_CYCLE_COUNT;
+    write_select[SELECT_WARP_ENABLE] = write_word == ADDR_WARP_ENABLE;
+    write_select[SELECT_ISSUE_COUNT] = write_word == ADDR_ISSUE_COUNT;
+    write_select[SELECT_CYCLE_COUNT] = write_word == ADDR_CYCLE_COUNT;
     write_core                       = write_select != '0;
     write_known                      = write_core
-                                    || axil_awaddr == ADDR_ID
-                                    || axil_awaddr == ADDR_STATUS
-                                    || axil_awaddr == ADDR_SCRATCH;
+                                    || write_word == ADDR_ID
+                                    || write_word == ADDR_STATUS
+                                    || write_word == ADDR_SCRATCH;
   end
 
   // Write handshake and response
   logic       write_pending;
-  logic       write_pending_core;
   logic [1:0] write_resp;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       write_ready        <= 1'b0;
       write_pending      <= 1'b0;
-      write_pending_core <= 1'b0;
       write_resp         <= RESP_OKAY;
       core_write_valid   <= 1'b0;
       axil_bvalid        <= 1'b0;
@@ -101,7 +107,6 @@ module exu_axil_regs (
       core_write_valid <= write_fire && write_core && core_ready
                        && (!write_select[SELECT_WARP_ENABLE] || axil_wstrb[0]);
       if (write_fire) begin
-        write_pending_core <= write_core;
         if (!write_known) begin
           write_resp <= RESP_DECERR;
         end else if (write_core && !core_ready) begin
@@ -112,7 +117,7 @@ module exu_axil_regs (
       end
       if (write_pending) begin
         axil_bvalid <= 1'b1;
-        axil_bresp  <= write_pending_core && !core_ready ? RESP_SLVERR : write_resp;
+        axil_bresp  <= write_resp;
       end else if (axil_bready) begin
         axil_bvalid <= 1'b0;
       end
@@ -133,7 +138,7 @@ module exu_axil_regs (
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       scratch <= '0;
-    end else if (write_fire && axil_awaddr == ADDR_SCRATCH) begin
+    end else if (write_fire && write_word == ADDR_SCRATCH) begin
       for (int b = 0; b < 4; b++) begin
         if (axil_wstrb[b]) begin
           scratch[8*b +: 8] <= axil_wdata[8*b +: 8];
@@ -154,7 +159,7 @@ module exu_axil_regs (
     read_core  = 1'b0;
     read_known = 1'b1;
     read_value = '0;
-    case (axil_araddr)
+    case (read_word)
       ADDR_ID: begin
         read_value = ID_VALUE;
       end

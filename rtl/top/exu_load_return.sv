@@ -32,7 +32,9 @@ module exu_load_return (
 
   output logic         done_valid,
   output logic [4:0]   done_register,
-  output logic [2:0]   done_warp
+  output logic [2:0]   done_warp,
+
+  output logic         queues_empty
 );
 
   import exu_pkg::*;
@@ -103,5 +105,7 @@ module exu_load_return (
       ld_ret_ready <= bank_open == 4'hF;
     end
   end
+
+  assign queues_empty = credit == {4{QUEUE_DEPTH}} && !beat_valid;
 
 endmodule

@@ -1,4 +1,4 @@
-// Spine copy of the command fields that the shuffle unit uses
+// Spine copy of the shuffle commands, with the fields that the shuffle unit uses
 module exu_spine_shuffle (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,13 +18,15 @@ module exu_spine_shuffle (
   output logic [13:0] op_imm
 );
 
+  import exu_pkg::*;
+
   logic pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= cmd_valid;
+      op_valid <= cmd_valid && cmd_opcode == OP_SHFL;
     end
   end
 
