@@ -117,7 +117,7 @@ ci-flow: timing-exu_slice
 
 # Equivalence of the placed lane slice with its RTL
 eqcheck-slice: $(BUILD)/exu_slice/3_place.v
-	$(call level_env,exu_slice) $(EQUIV_JOB) > $(BUILD)/exu_slice/logs/eqcheck.log 2>&1
+	$(call level_env,exu_slice) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_JOB) > $(BUILD)/exu_slice/logs/eqcheck.log 2>&1
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -26,9 +26,25 @@ foreach blockage [$block getBlockages] {
 # Electrical repair, which also builds the scan-enable tree
 estimate_parasitics -placement
 repair_design
+
+report_worst_slack -max -digits 1 > $reports/3_place_before_repair.rpt
+
+# Setup repair on the placed netlist, before legalization
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement
+
+# Every supply pin on its net, and both grids joined to their pins
 global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
