@@ -118,9 +118,7 @@ module cabrera_exu (
   // Scheduler and command issue register
   logic [7:0]       warp_enable;
   logic [7:0][31:0] pending;
-  logic             set_valid;
-  logic [2:0]       set_warp;
-  logic [4:0]       set_register;
+  logic [7:0]       set_warps;
   logic             operand_pop;
   logic             operand_queue_idle;
   logic             op_issued;
@@ -154,9 +152,7 @@ module cabrera_exu (
     .pop                (head_pop),
     .warp_enable        (warp_enable),
     .pending            (pending),
-    .set_valid          (set_valid),
-    .set_warp           (set_warp),
-    .set_register       (set_register),
+    .set_warps          (set_warps),
     .operand_pop        (operand_pop),
     .operand_queue_idle (operand_queue_idle),
     .op_issued          (op_issued),
@@ -184,9 +180,8 @@ module cabrera_exu (
   exu_scoreboard u_scoreboard (
     .clk           (clk),
     .rst_n         (core_ready),
-    .set_valid     (set_valid),
-    .set_warp      (set_warp),
-    .set_register  (set_register),
+    .set_warps     (set_warps),
+    .set_registers (head_dst),
     .cmd_valid     (cmd_valid),
     .cmd_last      (cmd_last),
     .cmd_pass      (cmd_pass),

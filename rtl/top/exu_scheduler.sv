@@ -24,9 +24,7 @@ module exu_scheduler (
 
   // Scoreboard
   input  logic [7:0][31:0] pending,
-  output logic             set_valid,
-  output logic [2:0]       set_warp,
-  output logic [4:0]       set_register,
+  output logic [7:0]       set_warps,
 
   // Operand queue room
   input  logic             operand_pop,
@@ -59,38 +57,66 @@ module exu_scheduler (
   logic       first_command;
   logic [2:0] operand_free;
 
-  // Source use per head
-  logic [7:0] reads_a;
-  logic [7:0] reads_b;
-  logic [7:0] reads_c;
-  logic [7:0] writes_dst;
-  logic [7:0] has_room;
+  // Source use and read schedule per head
+  logic [7:0]      is_load;
+  logic [7:0]      is_store;
+  logic [7:0]      reads_a;
+  logic [7:0]      reads_b;
+  logic [7:0]      reads_c;
+  logic [7:0]      writes_dst;
+  logic [7:0]      has_room;
+  logic [7:0]      slot_b;
+  logic [7:0][1:0] slot_c;
+  logic [7:0][1:0] last_slot;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      logic is_alu;
-      logic is_dot;
-      logic is_mov;
-      logic is_load;
-      logic is_store;
+      logic       is_alu;
+      logic       is_dot;
+      logic       is_mov;
+      logic [4:0] src_a;
+      logic [4:0] src_b;
+      logic [4:0] src_c;
 
-      is_alu   = head_opcode[w] <= OP_MAX;
-      is_dot   = head_opcode[w] == OP_DOT4 || head_opcode[w] == OP_DOT4U;
-      is_mov   = head_opcode[w] == OP_MOV;
-      is_load  = head_opcode[w] == OP_LD;
-      is_store = head_opcode[w] == OP_ST;
+      is_alu      = head_opcode[w] <= OP_MAX;
+      is_dot      = head_opcode[w] == OP_DOT4 || head_opcode[w] == OP_DOT4U;
+      is_mov      = head_opcode[w] == OP_MOV;
+      is_load[w]  = head_opcode[w] == OP_LD;
+      is_store[w] = head_opcode[w] == OP_ST;
 
       reads_a[w]    = !(is_mov && head_use_imm[w]);
-      reads_b[w]    = (is_alu && !head_use_imm[w]) || is_dot || is_store;
+      reads_b[w]    = (is_alu && !head_use_imm[w]) || is_dot || is_store[w];
       reads_c[w]    = is_dot;
-      writes_dst[w] = !is_store;
+      writes_dst[w] = !is_store[w];
 
-      if (is_store) begin
+      if (is_store[w]) begin
         has_room[w] = operand_free == OPERAND_BEATS;
-      end else if (is_load) begin
+      end else if (is_load[w]) begin
         has_room[w] = operand_free >= 3'd2;
       end else begin
         has_room[w] = 1'b1;
+      end
+
+      // Sources a, b, c take ranks in their bank group in that order; an equal register is read once
+      src_a     = head_src_a[w];
+      src_b     = head_src_b[w];
+      src_c     = head_src_c[w];
+      slot_b[w] = src_b != src_a && src_b[1:0] == src_a[1:0];
+
+      if (src_c == src_a) begin
+        slot_c[w] = 2'd0;
+      end else if (src_c == src_b) begin
+        slot_c[w] = 2'(slot_b[w]);
+      end else begin
+        slot_c[w] = 2'(src_c[1:0] == src_a[1:0]) + 2'(src_c[1:0] == src_b[1:0] && src_b != src_a);
+      end
+
+      if (reads_c[w]) begin
+        last_slot[w] = slot_c[w] > 2'(slot_b[w]) ? slot_c[w] : 2'(slot_b[w]);
+      end else if (reads_b[w] && !is_store[w]) begin
+        last_slot[w] = 2'(slot_b[w]);
+      end else begin
+        last_slot[w] = 2'd0;
       end
     end
   end
@@ -144,28 +170,42 @@ module exu_scheduler (
   assign pick = (!staged_valid || first_command) && eligible != '0;
 
   // Picked op
-  logic [3:0] picked_opcode;
-  logic [4:0] picked_dst;
-  logic       picked_writes;
+  logic       picked_load;
+  logic       picked_store;
+  logic       picked_reads_a;
+  logic       picked_reads_b;
+  logic       picked_reads_c;
+  logic       picked_slot_b;
+  logic [1:0] picked_slot_c;
+  logic [1:0] picked_last_slot;
 
   always_comb begin
-    picked_opcode = '0;
-    picked_dst    = '0;
-    picked_writes = 1'b0;
+    picked_slot_c    = '0;
+    picked_last_slot = '0;
     for (int w = 0; w < 8; w++) begin
-      if (grant[w]) begin
-        picked_opcode = picked_opcode | head_opcode[w];
-        picked_dst    = picked_dst | head_dst[w];
-        picked_writes = picked_writes | writes_dst[w];
-      end
+      picked_slot_c    = picked_slot_c | (grant[w] ? slot_c[w] : 2'd0);
+      picked_last_slot = picked_last_slot | (grant[w] ? last_slot[w] : 2'd0);
     end
   end
 
-  assign set_valid    = pick && picked_writes;
-  assign set_warp     = grant_warp;
-  assign set_register = picked_dst;
+  assign picked_load    = (grant & is_load) != '0;
+  assign picked_store   = (grant & is_store) != '0;
+  assign picked_reads_a = (grant & reads_a) != '0;
+  assign picked_reads_b = (grant & reads_b & ~is_store) != '0;
+  assign picked_reads_c = (grant & reads_c) != '0;
+  assign picked_slot_b  = (grant & slot_b) != '0;
 
-  // Staged warp
+  assign set_warps = pick ? grant & writes_dst : 8'd0;
+
+  // Staged warp and its read schedule
+  logic       staged_store;
+  logic       staged_reads_a;
+  logic       staged_reads_b;
+  logic       staged_reads_c;
+  logic       staged_slot_b;
+  logic [1:0] staged_slot_c;
+  logic [1:0] staged_last_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
@@ -182,15 +222,27 @@ module exu_scheduler (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      staged_store     <= picked_store;
+      staged_reads_a   <= picked_reads_a;
+      staged_reads_b   <= picked_reads_b;
+      staged_reads_c   <= picked_reads_c;
+      staged_slot_b    <= picked_slot_b;
+      staged_slot_c    <= picked_slot_c;
+      staged_last_slot <= picked_last_slot;
+    end
+  end
+
   // Operand queue room, counting beats of ops picked but not yet popped
   logic [2:0] reserved_beats;
 
   always_comb begin
     reserved_beats = 3'd0;
-    if (pick && picked_opcode == OP_LD) begin
+    if (pick && picked_load) begin
       reserved_beats = 3'd2;
     end
-    if (pick && picked_opcode == OP_ST) begin
+    if (pick && picked_store) begin
       reserved_beats = OPERAND_BEATS;
     end
   end
@@ -204,63 +256,6 @@ module exu_scheduler (
   end
 
   assign operand_queue_idle = operand_free == OPERAND_BEATS;
-
-  // Head of the staged warp
-  logic [3:0]  staged_opcode;
-  logic [4:0]  staged_src_a;
-  logic [4:0]  staged_src_b;
-  logic [4:0]  staged_src_c;
-  logic        staged_use_imm;
-
-  assign staged_opcode  = head_opcode[staged_warp];
-  assign staged_src_a   = head_src_a[staged_warp];
-  assign staged_src_b   = head_src_b[staged_warp];
-  assign staged_src_c   = head_src_c[staged_warp];
-  assign staged_use_imm = head_use_imm[staged_warp];
-
-  // Read schedule of the staged op
-  logic       staged_store;
-  logic       staged_reads_a;
-  logic       staged_reads_b;
-  logic       staged_reads_c;
-  logic       staged_slot_b;
-  logic [1:0] staged_slot_c;
-  logic [1:0] staged_last_slot;
-
-  always_comb begin
-    logic is_alu;
-    logic is_dot;
-    logic is_mov;
-
-    is_alu       = staged_opcode <= OP_MAX;
-    is_dot       = staged_opcode == OP_DOT4 || staged_opcode == OP_DOT4U;
-    is_mov       = staged_opcode == OP_MOV;
-    staged_store = staged_opcode == OP_ST;
-
-    staged_reads_a = !(is_mov && staged_use_imm);
-    staged_reads_b = (is_alu && !staged_use_imm) || is_dot;
-    staged_reads_c = is_dot;
-
-    // Sources a, b, c take ranks in their bank group in that order; an equal register is read once
-    staged_slot_b = staged_src_b != staged_src_a && staged_src_b[1:0] == staged_src_a[1:0];
-
-    if (staged_src_c == staged_src_a) begin
-      staged_slot_c = 2'd0;
-    end else if (staged_src_c == staged_src_b) begin
-      staged_slot_c = 2'(staged_slot_b);
-    end else begin
-      staged_slot_c = 2'(staged_src_c[1:0] == staged_src_a[1:0])
-                    + 2'(staged_src_c[1:0] == staged_src_b[1:0] && staged_src_b != staged_src_a);
-    end
-
-    if (staged_reads_c) begin
-      staged_last_slot = staged_slot_c > 2'(staged_slot_b) ? staged_slot_c : 2'(staged_slot_b);
-    end else if (staged_reads_b) begin
-      staged_last_slot = 2'(staged_slot_b);
-    end else begin
-      staged_last_slot = 2'd0;
-    end
-  end
 
   // Sequencer state for the commands after the first
   logic       active;
@@ -364,12 +359,12 @@ module exu_scheduler (
     cmd_read <= next_read;
     if (first_command) begin
       cmd_warp    <= staged_warp;
-      cmd_opcode  <= staged_opcode;
+      cmd_opcode  <= head_opcode[staged_warp];
       cmd_dst     <= head_dst[staged_warp];
-      cmd_src_a   <= staged_src_a;
-      cmd_src_b   <= staged_src_b;
-      cmd_src_c   <= staged_src_c;
-      cmd_use_imm <= staged_use_imm;
+      cmd_src_a   <= head_src_a[staged_warp];
+      cmd_src_b   <= head_src_b[staged_warp];
+      cmd_src_c   <= head_src_c[staged_warp];
+      cmd_use_imm <= head_use_imm[staged_warp];
       cmd_imm     <= head_imm[staged_warp];
       cmd_mask    <= head_mask[staged_warp];
     end

@@ -1,16 +1,15 @@
 // Pending-write scoreboard, one bit per register of each warp.
-// A bit is set when the scheduler picks an op that writes the register. Lane ops and
-// shuffles clear it at their pass 1 bank write, from a token that follows the last
-// command of pass 1 down a fixed delay line. Loads clear it when slice 0 has reported
-// both halves written.
+// A bit is set when the scheduler picks an op that writes the register, decoded per warp
+// from the buffer heads to keep the pick short. Lane ops and shuffles clear it at their
+// pass 1 bank write, from a token that follows the last command of pass 1 down a fixed
+// delay line. Loads clear it when slice 0 has reported both halves written.
 module exu_scoreboard (
   input  logic             clk,
   input  logic             rst_n,
 
   // Set at pick
-  input  logic             set_valid,
-  input  logic [2:0]       set_warp,
-  input  logic [4:0]       set_register,
+  input  logic [7:0]       set_warps,
+  input  logic [7:0][4:0]  set_registers,
 
   // Command issue register
   input  logic             cmd_valid,
@@ -65,8 +64,8 @@ module exu_scoreboard (
     set_mask   = '0;
     clear_mask = '0;
     done_mask  = '0;
-    if (set_valid) begin
-      set_mask[set_warp][set_register] = 1'b1;
+    for (int w = 0; w < 8; w++) begin
+      set_mask[w][set_registers[w]] = set_warps[w];
     end
     if (token_valid[TOKEN_STAGES-1]) begin
       clear_mask[token_warp[TOKEN_STAGES-1]][token_register[TOKEN_STAGES-1]] = 1'b1;
