@@ -1,0 +1,557 @@
+=========================
+Cabrera-EXU specification
+=========================
+
+Cabrera-EXU is the integer SIMT execution path of one shader core of a mobile
+GPU. It keeps 8 resident warps of 32 threads, reads their registers from 32
+register-file macros, and executes 32-bit integer ALU operations, four-way
+int8 dot products and warp shuffles. One full-warp operation issues every 2
+cycles at 1.1 GHz, which for dot products is 64 int8 multiply-accumulates per
+cycle. The GPU has no tensor unit, so quantized inference runs on this path.
+
+The block is built in ASAP7 as three hardened levels. The lane slice is placed
+four times and holds the register file and the lanes. The shuffle unit is
+placed once and moves values between threads. The top holds the issue logic,
+the scoreboard, the instruction buffers, the AXI4-Lite registers and the spine
+flops that carry commands to the partitions.
+
+==========  ===============  ============================  ====================  ==========================
+Level       Module           Instances                     Own cells (estimate)  Macros
+==========  ===============  ============================  ====================  ==========================
+Top         ``cabrera_exu``  1                             10,000                None of its own
+Lane slice  ``exu_slice``    ``u_slice0`` to ``u_slice3``  21,000                8 x ``fakeregfile_128x64``
+Shuffle     ``exu_shuffle``  ``u_shuffle``                 22,000                None
+==========  ===============  ============================  ====================  ==========================
+
+The ports, the operation encoding, the register map and the reset behaviour
+seen at the pins are given in the Cabrera-EXU interface specification. This
+document explains how the block works inside and how it is laid out.
+
+Threads, slices and lanes
+=========================
+
+Slice ``s`` owns threads ``8s`` to ``8s+7`` of every warp. It has four lanes,
+so it runs its eight threads in two passes. In pass ``p`` lane ``j`` runs
+thread ``8s+4p+j``. We also call the pass the half, because the same split
+decides where a register is stored. Four lanes was the plan and is the most
+the requirements accept. Two lanes would halve the throughput and is the
+fallback should a slice not fit.
+
+Each lane has a 32-bit ALU and a four-way int8 dot-product unit that
+accumulates into 32 bits. Two operand collectors alternate pass by pass, so
+one gathers the rows of the next pass while the other feeds the lanes.
+
+Register file
+=============
+
+Each slice has four banks, and each bank is two 128 x 64 masked 1R1W macros.
+A row of a bank is one register of four threads, which is 128 bits. Macro 0
+holds row positions 0 and 1, and macro 1 holds positions 2 and 3, so lanes 0-1
+and lanes 2-3 each read their own macro. Position ``j`` of the row of half
+``h`` belongs to thread ``8s+4h+j``. The write mask is set per thread, 32 bits
+at a time, so an inactive thread's register is never touched.
+
+A slice stores 8 warps x 32 registers x 2 halves, which is 512 rows, exactly
+the 4 x 128 rows of its banks. Register ``r`` of warp ``w``, half ``h`` is
+placed at
+
+* bank ``(r + w + 2h) mod 4``
+* row ``{w[2:0], r[4:1]}``
+
+Bit ``r[0]`` is implied by the bank, so the mapping is one to one. Take warp 3
+as an example. Registers 6 and 7 share row ``{011, 0011}``, which is row 51,
+in all four banks:
+
+========  ====  ====  ====================
+Register  Half  Bank  Row 51 of that bank
+========  ====  ====  ====================
+r6        0     1     threads 8s to 8s+3
+r6        1     3     threads 8s+4 to 8s+7
+r7        0     2     threads 8s to 8s+3
+r7        1     0     threads 8s+4 to 8s+7
+========  ====  ====  ====================
+
+The two halves of a register always sit two banks apart, and registers whose
+numbers differ modulo 4 sit in different banks for a given warp and half. So a
+dot product ``d = c + dot4(a, b)`` reads its three sources in one cycle a pass
+whenever ``a``, ``b`` and ``c`` differ modulo 4.
+
+Operations
+==========
+
+The block executes 16 operations, each on the active threads of one warp:
+ten ALU operations (add, subtract, the three logic operations, three shifts,
+signed minimum and maximum), a move of a register or an immediate, signed and
+unsigned four-way int8 dot products, a warp shuffle, a load and a store. The
+tables, the shuffle rule and the field layout are in the interface
+specification. All arithmetic wraps at 32 bits.
+
+A shuffle reads source register ``a`` of every thread of the warp, inactive
+ones included, and writes each active thread with the value of the source
+thread that its mode (index, up, down or butterfly) and segment width select.
+A load sends its addresses to the LSU on the operand port, and its destination
+is written later by the load return. A store sends two address beats and two
+data beats. Neither a load nor a store writes a register through the
+pipeline.
+
+Read schedule and issue interval
+================================
+
+The scheduler in the top turns each op into a series of commands, one per
+cycle, and sends them down the spine. A command reads at most one row per
+bank in each slice.
+
+The distinct sources of an op are the registers it reads, with equal register
+numbers counted once. Its conflict degree ``k`` is the largest number of
+distinct sources that share one value of ``r mod 4``, and is 1 for an op with
+no source or one. Pass 0 then takes ``k`` commands and pass 1 another ``k``.
+Command ``i`` of a pass reads the ``i``-th source of each bank group, in the
+order a, b, c, and the last command of each pass is marked (``op_last``). An
+op therefore occupies ``2k`` cycles, and the next op starts in the cycle after
+its last command. A store is an exception and always takes four commands,
+each reading one source: a for pass 0 and pass 1, then b for pass 0 and
+pass 1.
+
+============================  ===============  ==========  =================
+Op                            ``r mod 4``      ``k``       Issue interval
+============================  ===============  ==========  =================
+DOT4 r9 = r3 + dot4(r1, r2)   1, 2, 3          1           2 cycles
+DOT4 r9 = r3 + dot4(r1, r5)   1, 1, 3          2           4 cycles
+ADD r4 = r8 + r12             0, 0             2           4 cycles
+ADD r4 = r8 + imm             0                1           2 cycles
+SHFL, LD                      one source       1           2 cycles
+ST                            two sources      fixed       4 cycles
+============================  ===============  ==========  =================
+
+In the second row pass 0 first reads r1 and r3 (``op_read`` = a and c), then
+r5 (``op_read`` = b). The scheduler knows ``k`` before it starts an op, so a
+conflict costs cycles but never a stall after issue.
+
+An op starts when its warp is enabled in WARP_ENABLE, it is at the head of the
+warp's instruction buffer, neither its sources nor, if it writes, its
+destination is pending in the scoreboard, and for a load or store the operand
+queue has room for all its beats (2 or 4), counting beats still in flight.
+Warps are served round robin, starting after the last warp picked.
+
+Pipeline
+========
+
+Each register is named by the rising edge that loads it. Edge ``I`` is the
+top's command register, and ``T = I + 2`` is the edge at which a partition's
+``op_`` port register loads the command.
+
+=====  =======  =========  ==============================================================
+Edge   Stage    Where      What is loaded
+=====  =======  =========  ==============================================================
+I      IS       top        Command register, one command per cycle
+I+1    spine    top        Spine flop beside each partition (five copies)
+T      port     partition  ``op_`` port register at the north edge
+T+1    RD       slice      Macros sample their read rows
+T+2    OC       slice      Active collector captures the rows, ``shf_src`` and ``lsu_op``
+                           port registers load straight from the bank outputs
+T+3    EX1      slice      ALU result and dot-product products (after a pass's last command)
+T+4    EX2      slice      Dot-product sum with c
+T+5    EX3      slice      Alignment, so that every op writes at one latency
+T+6    WB       slice      Write register: data, bank, row and thread mask
+T+7    write    slice      Macros write the row
+=====  =======  =========  ==============================================================
+
+For a pass of ``k`` commands the collector gathers rows over ``k`` edges, and
+EX1 to write count from ``T`` of its last command. An ALU result waits through
+EX2 and EX3 so that lane ops and shuffles share one write latency. Every op
+therefore writes half ``p`` at ``T_last(p) + 7``, and because commands leave
+one per cycle, a slice has at most one pipeline write per edge. Lane and
+shuffle results never meet at a bank's write port.
+
+The macro returns its data 218 ps after the read edge in its typical view,
+which leaves the rest of the cycle for the wire to the collector and its
+six-way input mux (four banks, shuffle return and load return).
+
+Shuffle
+=======
+
+The requirements bound a shuffle to 8 cycles from bank read to register
+write. The schedule below meets it with one cycle to spare. Pass 0 of a
+shuffle is at ``T0`` and pass 1 at ``T0+1``.
+
+=====  =========  =================================================================
+Edge   From RD    What is loaded
+=====  =========  =================================================================
+T0+1   RD         Bank read, pass 0
+T0+2   RD+1       Slice ``shf_src`` register, pass 0 (bank read, pass 1)
+T0+3   RD+2       Shuffle source set, pass 0 rows (slice pass 1 ``shf_src``)
+T0+4   RD+3       Shuffle source set, pass 1 rows, all 32 sources present
+T0+5   RD+4       Shuffle ``shf_dst`` register, crossbar result for pass 0
+T0+6   RD+5       Slice ``shf_dst`` register, pass 0 (shuffle ``shf_dst``, pass 1)
+T0+7   RD+6       Bank write, pass 0 (slice ``shf_dst``, pass 1)
+T0+8   RD+7       Bank write, pass 1
+=====  =========  =================================================================
+
+Each half goes from read to write in 6 cycles, and the whole shuffle in 7
+counted from the first read. One more spine stage on the round trip would
+still meet the bound. The slice's ``shf_src`` register loads straight from the
+bank outputs and skips the collector, which is what makes the schedule fit.
+The bank-to-north-edge path must therefore close in one cycle, and placed
+timing checks it.
+
+The crossbar takes any of the 32 source threads for each of the 16
+destinations of a pass (threads ``8s+4p+j`` of all four slices). A later
+shuffle loads its first pass at ``T0+5`` when it starts two cycles after this
+one, which is before this shuffle has formed its second pass. The source stage
+therefore holds two sets of 32 sources, used in turn, and a shuffle can start
+every 2 cycles.
+
+Seen at the slice's ports, the pass-0 command is on ``op_`` at edge ``T0``
+and the pass-1 result row is on ``shf_dst_data`` at edge ``T0+7``, both
+sampled at rising edges. The 8-cycle bound allows up to ``T0+8``.
+
+Load return
+===========
+
+Loads return at any time, so each slice queues them per bank and writes a
+queue head only where the pipeline leaves that bank's write port free.
+
+============  ==============================================================
+Edge          What happens
+============  ==============================================================
+A             The top's input register accepts the beat
+A+1           Slice's ``ld_ret`` port register (every slice gets every beat)
+A+2           Beat enters the queue of bank ``(reg + warp + 2 pass) mod 4``
+A+3 or later  Queue head is written at an edge with no pipeline write to its bank
+write + 1     Slice reports the write on ``ld_ret_done``
+============  ==============================================================
+
+Each bank's queue holds 4 entries. A slice writes at most one queue entry per
+edge, picked in turn among the banks whose write port is free, so that every
+write has its own report on the single ``ld_ret_done`` port. The four slices
+see the same beats and the same pipeline writes, so their queues move in
+lockstep, and the top listens to slice 0 only. For this to hold, a pipeline
+write occupies its bank in every slice even where the slice's mask is zero,
+and every beat enters every slice's queue even with a zero mask.
+
+The top keeps four credits per bank. It takes one when it accepts a beat and
+returns one on slice 0's report, and ``ld_ret_ready`` is a flop that is high
+only while every bank can take the beat of the current cycle and one more.
+
+No bank takes pipeline writes at three consecutive edges in the base
+revision. Writes come only from the last command of a pass, and any three
+consecutive edges with writes include both halves of one op, whose banks
+differ by 2. Every bank's write port is therefore free at least once in any
+three consecutive edges.
+
+Operand port
+============
+
+Loads and stores send their operands from the banks to the LSU, one pass of
+every slice per beat.
+
+=====  ==================================================================
+Edge   What happens
+=====  ==================================================================
+T+2    Slice's ``lsu_op`` port register loads straight from the bank outputs
+T+3    Top's operand queue (4 beats, each the four slices' shares)
+=====  ==================================================================
+
+The queue's head drives the pins from flops and ``lsu_op_ready`` pops it
+directly. The lanes never stall, so the scheduler issues a memory op only when
+the queue has room for all of its beats, counting beats in flight. A load
+issued at edge ``I`` can offer its first beat on the pins in the cycle after
+``I+5``.
+
+Scoreboard
+==========
+
+The scoreboard keeps one pending bit per register of each warp, 8 x 32 bits.
+An op that writes sets its destination's bit when it starts. A lane op or
+shuffle clears it at the edge of its pass-1 bank write, through a token that
+the top delays by the fixed latency. A load clears it once slice 0 has
+reported both halves written, and each register keeps a half-written bit for
+this. Because an op starts only when its sources and its destination are
+clear, a reader never sees a stale row, two writers of one register are never
+in flight together, and a late load return cannot overwrite a newer result.
+
+A dependent op can start about 11 cycles after the first command of a
+conflict-free producer, because the producer's pass-1 write is at ``I+10``
+and the consumer's command register loads one edge after the bit clears.
+With 8 warps served in turn every 2 cycles, one dependent chain per warp keeps
+the lanes busy.
+
+Throughput
+==========
+
+A conflict-free DOT4 takes 2 cycles for 32 threads of 4 products, which is 64
+int8 multiply-accumulates per cycle. The top-level testbench measures this
+with a sustained workload of independent dot products from all 8 warps.
+
+Clocks, resets and modes
+========================
+
+=========  =======================  =================================================
+Clock      Period                   Use
+=========  =======================  =================================================
+clk        909 ps (1.1 GHz)         Everything except the AXI4-Lite registers
+axi_clk    1818 ps (550 MHz)        AXI4-Lite port and its register file
+=========  =======================  =================================================
+
+``axi_clk`` is ``clk`` divided by 2 outside the block, with its rising edges
+on rising edges of ``clk`` at the pins. The two clocks are related, so paths
+between them are timed as synchronous paths and need no synchronizer. A
+write to a core-domain register is held for a whole ``axi_clk`` cycle and
+applied at both ``clk`` edges in it. Every such write sets a value or clears
+a counter, so applying it twice is harmless and the block never needs to know
+which ``clk`` edge is aligned.
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``axi_rst_n`` for
+``axi_clk``. Both pass through a two-flop synchronizer. Every other flop has a
+synchronous reset, because the ASAP7 scan flops have no asynchronous one, and
+reset also opens every clock gate so that gated flops see an edge while reset
+is held. On release, a sequencer in the top lets the partitions out first
+through one flopped reset copy each, and the top's own logic and ports
+``RESET_PORT_DELAY`` = 8 cycles later, which is longer than the deepest reset
+pipeline in a partition. STATUS.core_ready rises then. A core reset alone
+leaves the AXI domain working, and an AXI reset alone leaves the core
+executing. What every port does during and after each reset is given in the
+interface specification.
+
+There are two modes. In ``func`` mode ``scan_en`` is 0. In ``shift`` mode
+``scan_en`` is 1 and both clocks run at 10 ns. Sign-off holds ``scan_en`` by
+case analysis in each mode.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop after layout. Chains stay inside one level and one
+clock domain and hold about 500 flops each. The top-level pins provide 10
+chains per slice, 6 in the shuffle unit, 11 in the top's ``clk`` domain and 1
+in its ``axi_clk`` domain. Each chain reaches its own pair of top-level scan
+pins.
+
+Each slice has a clock gate at its root and one per lane. The root gate is
+enabled during reset, while a command or pass is in flight and while the
+load-return path is busy. A lane's gate is enabled during reset and while
+one of its threads is active in a pass between EX1 and WB. The shuffle unit
+has one root gate, enabled during reset and while a shuffle is in flight.
+``scan_en`` is the test enable of every gate. Clock gates, SRAMs and
+synchronizers are instantiated through wrappers (``exu_clock_gate``,
+``exu_sram_128x64`` and ``exu_sync2``).
+
+Floorplan
+=========
+
+Top
+---
+
+The sensor keep-out decides the top's shape. The GPU's sensor grid puts its
+centre a quarter of the width from the east edge and a third of the height
+from the north edge, which is ``(0.75 W, 0.67 H)`` from the south-west
+corner. With the slices in a 2 x 2 around a central shuffle unit, a tall slice
+in the north-east corner would cover that point unless the slices were
+narrower than ``W/4 - 11`` um, and the die would have to grow by about a fifth
+with nothing to fill it.
+
+We therefore stand the four tall slices in one row along the south edge, 12 um
+apart, and put a control band across the north. Slices 0 and 1 are placed R0
+and slices 2 and 3 are mirrored (MY), so all four have their exchange pins at
+the end of their north edge nearest the shuffle unit. From west to east the
+band holds the issue block beside the issue and AXI4-Lite pins, the shuffle
+unit above slices 1 and 2, and the keep-out above the channel between slices
+2 and 3. Spine flops sit along the slices' north edges. A strip along the
+south edge holds the port buffers and input register of the load-return port
+and the operand queue, each slice's share directly below that slice, so no
+data bit of the south ports crosses the die.
+
+The keep-out is 20 x 30 um and carries a hard placement blockage and routing
+blockages on M1 to M6, supply rails included. The top routes signals on M1 to
+M7, and only M7 crosses the keep-out and the partitions.
+
+Slice 3 trades 130 wires each way with the shuffle unit, and these must pass
+below or above the keep-out. We leave a corridor at least 15 um tall between
+the slices' north edge and the keep-out's south edge, which sets the die's
+height. A 15 um corridor crosses 416 M2, 312 M4 and 234 M6 tracks, about 960
+in all and about 870 once the M2 rails and M6 straps are taken out. Slice 3's
+260 exchange wires use 30% of that, and with the ``op_`` buses of slices 2 and
+3 (99 wires each) the total is about 460. The first global route of the top
+decides whether slice 3's exchange takes the corridor or the way above the
+keep-out.
+
+Lane slice
+----------
+
+The eight macros (8.36 x 33.6 um each, signal pins on M4 along one long edge)
+stand in two columns of four along the slice's long edges, bank 0 at the north
+end. Macro 0 of each bank is in the west column, mirrored so that its pins
+face the centre, and macro 1 in the east column. Collectors and lanes fill the
+centre column, with lanes 0-1 beside the macro-0 column and lanes 2-3 beside
+the macro-1 column. The ``op_`` and shuffle pins are on the north edge, and
+the load-return and operand pins on the south edge.
+
+Each macro brings about 210 signal pins to its inner edge, and the collector
+mux sits among them, where pin access is tightest. A band of low placement
+density in front of each macro's pins keeps room for hold buffers, and the
+macro halos and the centre column's width are set from a placement trial
+before the outline is frozen.
+
+Shuffle unit
+------------
+
+The shuffle unit is a square at 50% utilization with no macros. Its 1,040
+exchange pins are on its south edge, slices 0 and 1 in the west half and
+slices 2 and 3 in the east half, with ``op_``, clock, reset and scan pins on
+the north edge.
+
+Sizes
+-----
+
+The sizes below are first estimates, derived from the planned cell counts and
+the macro's LEF. They will be recomputed from the first placement, and the
+partitions' floorplan scripts compute their outlines from the synthesized
+area in the same way. Each level has a 2.16 um margin between its core and its outline.
+
+The slice's height is set by its macro columns: four macros of 33.6 um, three
+gaps of 6.48 um between them and 10.8 um at each end for the port registers,
+which is 175 um. Its 21,000 cells are about 2,700 um2 and its eight macros
+2,247 um2, so at 51% utilization the core is 4,947 / 0.51 / 175 = 55.4 um
+wide, about 56 um with the tap cells. The centre column between the two macro
+columns and their halos is then about 37 um wide.
+
+The shuffle unit's 22,000 cells are about 2,500 um2, so at 50% its core is a
+square of about 71 um.
+
+The top's width is four slice outlines, three 12 um channels and the two
+margins, 4 x 60.3 + 3 x 12 + 2 x 2.16 = 282 um. Its height follows from the
+keep-out. The keep-out's south edge is at ``2H/3 - 15`` um, and it must lie at
+least 15 um above the slices' north edge. With a south strip of about 10 um
+(about 2,700 flops of operand queue and load-return register, with their
+muxes, at about 60%), the slices reach 10 + 179.3 = 189.3 um, so
+``H >= 1.5 x (189.3 + 15 + 15) = 328.9`` um, and we take 330 um. The aspect
+is then 330 / 282 = 1.17, within the required 1.0 to 1.3. The keep-out
+spans 201.5 to 221.5 um in x and 205 to 235 um in y, and the corridor is
+15.7 um tall. The height does not depend on the slices' width, so the aspect stays in
+range for slice cores from 49 to 68 um wide, that is for slice cell areas
+from about 2,100 to 3,800 um2. A wider slice would need a taller die, which
+only widens the corridor.
+
+.. list-table:: Planned outlines (first estimates, to be recomputed from the first placement)
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Outline (um)
+     - Basis
+   * - Lane slice
+     - 56 x 175
+     - 60.3 x 179.3
+     - (2,700 + 2,247) um2 at 51%, height from the macro columns
+   * - Shuffle unit
+     - 71 x 71
+     - 75 x 75
+     - 2,500 um2 at 50%, square
+   * - Top
+     - 278 x 326
+     - 282 x 330
+     - four slices and three channels wide, height from the keep-out and corridor
+
+The band above the slices is about 141 um tall and holds little logic apart
+from the issue block, the spine flops and the shuffle unit. Its low
+utilization is the cost of the keep-out's position, and the floorplan report
+states it.
+
+Exchange pins and tracks
+------------------------
+
+A slice's north edge carries about 380 pins (99 ``op_`` inputs, 260 exchange
+wires, clock, reset and scan) over 60 um, where M3 and M5 offer about 1,670
+and 1,250 tracks. Its south edge carries about 300 (142 load-return inputs,
+12 report outputs and 144 operand outputs). The shuffle unit's south edge
+carries its 1,040 exchange pins over 75 um, against about 2,080 M3 and 1,560
+M5 tracks, so even with pins on every second track it is under 60% full.
+
+Power
+=====
+
+The partitions use M1 and M2 rails and M5/M6 straps, with their supply pins
+on the M6 straps. M5 runs over the macros and meets their M4 supply bars.
+The top adds an M8/M9 mesh over the whole die, joined down to the partitions'
+M6 straps and to its own M5/M6 straps by M7 via stacks. M8 and M9 carry power
+only. Static IR drop is at most 2.5% per rail end to end, shared as 1.5% in
+the top and 1.0% in each partition, because the drops of the levels add. Each
+macro is counted at 1.5 mW, which is 12 mW of macro power per slice and 48 mW
+for the block.
+
+Timing budgets
+==============
+
+Every mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF with
+minimum RC, with 5% OCV on cells and nets and 10% on the macros, whose
+Liberty view is typical only. Setup uncertainty is 25 ps and hold uncertainty
+8 ps.
+
+The macro's 218 ps read becomes 240 ps with its derate. From RD to OC that
+leaves 909 - 240 - 25 = 644 ps before the capturing flop's setup, so about
+600 ps for the wire and the six-way collector mux. The same budget covers the
+bank-to-north-edge path of the shuffle source and the bank-to-south-edge path
+of the operand port.
+
+Every partition port runs between flops and gets 70% of the period outside
+the partition (636 ps). Each end keeps 273 ps inside its partition, and the
+top's route between two partitions gets the remaining 364 ps. The top's own
+port budgets are those of the interface specification: 360 ps on the issue
+port, 450 ps on the load-return port, 410 ps on the operand port and 800 ps
+against ``axi_clk`` on the AXI4-Lite port.
+
+The top's clock tree is balanced against the insertion delay that each
+partition's timing view reports, so the port registers of the partitions and
+the spine flops are clocked together. The first placed timing at SS, with
+scan flops, clock gates, OCV and uncertainty in, must be within 5% of the
+period (45 ps) before routing starts, and long paths are fixed in the RTL.
+Sign-off times the top against the partitions' Liberty views, so a project
+script also times the whole hierarchy flat, from each partition's netlist and
+parasitics.
+
+Final revision
+==============
+
+The final RTL drop adds divergent-warp compaction. It follows the lane-pair
+folding and lane shifting of the reference slides "Origami: Folding Warps for
+Energy Efficient GPUs" (the slides on folding granularity and on lane
+shifting). Threads move in pairs, because a lane pair is what one macro of a
+bank delivers and pair moves keep the wiring short. A warp has four thread
+pairs in each slice, positions 0-1 and 2-3 of each half. When, in every
+slice, at most two of these pairs hold an active thread, the active pairs are
+shifted toward the low lane pairs and the warp runs in one pass
+(``op_pass`` = 2). The results shift back before the bank write. For example,
+a slice with active threads ``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` runs pair
+0 of half 0 on lanes 0-1 and pair 0 of half 1 on lanes 2-3. A slice with
+threads ``8s`` and ``8s+2`` active already uses both lane pairs in half 0, so
+if any thread of its half 1 is active the warp keeps two passes. The shifter sits in each slice between the
+collectors and the lanes.
+
+A compacted pass reads both halves of each source in one cycle, so it needs
+four different banks. Two sources whose register numbers differ by an odd
+amount give exactly that, because their halves land in banks ``x``, ``x+2``,
+``x+1`` and ``x+3`` (mod 4). Sources r0 and r2, for instance, would need banks 0, 2, 2
+and 0. Compaction therefore applies only to ops with at most two sources an
+odd distance apart, and the scheduler decides before issue. Three-source dot
+products always keep two passes. For the ops that do compact, the issue
+interval halves to one cycle, and the testbench is to show this on
+two-source ops without bank conflicts. That result has not been measured yet,
+because the final revision is not built.
+
+With compacted ops starting every cycle, a bank pair can take a pipeline write
+at every edge, so a bank's write port is no longer free once in any three
+edges, and queued load returns can wait for as long as such a stream lasts.
+The final revision's scheduler must therefore start no two compacted ops in a
+row that write a bank whose load-return queue is not empty, which it can see
+from its credits.
+
+The base revision is built so that compaction needs no new pin and no
+floorplan change. The ``op_`` bus already carries the 32-bit active mask and a
+pass code for a compacted pass, and the bank mapping already puts the halves
+of a register two banks apart. Outlines, pin positions, macro placement,
+keep-out and power grid are frozen at base sign-off. Compaction adds about 8%
+of the block's logic, about 9,300 cells, nearly all in the slices'
+collector-to-lane path. At about 2,300 cells a slice, the slice's utilization
+rises from 51% to about 54%. The final revision is a patch applied to a copy
+of the frozen design, built with the same scripts and signed off with its own
+configuration, and a project script checks that its outlines, pins and
+macros match the base.
