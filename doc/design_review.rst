@@ -1,0 +1,155 @@
+=========================
+Cabrera-EXU design review
+=========================
+
+The plan was reviewed in one round before any design work, by three reviewers
+who had no part in it and were given only the requirements and the plan. Each
+hunted one kind of failure (ordinary operation, limits with errors and mode
+changes, or the budgets), worked concrete cases through the plan step by step
+and reported only faults shown by a failing case. The plan was then fixed as
+the table states.
+
+The last column names the test or run that covers each finding. It names the
+check, not a result, and results are kept in the run records.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Warp 2 issues ``ld r5, [r1]``, then ``add r5, r6, r7``, whose sources are
+       clear. The load returns 150 cycles later and overwrites the add's result.
+       Two loads to one register fail the same way.
+     - High
+     - An op starts only when its sources and its destination are clear.
+     - The hazards run
+   * - R2
+     - With every partition port registered, pass 1 reached the shuffle's
+       source registers at RD+4, so the last write slipped to RD+8 and the
+       spare spine stage broke the 8-cycle bound. Write slots were reserved one
+       cycle early.
+     - High
+     - The slice loads its ``shf_src`` register straight from the bank outputs,
+       so the last write is at RD+7, and reservations follow the schedule
+       register by register.
+     - The shuffle latency checker, the shuffle run, and placed timing of the
+       bank-to-north-edge path
+   * - R3
+     - A store's four beats leave in cycles 4 to 7. The LSU drops ready in cycle
+       5, the next op already owns the collector in cycle 6, and the last beat
+       is lost.
+     - High
+     - An output queue in the top's south strip, popped directly by
+       ``lsu_op_ready``. Memory ops issue only when it has room for all their
+       beats.
+     - The memory run
+   * - R4
+     - Warp 5's load misses for 200 cycles and its next two ops fill its
+       buffer. A single registered ready must then fall for every warp, and the
+       lanes idle for about 170 cycles.
+     - High
+     - ``issue_ready[7:0]``, one flop per warp.
+     - The stall_one_warp run
+   * - R5
+     - Clock gates opened only on ``scan_en``, so gated flops saw no edge in
+       reset and came out unknown. The top's ready flops also left reset before
+       the partitions, so a load-return beat could enter a slice still in reset.
+     - Medium
+     - Reset opens every clock gate, and a sequencer releases the partitions
+       first and the top's ports 8 cycles later. STATUS.core_ready shows the
+       core's state.
+     - The four-state reset simulation and the resets run
+   * - R6
+     - In the final revision a compacted warp reads both halves of each source
+       in one cycle. Sources r0 and r2 need banks 0, 2, 2 and 0, so the op takes
+       two cycles, and a three-source dot product needs six rows from four
+       banks.
+     - Medium
+     - Compaction only for ops with at most two sources an odd distance apart.
+       Others keep two passes, decided before issue.
+     - The final revision's measured result (not yet built)
+   * - R7
+     - Shuffle A forms its second pass at RD+5 from its 32 sources while shuffle
+       B, started two cycles later, loads its first pass into the same registers
+       at RD+4.
+     - Low
+     - The shuffle's source stage holds two sets of 32 sources, used in turn.
+     - The shuffle run
+   * - R8
+     - At 260 x 300 um the keep-out's bottom is at 185 um and the slices' top at
+       about 177 um. The 8 um slot holds about 300 tracks, and slice 3's
+       exchange alone needs 256.
+     - Low
+     - A corridor at least 15 um tall between the slices and the keep-out. The
+       first top placement decides between it and the route above the keep-out.
+     - The top's first global route, recorded in runs/
+
+Findings on the refined design
+==============================
+
+We then worked the same kinds of cases through the refined micro-architecture
+(cycle timing by edge, the load-return queues, the AXI4-Lite behaviour and the
+floorplan sizes) and found four more faults, each shown by a failing case. The
+Cabrera-EXU specification and interface specification state the fixes.
+
+.. list-table:: Findings on the refined design
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R9
+     - Load returns for r4 and r5 of warp 0, half 0 (banks 0 and 1) are accepted
+       at edges A and A+1. A pass-1 write of r2 of warp 0 takes bank 0 at A+3,
+       so both queue heads are free at A+4. If a slice writes both, the single
+       ``ld_ret_done`` port reports only one. The other destination never
+       clears and its credit never returns, so the warp hangs, and after four
+       such losses ``ld_ret_ready`` stays low.
+     - High
+     - A slice writes at most one load-return entry per edge, chosen in turn
+       among the banks whose write port is free, so every write has its report.
+     - The memory run, with back-to-back load returns to different banks
+       during lane-op traffic
+   * - R10
+     - A write to WARP_ENABLE is accepted and ``axil_bvalid`` rises with OKAY.
+       The master holds ``axil_bready`` low, as it may, and ``rst_n`` falls. A
+       rule that every accepted transfer completes with SLVERR when the core
+       enters reset would change ``axil_bresp`` while ``axil_bvalid`` is high,
+       which the protocol forbids. No slave can meet both, because the
+       master decides how long ready stays low.
+     - Medium
+     - The response is decided at the handshake edge from STATUS.core_ready and
+       never changes once presented. The reset then returns the register to
+       its reset value.
+     - The resets run, with a core reset while a response is held
+   * - R11
+     - In the final revision, warps 0, 2, 4 and 6 stream compacted ADDs with
+       mask 0x33333333 into registers that map both halves to banks 0 and 2
+       (r0, r4 and up for warps 0 and 4, r2, r6 and up for warps 2 and 6).
+       With 32 such destinations one op starts every cycle, and banks 0 and 2
+       are written at every edge. A load return for r3 of warp 1, half 0, waits
+       as long as the stream lasts, and once bank 0's credits are gone
+       ``ld_ret_ready`` stays low for every warp.
+     - Medium
+     - The final revision's scheduler starts no two compacted ops in a row that
+       write a bank whose load-return queue is not empty.
+     - A final-revision run of compacted ops with load returns to the same
+       banks (not yet built)
+   * - R12
+     - The first-cut die of 260 x 315 um puts the keep-out's bottom at 195 um.
+       The south strip's operand queue and load-return register are about 2,700
+       scan flops, a strip of at least 6 um at 60%, so the slices' top is at
+       181 um or more and the corridor is under 14 um, short of 15 um. The
+       partitions' 2.16 um margins shorten it further.
+     - Low
+     - Die height derived from the corridor rule with the south strip and the
+       margins, about 330 um for an aspect of 1.17.
+     - The top's floorplan report and first global route, recorded in runs/
