@@ -1,0 +1,159 @@
+=============================
+Cabrera-EXU integration notes
+=============================
+
+Cabrera-EXU is delivered as one hard block, ``cabrera_exu``, with its two
+partitions (``exu_slice`` four times and ``exu_shuffle`` once) inside it. The
+chip sees a rectangle with its signal pins on the west and south edges, a
+supply mesh on M8 and M9, and a keep-out for the core's droop detector and
+thermal sensor. These notes give what the chip must provide and what it can
+rely on. Port behaviour is specified in the Cabrera-EXU interface
+specification, and the planned outline in the Cabrera-EXU specification
+(section Floorplan).
+
+Clocks
+======
+
+==========  ========  =========  ================================================
+Pin         Period    Shift      Source
+==========  ========  =========  ================================================
+clk         909 ps    10 ns      Core clock
+axi_clk     1818 ps   10 ns      ``clk`` divided by 2 outside the block
+==========  ========  =========  ================================================
+
+The divider sits in the chip, not in the block. Every rising edge of
+``axi_clk`` must coincide with a rising edge of ``clk`` at the block's pins.
+The block times the paths between the two domains as synchronous paths with
+these edges coincident, and it has no synchronizer between them. The chip's
+clock tree must therefore deliver both pins from one balanced tree, with
+their common edges aligned to within the block's hold uncertainty of 8 ps. A
+larger skew must be passed to the block owner, who adds it to the
+inter-clock uncertainty and re-times the block.
+
+The block does not need to know which ``clk`` edge is aligned with
+``axi_clk``, so the divider may start in either phase after power-up or a
+chip reset. In shift mode both pins run at 10 ns, and their chains are
+separate, so their relative phase does not matter there.
+
+Both clocks must run while their resets are held, because the block's flops
+reset synchronously and each reset passes through a two-flop synchronizer.
+
+Resets
+======
+
+``rst_n`` resets the core domain (everything on ``clk``, partitions included)
+and ``axi_rst_n`` the AXI domain. Both are active low and may be asserted and
+released at any time relative to their clock, because each passes through a
+synchronizer in its own domain. Each must stay low for at least 16 cycles of
+its own clock.
+
+The two resets need no order between them, and each may be used alone. While
+the core domain is in reset the AXI4-Lite port keeps working and answers
+core-domain registers with SLVERR. While the AXI domain alone is in reset the
+core keeps executing. After ``rst_n`` rises, the block releases its
+partitions first and opens its ports about a dozen ``clk`` cycles after the
+pin rises. The front end should wait for ``issue_ready`` and the LSU for
+``ld_ret_ready``, or software can poll STATUS.core_ready.
+
+A core reset discards every op, operand beat and load return in flight, and
+the register file comes out undefined. The load-store unit must therefore be
+reset together with the core, or it may wait for returns that never come,
+send beats for loads that no longer exist, or hold half of a store. In the
+same way the AXI4-Lite master must be reset together with ``axi_rst_n``,
+because an AXI reset drops any outstanding transfer without a response.
+
+Port timing budgets
+===================
+
+Each budget is the share of the period outside the block, and applies as the
+input delay or output delay against the clock named. Every input is assumed
+to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 4 fF.
+
+================================  ========  ============  =============
+Ports                             Clock     Input delay   Output delay
+================================  ========  ============  =============
+``issue_*``                       clk       360 ps        360 ps
+``ld_ret_*``                      clk       450 ps        450 ps
+``lsu_op_*``                      clk       410 ps        410 ps
+``axil_*``                        axi_clk   800 ps        800 ps
+``scan_in``, ``scan_out``         shift     4 ns          4 ns
+================================  ========  ============  =============
+
+The two resets are asynchronous and carry no budget. ``scan_en`` is held at 0
+in functional mode and at 1 in shift mode, and is not timed in either. Every
+ready output comes from a flop and every ready input lands in one, so no path
+runs combinationally from an input pin to an output pin.
+
+The clocks, resets, issue, AXI4-Lite and scan pins are on the west edge. The
+load-return and operand ports are on the south edge, and slice ``s``'s share
+of each data bus (bits ``128s`` to ``128s+127``) and mask (bits ``4s`` to
+``4s+3``) lies directly below that slice, so the LSU's wiring to each share
+stays short. The exact pin positions are in the LEF view.
+
+Scan
+====
+
+The block is fully scanned. In shift mode ``scan_en`` is 1 and both clocks
+run at 10 ns. Each chain stays inside one level and one clock domain and has
+about 500 flops.
+
+=============  ==========  =====================================
+Bits           Chains      Level and clock domain
+=============  ==========  =====================================
+9:0            10          ``u_slice0``, clk
+19:10          10          ``u_slice1``, clk
+29:20          10          ``u_slice2``, clk
+39:30          10          ``u_slice3``, clk
+45:40          6           ``u_shuffle``, clk
+56:46          11          Top, clk
+57             1           Top, axi_clk
+=============  ==========  =====================================
+
+Bit ``n`` of ``scan_in`` and bit ``n`` of ``scan_out`` are the two ends of
+one chain.
+
+Power
+=====
+
+The block's supply pins are the VDD and VSS straps of its M8/M9 mesh, which
+covers the whole die and carries power only. Static IR drop inside the block
+is held to 2.5% per rail from those pins down to the cells, shared as 1.5% in
+the top and 1.0% in each partition. The chip's own drop up to the pins is
+outside that share and must be budgeted by the chip. For the grid, each of
+the 32 register-file macros is counted at 1.5 mW, 48 mW in all. The logic's
+power will come from the activity of the sustained workload run and has not
+been estimated yet.
+
+Because the block uses every metal layer up to M9, with M8 and M9 for its
+own supply, chip-level signals must not be routed across it.
+
+Keep-out
+========
+
+A 20 x 30 um keep-out is reserved for the core's droop detector and thermal
+sensor. Its centre lies a quarter of the die width from the east edge and a
+third of the height from the north edge, where the GPU's sensor grid expects
+it. Inside it the block places no cells and routes nothing on M1 to M6, supply
+rails included. Only block signals on M7 and the M8/M9 supply mesh cross it.
+The chip places the sensor there. With the planned outline of about
+282 x 330 um it spans about 201.5 to 221.5 um in x and 205 to 235 um in y from
+the south-west corner, and the LEF view gives the final coordinates.
+
+Hand-off views
+==============
+
+=========  ===============================================================
+View       Content
+=========  ===============================================================
+GDS        Layout of the top with both partitions merged in
+LEF        Abstract of the top: outline, pins, obstructions and the keep-out
+Liberty    Timing model of the top at SS (0.63 V, 100 C) and FF, per mode
+Netlist    Gate-level Verilog of the top and of each partition
+SPEF       Parasitics of the top and of each partition
+SDC        Constraints of the top for functional and shift mode
+=========  ===============================================================
+
+``make handoff`` builds these views from the routed databases of every level.
+Until the block is signed off at every level, they come from the best routed
+database, and the README states the sign-off status. No view has been handed
+off yet.
