@@ -1,4 +1,4 @@
-// Integer SIMT execution path: issue, scoreboard, spine and registers around four lane slices and the shuffle unit
+// Execution-path top: issue, scoreboard, spine and registers around the slices and the shuffle unit
 module cabrera_exu (
   input  logic         clk,
   input  logic         axi_clk,
