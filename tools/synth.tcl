@@ -46,8 +46,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $env(SDC)
 
-# Instantiated clock gates stay, open ones included
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+# Clock gates of the wrapper stay, open ones included
+set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
@@ -59,4 +59,3 @@ report_results > $reports/1_synth_results.rpt
 report_cell_usage > $reports/1_synth_cells.rpt
 report_design_area > $reports/1_synth_area.rpt
 report_checks -path_delay max -group_path_count 20 > $reports/1_synth_paths.rpt
-write_cell_counts -netlist $out/1_synth.v -top $top $reports/1_synth_counts.rpt
