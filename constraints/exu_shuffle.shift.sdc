@@ -31,8 +31,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports
 # They keep their functional budget, as the top's registers behind them are the same.
-set data_inputs [remove_from_collection [all_inputs] [get_ports {clk scan_en scan_in*}]]
-set data_outputs [remove_from_collection [all_outputs] [get_ports scan_out*]]
+set data_inputs [get_ports -filter "direction == input" {rst_n op_* shf_src*}]
+set data_outputs [get_ports -filter "direction == output" shf_dst*]
 set_input_delay {*}$outside -max 636 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 636 $data_outputs
