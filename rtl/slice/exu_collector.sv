@@ -1,29 +1,26 @@
 // Operand collectors of the slice.
 // Every command selects one row per source from the four bank outputs, and the rows that
 // the command reads are captured into the collector it names. Two collectors alternate
-// pass by pass, so one fills while the lanes take their operands from the other.
-// The selected rows also leave for the shuffle and operand ports without waiting here.
+// pass by pass, so one fills while the lanes take their operands from the other, and
+// each lane picks its collector itself. The selected rows also leave for the shuffle
+// and operand ports without waiting here.
 module exu_collector (
-  input  logic             clk,
+  input  logic              clk,
   input  logic [3:0][127:0] bank_rows,
-  input  logic [1:0]       bank_a,
-  input  logic [1:0]       bank_b,
-  input  logic [1:0]       bank_c,
-  input  logic             capture_valid,
-  input  logic [2:0]       capture,
-  input  logic             capture_collector,
-  input  logic             lane_collector,
-  output logic [127:0]     row_a,
-  output logic [127:0]     row_b,
-  output logic [127:0]     operand_a,
-  output logic [127:0]     operand_b,
-  output logic [127:0]     operand_c
+  input  logic [1:0]        bank_a,
+  input  logic [1:0]        bank_b,
+  input  logic [1:0]        bank_c,
+  input  logic              capture_valid,
+  input  logic [2:0]        capture,
+  input  logic              capture_collector,
+  output logic [127:0]      row_a,
+  output logic [127:0]      row_b,
+  output logic [1:0][127:0] collected_a,
+  output logic [1:0][127:0] collected_b,
+  output logic [1:0][127:0] collected_c
 );
 
-  logic [127:0]      row_c;
-  logic [1:0][127:0] collected_a;
-  logic [1:0][127:0] collected_b;
-  logic [1:0][127:0] collected_c;
+  logic [127:0] row_c;
 
   // Bank select
   assign row_a = bank_rows[bank_a];
@@ -45,10 +42,5 @@ module exu_collector (
         collected_c[index] <= row_c;
     end
   end
-
-  // Lane operands
-  assign operand_a = collected_a[lane_collector];
-  assign operand_b = collected_b[lane_collector];
-  assign operand_c = collected_c[lane_collector];
 
 endmodule

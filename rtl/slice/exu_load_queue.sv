@@ -2,6 +2,7 @@
 module exu_load_queue (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         arrival,
   input  logic         push,
   input  logic [4:0]   push_register,
   input  logic [2:0]   push_warp,
@@ -22,6 +23,7 @@ module exu_load_queue (
   logic [1:0]              write_pointer;
   logic [1:0]              read_pointer;
   logic [2:0]              count;
+  logic                    room;
   logic [DEPTH-1:0][4:0]   entry_register;
   logic [DEPTH-1:0][2:0]   entry_warp;
   logic [DEPTH-1:0]        entry_pass;
@@ -44,8 +46,13 @@ module exu_load_queue (
   end
 
   // Entries
+  // Every arriving beat is written into the free entry of each queue with room, so the
+  // wide load enables need not wait for the bank decode. Only the queue of the beat's
+  // bank moves its write pointer past the entry and so keeps it.
+  assign room = count != 3'd4;
+
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (arrival && room) begin
       entry_register[write_pointer] <= push_register;
       entry_warp[write_pointer]     <= push_warp;
       entry_pass[write_pointer]     <= push_pass;

@@ -131,25 +131,33 @@ module exu_slice (
   logic         rd_load;
   logic         rd_store;
   logic         rd_memory;
+  logic         rd_alu;
+  logic         rd_dot;
+  logic         rd_imm_for_a;
+  logic         rd_imm_for_b;
+  logic         rd_subtract;
+  logic [7:0]   rd_result_select;
 
   // Bank outputs and selected rows
   logic [3:0][127:0] bank_rows;
   logic [127:0] selected_a;
   logic [127:0] selected_b;
-  logic [127:0] operand_a;
-  logic [127:0] operand_b;
-  logic [127:0] operand_c;
+  logic [1:0][127:0] collected_a;
+  logic [1:0][127:0] collected_b;
+  logic [1:0][127:0] collected_c;
 
   // OC stage, pass of the lanes
   logic         oc_valid;
   logic         oc_lane;
-  logic [3:0]   oc_opcode;
   logic [31:0]  oc_imm;
-  logic         oc_imm_for_a;
-  logic         oc_imm_for_b;
-  logic         oc_dot;
   logic         oc_dot_signed;
-  logic         oc_collector;
+  logic [3:0][2:0] oc_select_a;
+  logic [3:0][2:0] oc_select_b;
+  logic [3:0][1:0] oc_select_dot;
+  logic [3:0]   oc_subtract;
+  logic [3:0]   oc_shift_left;
+  logic [3:0]   oc_shift_arithmetic;
+  logic [3:0][7:0] oc_result_select;
   logic [3:0]   oc_threads;
   logic [1:0]   oc_bank;
   logic [6:0]   oc_row;
@@ -346,6 +354,31 @@ module exu_slice (
   assign rd_load    = rd_opcode == OP_LD;
   assign rd_store   = rd_opcode == OP_ST;
   assign rd_memory  = rd_load | rd_store;
+  assign rd_alu     = rd_opcode <= OP_MOV;
+  assign rd_dot     = (rd_opcode == OP_DOT4) | (rd_opcode == OP_DOT4U);
+
+  assign rd_imm_for_a = rd_use_imm & (rd_opcode == OP_MOV);
+  assign rd_imm_for_b = rd_use_imm & (rd_opcode < OP_MOV);
+  assign rd_subtract  = (rd_opcode == OP_SUB) | (rd_opcode == OP_MIN) | (rd_opcode == OP_MAX);
+
+  // ALU result select
+  always_comb begin
+    rd_result_select = 8'd0;
+    case (rd_opcode)
+      OP_ADD:  rd_result_select[0] = 1'b1;
+      OP_SUB:  rd_result_select[0] = 1'b1;
+      OP_AND:  rd_result_select[1] = 1'b1;
+      OP_OR:   rd_result_select[2] = 1'b1;
+      OP_XOR:  rd_result_select[3] = 1'b1;
+      OP_SHL:  rd_result_select[4] = 1'b1;
+      OP_SHR:  rd_result_select[4] = 1'b1;
+      OP_SRA:  rd_result_select[4] = 1'b1;
+      OP_MIN:  rd_result_select[5] = 1'b1;
+      OP_MAX:  rd_result_select[6] = 1'b1;
+      OP_MOV:  rd_result_select[7] = 1'b1;
+      default: rd_result_select = 8'd0;
+    endcase
+  end
 
   // Operand collectors
   exu_collector u_collector (
@@ -357,12 +390,11 @@ module exu_slice (
     .capture_valid     (rd_valid),
     .capture           (rd_capture),
     .capture_collector (rd_collector),
-    .lane_collector    (oc_collector),
     .row_a             (selected_a),
     .row_b             (selected_b),
-    .operand_a         (operand_a),
-    .operand_b         (operand_b),
-    .operand_c         (operand_c)
+    .collected_a       (collected_a),
+    .collected_b       (collected_b),
+    .collected_c       (collected_c)
   );
 
   // Shuffle source port register
@@ -418,16 +450,39 @@ module exu_slice (
 
   always_ff @(posedge core_clk) begin
     oc_lane       <= rd_lane_op;
-    oc_opcode     <= rd_opcode;
     oc_imm        <= rd_imm;
-    oc_imm_for_a  <= rd_use_imm & (rd_opcode == OP_MOV);
-    oc_imm_for_b  <= rd_use_imm & (rd_opcode < OP_MOV);
-    oc_dot        <= (rd_opcode == OP_DOT4) | (rd_opcode == OP_DOT4U);
     oc_dot_signed <= rd_opcode == OP_DOT4;
-    oc_collector  <= rd_collector;
     oc_threads    <= rd_threads;
     oc_bank       <= bank_of(rd_dst, rd_warp, rd_half);
     oc_row        <= row_of(rd_dst, rd_warp);
+  end
+
+  // Lane controls
+  // Each lane gets its own one-hot selects and ALU controls, cleared when its thread is
+  // inactive, so the collector-to-lane path starts with one AND-OR level, the ALU needs
+  // no decode, and idle lanes see no toggles.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_control
+    logic active;
+    logic use_0;
+    logic use_1;
+
+    assign active = rd_threads[lane];
+    assign use_0  = active & !rd_collector;
+    assign use_1  = active & rd_collector;
+
+    always_ff @(posedge core_clk) begin
+      oc_select_a[lane]         <= {active & rd_alu & rd_imm_for_a,
+                                    use_1 & rd_alu & !rd_imm_for_a,
+                                    use_0 & rd_alu & !rd_imm_for_a};
+      oc_select_b[lane]         <= {active & rd_alu & rd_imm_for_b,
+                                    use_1 & rd_alu & !rd_imm_for_b,
+                                    use_0 & rd_alu & !rd_imm_for_b};
+      oc_select_dot[lane]       <= {use_1 & rd_dot, use_0 & rd_dot};
+      oc_subtract[lane]         <= active & rd_subtract;
+      oc_shift_left[lane]       <= active & (rd_opcode == OP_SHL);
+      oc_shift_arithmetic[lane] <= active & (rd_opcode == OP_SRA);
+      oc_result_select[lane]    <= {8{active}} & rd_result_select;
+    end
   end
 
   // Lanes
@@ -445,17 +500,20 @@ module exu_slice (
     );
 
     exu_lane u_lane (
-      .clk        (lane_clk[lane]),
-      .opcode     (oc_opcode),
-      .imm_for_a  (oc_imm_for_a),
-      .imm_for_b  (oc_imm_for_b),
-      .dot_enable (oc_dot),
-      .dot_signed (oc_dot_signed),
-      .imm        (oc_imm),
-      .source_a   (operand_a[32*lane +: 32]),
-      .source_b   (operand_b[32*lane +: 32]),
-      .source_c   (operand_c[32*lane +: 32]),
-      .result     (lane_result[lane])
+      .clk              (lane_clk[lane]),
+      .subtract         (oc_subtract[lane]),
+      .shift_left       (oc_shift_left[lane]),
+      .shift_arithmetic (oc_shift_arithmetic[lane]),
+      .result_select    (oc_result_select[lane]),
+      .imm              (oc_imm),
+      .select_dot       (oc_select_dot[lane]),
+      .select_a         (oc_select_a[lane]),
+      .select_b         (oc_select_b[lane]),
+      .dot_signed       (oc_dot_signed),
+      .collected_a      ({collected_a[1][32*lane +: 32], collected_a[0][32*lane +: 32]}),
+      .collected_b      ({collected_b[1][32*lane +: 32], collected_b[0][32*lane +: 32]}),
+      .collected_c      ({collected_c[1][32*lane +: 32], collected_c[0][32*lane +: 32]}),
+      .result           (lane_result[lane])
     );
   end
 
@@ -506,6 +564,7 @@ module exu_slice (
     exu_load_queue u_queue (
       .clk           (core_clk),
       .reset_n       (reset_n_q),
+      .arrival       (ld_ret_valid_q),
       .push          (load_push[bank]),
       .push_register (ld_ret_reg_q),
       .push_warp     (ld_ret_warp_q),
