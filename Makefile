@@ -77,7 +77,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 
 # Floorplan, power grid, pins and scan flops
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v constraints/$(1).func.sdc $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/settings/$(1).tcl \
+    flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/port_registers.tcl \
+    flow/settings/$(1).tcl \
     $(wildcard flow/macros_$(1).tcl) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(MACROS_$(1)))
 

@@ -82,6 +82,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/power_grid.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl
+source flow/port_registers.tcl
 
 # Legality of macros
 set core_box [$block getCoreArea]

@@ -6,4 +6,5 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $env(RESULTS)/$stage.def
-save_image -resolution 0.1 $env(RESULTS)/$stage.png
+
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(RESULTS)/$stage.png

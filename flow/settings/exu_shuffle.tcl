@@ -25,6 +25,9 @@ set pin_groups {
   {bottom 0.5 1.0 {shf_src2_* shf_dst2_* shf_src3_* shf_dst3_*}}
 }
 
+# Port registers stay within this distance of their pin edge
+set port_band 6.48
+
 # Scan
 set scan_chains {{clk 0 6}}
 set scan_keep {}

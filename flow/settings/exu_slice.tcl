@@ -33,6 +33,9 @@ set pin_groups {
   {bottom 0.0 1.0 {ld_ret_* lsu_op_*}}
 }
 
+# Port registers stay within this distance of their pin edge
+set port_band 6.48
+
 # Scan
 set scan_chains {{clk 0 10}}
 set scan_keep {}
