@@ -35,6 +35,7 @@ MACROS_exu_slice := fakeregfile_128x64
 MACROS_exu_shuffle :=
 MACROS_cabrera_exu :=
 BLACKBOXES_cabrera_exu := exu_slice exu_shuffle
+BLOCKS_cabrera_exu := exu_slice exu_shuffle
 
 # Layout scripts that every stage reads
 FLOW_COMMON := flow/platform.tcl
@@ -52,17 +53,18 @@ DESIGN=$(1) RESULTS=$(abspath $(BUILD)/$(1)) REPORTS=$(abspath $(BUILD)/$(1)/rep
 LEVEL_SETTINGS=flow/settings/$(1).tcl MACROS="$(MACROS_$(1))" \
 MACRO_LEFS="$(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)" \
 MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
+BLOCK_LEFS="$(foreach b,$(BLOCKS_$(1)),$(abspath $(BUILD)/$(b)/$(b).lef))" \
 BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_$(1))"
 endef
 
 .PHONY: all partitions ci-flow eqcheck-slice clean FORCE
-all: $(foreach level,$(PARTITIONS),timing-$(level)) synth-cabrera_exu
+all: $(foreach level,$(PARTITIONS),timing-$(level)) floorplan-cabrera_exu
 partitions: $(foreach level,$(PARTITIONS),timing-$(level))
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
-floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.png
 place-$(1): $(BUILD)/$(1)/3_place.odb
 timing-$(1): $(BUILD)/$(1)/reports/3_place_timing.rpt $(BUILD)/$(1)/3_place.png
 
@@ -79,7 +81,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v constraints/$(1).func.sdc $(FLOW_COMMON) \
     flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/port_registers.tcl \
     flow/settings/$(1).tcl \
-    $(wildcard flow/macros_$(1).tcl) tools/tools.mk FORCE
+    $(wildcard flow/macros_$(1).tcl flow/outline_$(1).tcl flow/power_grid_$(1).tcl) \
+    $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b).lef) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(MACROS_$(1)))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
@@ -96,7 +99,8 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc \
 	  $(PNR) flow/place.tcl > $(BUILD)/$(1)/logs/3_place.log 2>&1
 
-$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb ;
+$(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
+$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/3_place.odb ;
 
 # Placed timing at SS with estimated parasitics
 $(BUILD)/$(1)/reports/3_place_timing.rpt: $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
@@ -104,10 +108,10 @@ $(BUILD)/$(1)/reports/3_place_timing.rpt: $(BUILD)/$(1)/3_place.odb constraints/
 	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc STAGE=3_place \
 	  $(PNR) flow/report_timing.tcl > $(BUILD)/$(1)/logs/3_place_timing.log 2>&1
 
-# Layout picture, drawn by OpenROAD from the DEF
-$(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def flow/picture.tcl
-	$(call level_env,$(1)) STAGE=3_place QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/3_place_picture.log 2>&1
+# Layout pictures, drawn by OpenROAD from the DEF
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
+	$(call level_env,$(1)) STAGE=$$* QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/$$*_picture.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -37,7 +37,12 @@ set row_height 0.27
 set site_width 0.054
 set grid_x 0.432
 set grid_y 2.16
-if {[info exists macro_rows]} {
+
+# The margin is a whole number of rows, sites and M4/M5 tracks, so macros and pins stay on the grids.
+set margin 2.16
+if {[file exists flow/outline_$level.tcl]} {
+  source flow/outline_$level.tcl
+} elseif {[info exists macro_rows]} {
   # Tall outline: the height holds the macro columns, and the width gives the utilization.
   set macro_master [$db findMaster $macro_name]
   set height [expr {$macro_rows * [um [$macro_master getHeight]] + ($macro_rows - 1) * $macro_gap + 2 * $macro_edge_margin}]
@@ -60,8 +65,6 @@ if {[info exists macro_rows]} {
 set width [expr {round($width / $grid_x) * $grid_x}]
 set height [expr {round($height / $grid_y) * $grid_y}]
 
-# The margin is a whole number of rows, sites and M4/M5 tracks, so macros and pins stay on the grids.
-set margin 2.16
 set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set die [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
@@ -79,7 +82,11 @@ if {[file exists flow/macros_$level.tcl]} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source flow/power_grid.tcl
+if {[file exists flow/power_grid_$level.tcl]} {
+  source flow/power_grid_$level.tcl
+} else {
+  source flow/power_grid.tcl
+}
 source flow/pins.tcl
 source flow/scan_swap.tcl
 source flow/port_registers.tcl
@@ -122,3 +129,4 @@ puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_ar
 close $report
 
 write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

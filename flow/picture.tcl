@@ -2,7 +2,7 @@
 
 set stage $env(STAGE)
 read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS) $env(BLOCK_LEFS)] {
   read_lef $lef
 }
 read_def $env(RESULTS)/$stage.def

@@ -30,4 +30,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers $pin_layers
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -49,3 +49,6 @@ check_power_grid -net VSS
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
+
+# Abstract of the placed partition, for the floorplan of the level above
+write_abstract_lef -bloat_occupied_layers $results/$level.lef

@@ -1,7 +1,7 @@
 # Kit views at SS, read by every layout stage
 
 read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS) $env(BLOCK_LEFS)] {
   read_lef $lef
 }
 

@@ -15,7 +15,8 @@ set place_density 0.62
 # Layers
 set signal_layers M2-M6
 set clock_layers M4-M6
-set pin_layers {M3 M5}
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
 
 # Pins by edge, as a fraction of its length
 # Slices 0 and 1 stand west of the unit's middle and slices 2 and 3 east of it.

@@ -25,11 +25,15 @@ set place_density 0.62
 # Layers
 set signal_layers M2-M6
 set clock_layers M4-M6
-set pin_layers {M3 M5}
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
 
 # Pins by edge, as a fraction of its length
+# The exchange pins take the east part of the north edge, which faces the shuffle unit for slices 0
+# and 1 and, mirrored, for slices 2 and 3.
 set pin_groups {
-  {top 0.0 1.0 {clk rst_n op_* shf_* scan_*}}
+  {top 0.45 1.0 {shf_*}}
+  {top 0.0 0.45 {clk rst_n op_* scan_*}}
   {bottom 0.0 1.0 {ld_ret_* lsu_op_*}}
 }
 

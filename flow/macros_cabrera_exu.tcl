@@ -1,0 +1,80 @@
+# Partitions, sensor keep-out and the south port shares
+
+lassign $core core_left core_bottom core_right core_top
+lassign $die die_left die_bottom die_right die_top
+set slice_master [$db findMaster exu_slice]
+set shuffle_master [$db findMaster exu_shuffle]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set shuffle_width [um [$shuffle_master getWidth]]
+
+# Slices in a row along the south edge
+# Slices 2 and 3 are mirrored, so that every slice's exchange pins lean towards the shuffle unit.
+set slice_bottom [expr {$core_bottom + $south_strip}]
+set slice_places {}
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  set x [expr {$core_left + $channel + $slice * ($slice_width + $channel)}]
+  set x [expr {round($x / $grid_x) * $grid_x}]
+  set orientation [expr {$slice < $slice_count / 2 ? "R0" : "MY"}]
+  place_macro -macro_name u_slice$slice -location [list $x $slice_bottom] -orientation $orientation -exact
+  [$block findInst u_slice$slice] setPlacementStatus FIRM
+  lappend slice_places [list $x [expr {$x + $slice_width}]]
+}
+
+# Shuffle unit above slices 1 and 2, centred on the channel between them
+set slice_top [expr {$slice_bottom + $slice_height}]
+lassign [lindex $slice_places 1] left_1 right_1
+lassign [lindex $slice_places 2] left_2 right_2
+set centre [expr {($right_1 + $left_2) / 2.0}]
+set x [expr {round(($centre - $shuffle_width / 2.0) / $grid_x) * $grid_x}]
+set y [expr {ceil(($slice_top + $channel) / $grid_y) * $grid_y}]
+place_macro -macro_name u_shuffle -location [list $x $y] -orientation R0 -exact
+[$block findInst u_shuffle] setPlacementStatus FIRM
+
+# Sensor keep-out: no cells and no wires or rails on M1 to M6
+lassign $keepout_size keepout_width keepout_height
+lassign $keepout_centre keepout_x keepout_y
+set centre_x [expr {$keepout_x * ($die_right - $die_left)}]
+set centre_y [expr {$keepout_y * ($die_top - $die_bottom)}]
+set keepout [list [expr {$centre_x - $keepout_width / 2.0}] [expr {$centre_y - $keepout_height / 2.0}] \
+  [expr {$centre_x + $keepout_width / 2.0}] [expr {$centre_y + $keepout_height / 2.0}]]
+lassign [lmap value $keepout { expr {round($value * $dbu)} }] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach layer $keepout_layers {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+
+# Rows stop at the keep-out, so no tap, end cap or rail lands in it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set west_sites [expr {($x1 - [$box xMin]) / $step}]
+  set east_x [expr {[$box xMin] + (($x2 - [$box xMin] + $step - 1) / $step) * $step}]
+  set east_sites [expr {([$box xMax] - $east_x) / $step}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orientation HORIZONTAL $west_sites $step
+  odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orientation HORIZONTAL $east_sites $step
+}
+
+set gap [expr {[lindex $keepout 1] - $slice_top}]
+if {$gap < $corridor} {
+  error [format "top: keep-out stands %.1f um above the slices, under the %.1f um corridor" $gap $corridor]
+}
+puts [format "keep-out at (%.2f %.2f) to (%.2f %.2f), %.1f um above the slices" {*}$keepout $gap]
+
+# Each slice's share of the south data ports lies below that slice.
+# A mirrored slice keeps its share in bit order from west to east all the same.
+set die_width [expr {$die_right - $die_left}]
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  lassign [lindex $slice_places $slice] left right
+  set names {}
+  for {set bit [expr {128 * $slice}]} {$bit < 128 * ($slice + 1)} {incr bit} {
+    lappend names "ld_ret_data\[$bit\]" "lsu_op_data\[$bit\]"
+  }
+  lappend pin_groups [list bottom [expr {$left / $die_width}] [expr {$right / $die_width}] $names]
+}
+lappend pin_groups {bottom 0.0 1.0 {ld_ret_* lsu_op_*}}

@@ -1,0 +1,42 @@
+# Top level layout settings
+
+# Outline
+set slice_count 4
+set channel 12.0
+set south_strip 10.8
+set corridor 15.0
+set aspect_range {1.0 1.3}
+set utilization 0.0
+set macro_halo 1.08
+
+# Sensor keep-out, centre as shares of width and height from the south-west corner
+set keepout_size {20.0 30.0}
+set keepout_centre {0.75 0.67}
+set keepout_layers {M1 M2 M3 M4 M5 M6}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+set place_density 0.5
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4 M6}
+
+# Pins by edge, as a fraction of its length
+# Each slice's share of the south data ports is placed below that slice by the block placement.
+set pin_groups {
+  {left 0.0 1.0 {clk axi_clk rst_n axi_rst_n issue_* axil_* scan_*}}
+}
+
+# Port registers stay within this distance of their pin edge
+set port_band 6.48
+
+# Scan
+# Chains 0 to 45 belong to the partitions, 46 to 56 to the top's core clock, 57 to its AXI clock.
+set scan_chains {{clk 46 11} {axi_clk 57 1}}
+set scan_keep {*u_*sync*}
