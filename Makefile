@@ -103,8 +103,11 @@ $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
 $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/3_place.odb ;
 
 # Placed timing at SS with estimated parasitics
-$(BUILD)/$(1)/reports/3_place_timing.rpt: $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
-    $(FLOW_COMMON) flow/report_timing.tcl
+$(BUILD)/$(1)/3_place_timing.stamp: $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
+    flow/report_timing.tcl $(wildcard flow/paths_$(1).tcl) flow/settings/$(1).tcl FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT))
+
+$(BUILD)/$(1)/reports/3_place_timing.rpt: $(BUILD)/$(1)/3_place_timing.stamp
 	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc STAGE=3_place \
 	  $(PNR) flow/report_timing.tcl > $(BUILD)/$(1)/logs/3_place_timing.log 2>&1
 
