@@ -28,6 +28,8 @@ estimate_parasitics -placement
 repair_design
 
 report_worst_slack -max -digits 1 > $reports/3_place_before_repair.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports/3_place_before_repair.rpt
+report_checks -path_delay max -digits 1 >> $reports/3_place_before_repair.rpt
 
 # Setup repair on the placed netlist, before legalization
 repair_timing -setup -setup_margin 0 -repair_tns 100
