@@ -1,8 +1,9 @@
-// Load-return input register and per-bank credits in the south strip.
-// Each accepted beat lands here and goes on to every slice, whose per-bank queue of
-// 4 entries it enters two edges later. We keep one credit per queue entry, take one
-// when a beat lands and give it back when slice 0 reports the entry written, and
-// ld_ret_ready only rises while every bank can take the beats that may still arrive.
+// Load-return handshake and per-bank credits in the south strip.
+// An accepted beat goes from the pins straight to every slice's port register, and
+// enters the slice's per-bank queue of 4 entries one edge later. We keep one credit
+// per queue entry, take one when a beat is accepted and give it back when slice 0
+// reports the entry written, and ld_ret_ready only rises while every bank can take
+// the beats that may still arrive.
 module exu_load_return (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,21 +42,28 @@ module exu_load_return (
 
   localparam logic [2:0] QUEUE_DEPTH = 3'd4;
 
-  // Input register
+  // Beat toward the slices
+  assign beat_valid = ld_ret_valid && ld_ret_ready;
+  assign beat_pass  = ld_ret_pass;
+  assign beat_reg   = ld_ret_reg;
+  assign beat_warp  = ld_ret_warp;
+  assign beat_mask  = ld_ret_mask;
+  assign beat_data  = ld_ret_data;
+
+  // Accepted beat, for the credits
+  logic       accepted;
+  logic [1:0] accepted_bank;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
+      accepted <= 1'b0;
     end else begin
-      beat_valid <= ld_ret_valid && ld_ret_ready;
+      accepted <= beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_pass <= ld_ret_pass;
-    beat_reg  <= ld_ret_reg;
-    beat_warp <= ld_ret_warp;
-    beat_mask <= ld_ret_mask;
-    beat_data <= ld_ret_data;
+    accepted_bank <= bank_of(ld_ret_reg, ld_ret_warp, ld_ret_pass);
   end
 
   // Write reports
@@ -78,19 +86,16 @@ module exu_load_return (
   // Credits per bank
   logic [3:0][2:0] credit;
   logic [3:0][2:0] next_credit;
-  logic [1:0]      beat_bank;
   logic [3:0]      bank_open;
 
-  assign beat_bank = bank_of(beat_reg, beat_warp, beat_pass);
-
-  // A beat taken in this cycle is not in beat_bank yet, so while ld_ret_ready is high we
+  // A beat taken in this cycle is not in accepted_bank yet, so while ld_ret_ready is high we
   // keep two credits per bank in hand: one for that beat and one for a beat in the next
   // cycle. A credit comes back three edges after the slice writes its entry, which only
   // adds to the margin.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       next_credit[b] = credit[b]
-                     - 3'(beat_valid && beat_bank == 2'(b))
+                     - 3'(accepted && accepted_bank == 2'(b))
                      + 3'(done_valid && done_bank == 2'(b));
       bank_open[b]   = next_credit[b] >= (ld_ret_ready ? 3'd2 : 3'd1);
     end
@@ -106,6 +111,6 @@ module exu_load_return (
     end
   end
 
-  assign queues_empty = credit == {4{QUEUE_DEPTH}} && !beat_valid;
+  assign queues_empty = credit == {4{QUEUE_DEPTH}} && !accepted;
 
 endmodule
