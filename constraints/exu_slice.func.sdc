@@ -36,7 +36,9 @@ set_output_delay {*}$outside -min 0 [get_ports shf_src_*]
 # Load-return and operand interface
 set south_inputs [get_ports -filter "direction == input" ld_ret_*]
 set south_outputs [get_ports -filter "direction == output" {ld_ret_* lsu_op_*}]
-set_input_delay {*}$outside -max 636 $south_inputs
+# Load-return beats come from the top's pins through a port buffer and the valid-and-ready gate,
+# with no register between, so they take the top's 450 ps budget plus 90 ps for that path.
+set_input_delay {*}$outside -max 540 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 636 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
