@@ -40,3 +40,60 @@ lib = { slow = "build/exu_shuffle/exu_shuffle_slow.lib", fast = "build/exu_shuff
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# Port budgets beyond the specification's: scan data takes the south budget in func and 3 ns of
+# the 10 ns shift cycle on each side in shift, where the other ports keep their func budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# In shift the functional ports keep their func budgets against the 10 ns clocks.
+[[timing.port]]
+name = "issue_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ld_ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lsu_op_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks, resets and scan enable: the same drivers as the data ports
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

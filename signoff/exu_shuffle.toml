@@ -20,3 +20,20 @@ sdc = ["constraints/exu_shuffle.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# Port budgets: every partition port is registered on both sides, so the outside takes 70% of
+# the period in func. Scan data gets 4 ns of the 10 ns shift cycle on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.636]
+output_ns = [0.0, 0.636]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

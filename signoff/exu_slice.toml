@@ -24,3 +24,30 @@ model = ["model/cells/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# Port budgets: every partition port is registered on both sides, so the outside takes 70% of
+# the period in func. Scan data gets 4 ns of the 10 ns shift cycle on each side.
+# Load-return inputs come straight from the top's pins, so they take the top's 450 ps budget
+# plus the path through the south strip.
+[[timing.port]]
+name = "ld_ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.636]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.636]
+output_ns = [0.0, 0.636]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
