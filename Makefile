@@ -129,3 +129,5 @@ eqcheck-slice: $(BUILD)/exu_slice/3_place.v
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+include checks/checks.mk

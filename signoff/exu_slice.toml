@@ -51,3 +51,10 @@ input_ns = [0.0, 0.636]
 output_ns = [0.0, 0.636]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The floorplan and scan target check must catch a macro that faces the wrong way.
+[[fault]]
+name = "turned_macro"
+build = "sh tests/faults/turn_macro.sh"
+command = "make targets-exu_slice"
+says = "FAIL macros/orientation"
