@@ -1,0 +1,36 @@
+--timescale 1ns/1ps
+rtl/exu_pkg.sv
+rtl/lib/exu_sram_128x64.sv
+rtl/lib/exu_clock_gate.sv
+rtl/lib/exu_sync2.sv
+rtl/slice/exu_alu.sv
+rtl/slice/exu_bank.sv
+rtl/slice/exu_collector.sv
+rtl/slice/exu_dot4.sv
+rtl/slice/exu_lane.sv
+rtl/slice/exu_load_queue.sv
+rtl/slice/exu_slice.sv
+rtl/shuffle/exu_shuffle.sv
+rtl/shuffle/exu_shuffle_source_index.sv
+rtl/top/cabrera_exu.sv
+rtl/top/exu_axil_regs.sv
+rtl/top/exu_core_regs.sv
+rtl/top/exu_issue_buffer.sv
+rtl/top/exu_load_return.sv
+rtl/top/exu_operand_queue.sv
+rtl/top/exu_reset_sequencer.sv
+rtl/top/exu_scheduler.sv
+rtl/top/exu_scoreboard.sv
+rtl/top/exu_spine_shuffle.sv
+rtl/top/exu_spine_slice.sv
+model/cells/fakeregfile_128x64.sv
+model/cells/ICGx1_ASAP7_75t_R.sv
+tb/exu_ref_model.sv
+tb/exu_tb_pkg.sv
+tb/exu_tb_clock.sv
+tb/exu_tb_issue.sv
+tb/exu_tb_lsu.sv
+tb/exu_tb_axi.sv
+tb/exu_shuffle_latency_check.sv
+tb/exu_tb_tests.sv
+tb/cabrera_exu_tb.sv

@@ -1,0 +1,884 @@
+// Test sequences of the top-level testbench
+package exu_tb_tests_pkg;
+
+  import exu_pkg::*;
+  import exu_ref_pkg::*;
+  import exu_tb_pkg::*;
+
+  localparam bit [31:0] FULL_MASK = 32'hFFFF_FFFF;
+
+  class exu_tb_tests;
+
+    // -------------------------------------------------------------------------------------
+    // Waiting
+
+    task wait_cycles(int unsigned count);
+      repeat (count) @(clock_rise);
+    endtask
+
+    task wait_fall();
+      @(clock_fall);
+    endtask
+
+    task wait_ops(longint unsigned target);
+      while (ops_accepted < target)
+        @(clock_rise);
+    endtask
+
+    task drain();
+      int unsigned quiet;
+      quiet = 0;
+      while (quiet < 40) begin
+        @(clock_rise);
+        if (queued_ops() == 0 && expected_beats() == 0 && loads_pending == 0)
+          quiet++;
+        else
+          quiet = 0;
+      end
+    endtask
+
+    // -------------------------------------------------------------------------------------
+    // Register set-up and read-back
+
+    function bit [31:0] region(int warp);
+      region = 32'h1000_0000 + warp * 32'h0200_0000;
+    endfunction
+
+    function bit [31:0] threads_with_bit(int bit_index);
+      for (int t = 0; t < 32; t++)
+        threads_with_bit[t] = t[bit_index];
+    endfunction
+
+    // Register = base + step * thread id, built with masked adds
+    function void set_thread_ramp(int warp, int target, bit [31:0] base, bit [31:0] step);
+      push_op(make_op(warp, OP_MOV, target, 0, 0, 0, 1'b1, base, FULL_MASK));
+      for (int b = 0; b < 5; b++)
+        push_op(make_op(warp, OP_ADD, target, target, 0, 0, 1'b1, step << b, threads_with_bit(b)));
+    endfunction
+
+    // Address registers r1 and r2, then every other register loaded from memory
+    function void init_warp(int warp);
+      set_thread_ramp(warp, 1, region(warp), 32'h4);
+      push_op(make_op(warp, OP_ADD, 2, 1, 0, 0, 1'b1, 32'h8000, FULL_MASK));
+      for (int r = 0; r < 32; r++) begin
+        if (r != 1 && r != 2) begin
+          push_op(make_op(warp, OP_LD, r, 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
+          push_op(make_op(warp, OP_ADD, 2, 2, 0, 0, 1'b1, 32'h80, FULL_MASK));
+        end
+      end
+      push_op(make_op(warp, OP_ADD, 2, 1, 0, 0, 1'b1, 32'h80, FULL_MASK));
+    endfunction
+
+    function void init_all();
+      for (int w = 0; w < 8; w++)
+        init_warp(w);
+    endfunction
+
+    // Store every register of a warp to its own address
+    function void dump_warp(int warp);
+      push_op(make_op(warp, OP_ST, 0, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+      set_thread_ramp(warp, 0, 32'hD000_0000 + warp * 32'h0001_0000, 32'h4);
+      for (int r = 1; r < 32; r++) begin
+        push_op(make_op(warp, OP_ST, 0, 0, r, 0, 1'b0, 32'h0, FULL_MASK));
+        if (r != 31)
+          push_op(make_op(warp, OP_ADD, 0, 0, 0, 0, 1'b1, 32'h100, FULL_MASK));
+      end
+    endfunction
+
+    function void compare_memory();
+      int unsigned differences;
+      differences = 0;
+      foreach (model.memory[address]) begin
+        if (!lsu_memory.exists(address) || lsu_memory[address] != model.memory[address]) begin
+          differences++;
+          if (differences <= 8)
+            fail($sformatf("memory word %08h: stored %08h, model %08h", address,
+                           lsu_memory.exists(address) ? lsu_memory[address] : 32'h0,
+                           model.memory[address]));
+        end
+      end
+      foreach (lsu_memory[address]) begin
+        if (!model.memory.exists(address)) begin
+          differences++;
+          if (differences <= 8)
+            fail($sformatf("memory word %08h stored but never by the model", address));
+        end
+      end
+      if (differences > 8)
+        fail($sformatf("%0d memory words differ", differences));
+    endfunction
+
+    // -------------------------------------------------------------------------------------
+    // AXI4-Lite transfers
+
+    task axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output bit [1:0] response,
+                   output longint unsigned handshake_cycle);
+      axi_request_t request;
+      axi_result_t  result;
+      request.address = address;
+      request.data = data;
+      request.strobe = strobe;
+      axi_write_requests.push_back(request);
+      while (axi_write_results.size() == 0)
+        @(clock_rise);
+      result = axi_write_results.pop_front();
+      response = result.response;
+      handshake_cycle = result.handshake_cycle;
+    endtask
+
+    task axi_read(bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
+                  output longint unsigned handshake_cycle);
+      axi_request_t request;
+      axi_result_t  result;
+      request.address = address;
+      request.data = 32'h0;
+      request.strobe = 4'h0;
+      axi_read_requests.push_back(request);
+      while (axi_read_results.size() == 0)
+        @(clock_rise);
+      result = axi_read_results.pop_front();
+      data = result.data;
+      response = result.response;
+      handshake_cycle = result.handshake_cycle;
+    endtask
+
+    // Transfers with the model's expected response
+    task write_check(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      bit [1:0]        response;
+      bit [1:0]        expected;
+      longint unsigned handshake;
+      axi_write(address, data, strobe, response, handshake);
+      expected = model.axi_write(address, data, strobe, core_reset);
+      if (response !== expected)
+        fail($sformatf("AXI write %03h: response %0d, expected %0d", address, response, expected));
+    endtask
+
+    task read_check(bit [11:0] address, output bit [31:0] data);
+      bit [1:0]        response;
+      bit [1:0]        expected;
+      bit [31:0]       expected_data;
+      bit              exact;
+      longint unsigned handshake;
+      axi_read(address, data, response, handshake);
+      model.axi_read(address, core_reset, expected, expected_data, exact);
+      if (response !== expected)
+        fail($sformatf("AXI read %03h: response %0d, expected %0d", address, response, expected));
+      if ((exact || response != RESP_OKAY) && data !== expected_data)
+        fail($sformatf("AXI read %03h: data %08h, expected %08h", address, data, expected_data));
+    endtask
+
+    // Idle and issue count, once every op has drained
+    task check_idle_status();
+      bit [31:0] data;
+      read_check(REG_STATUS, data);
+      if (data[1:0] !== 2'b11)
+        fail($sformatf("STATUS %08h when idle, expected core_ready and idle", data));
+      read_check(REG_ISSUE_COUNT, data);
+      if (data !== model.ops_since_clear[31:0])
+        fail($sformatf("ISSUE_COUNT %0d, expected %0d", data, model.ops_since_clear));
+    endtask
+
+    // -------------------------------------------------------------------------------------
+    // Resets
+
+    task release_core_reset();
+      wait_fall();
+      core_reset_n = 1'b1;
+      core_reset = 1'b0;
+      core_release_cycle = cycle;
+      ld_ret_open_seen = 1'b0;
+      waiting_for_ports = 1'b1;
+
+      // Synchronizer, partition release and port delay keep the ports closed for 10 cycles at least
+      wait_cycles(10);
+      check_ports_closed = 1'b0;
+      for (int i = 0; i < 100 && waiting_for_ports; i++)
+        @(clock_rise);
+      if (waiting_for_ports) begin
+        fail("issue_ready still low 110 cycles after rst_n rises");
+        finish_run();
+        return;
+      end
+      $display("core ports open %0d cycles after rst_n rises (issue_ready), ld_ret_ready after %0d",
+               issue_open_cycle - core_release_cycle,
+               ld_ret_open_seen ? ld_ret_open_cycle - core_release_cycle : 0);
+    endtask
+
+    task power_on_reset();
+      wait_cycles(6);
+      check_ports_closed = 1'b1;
+      axi_closed = 1'b1;
+      wait_cycles(14);
+      wait_fall();
+      axi_reset_n = 1'b1;
+      axi_reset = 1'b0;
+      axi_closed = 1'b0;
+      release_core_reset();
+    endtask
+
+    // Core reset alone, with traffic in flight
+    task core_reset_in_traffic();
+      bit [31:0]       data;
+      bit [31:0]       scratch_before;
+      longint unsigned first_accept;
+
+      wait_cycles(1);
+      issue_hold = 1'b1;
+      lsu_hold = 1'b1;
+      wait_fall();
+      core_reset_n = 1'b0;
+      core_reset = 1'b1;
+      ports_closed = 1'b1;
+      $display("core reset at cycle %0d with %0d ops queued, %0d beats and %0d loads due", cycle,
+               queued_ops(), expected_beats(), loads_pending);
+      wait_cycles(5);
+      check_ports_closed = 1'b1;
+
+      // Everything in flight is lost; memory is what the load-store unit saw
+      model.reset_core();
+      model.memory = lsu_memory;
+      for (int w = 0; w < 8; w++)
+        issue_queue[w].delete();
+      lsu_flush = 1'b1;
+
+      // Register accesses during the reset
+      scratch_before = model.scratch;
+      read_check(REG_STATUS, data);
+      if (data[0] !== 1'b0)
+        fail("STATUS.core_ready set while the core is in reset");
+      read_check(REG_SCRATCH, data);
+      read_check(REG_WARP_ENABLE, data);
+      write_check(REG_WARP_ENABLE, 32'h0, 4'hF);
+      read_check(REG_ISSUE_COUNT, data);
+      write_check(REG_CYCLE_COUNT, 32'h0, 4'hF);
+      if (model.scratch != scratch_before)
+        fail("SCRATCH changed in a core reset");
+
+      // The first op waits at the port and must go at the first edge with issue_ready high
+      init_all();
+      issue_offer_any = 1'b1;
+      issue_hold = 1'b0;
+      wait_cycles(4);
+      first_accept = ops_accepted;
+      first_accept_cycle = 0;
+      release_core_reset();
+      wait_cycles(2);
+      issue_offer_any = 1'b0;
+      lsu_hold = 1'b0;
+      if (ops_accepted == first_accept)
+        fail("no op accepted at the first edge after the core ports opened");
+      else if (first_accept_cycle != issue_open_cycle)
+        fail($sformatf("first op after core reset accepted at cycle %0d, ports opened at %0d",
+                       first_accept_cycle, issue_open_cycle));
+      read_check(REG_STATUS, data);
+      if (data[0] !== 1'b1)
+        fail("STATUS.core_ready low after the core ports opened");
+      read_check(REG_WARP_ENABLE, data);
+      read_check(REG_SCRATCH, data);
+    endtask
+
+    // AXI reset alone, with the core executing; the held read goes at the first chance
+    task axi_reset_in_traffic();
+      bit [31:0]       data;
+      bit [1:0]        response;
+      bit [1:0]        write_response;
+      longint unsigned ops_before;
+      longint unsigned release_cycle;
+      longint unsigned read_cycle;
+      longint unsigned write_cycle;
+
+      wait_fall();
+      axi_reset_n = 1'b0;
+      axi_reset = 1'b1;
+      ops_before = ops_accepted;
+      wait_cycles(10);
+      axi_closed = 1'b1;
+      model.reset_axi();
+      fork
+        axi_read(REG_SCRATCH, data, response, read_cycle);
+        begin
+          wait_cycles(40);
+          wait_fall();
+          axi_reset_n = 1'b1;
+          axi_reset = 1'b0;
+          axi_closed = 1'b0;
+          release_cycle = cycle;
+        end
+      join
+      if (ops_accepted == ops_before)
+        fail("no op accepted while the AXI domain was in reset");
+      if (response !== RESP_OKAY || data !== 32'h0)
+        fail($sformatf("SCRATCH after AXI reset: response %0d data %08h, expected OKAY and 0", response,
+                       data));
+      $display("first AXI read taken %0d cycles after axi_rst_n rises", read_cycle - release_cycle);
+      if (read_cycle - release_cycle > 10)
+        fail($sformatf("AXI read held through the reset taken %0d cycles after it",
+                       read_cycle - release_cycle));
+      write_check(REG_SCRATCH, 32'h600D_F00D, 4'hF);
+      read_check(REG_SCRATCH, data);
+      read_check(REG_WARP_ENABLE, data);
+    endtask
+
+    // -------------------------------------------------------------------------------------
+    // Op generators
+
+    function bit [31:0] random_mask(int style);
+      case (style)
+        0: random_mask = FULL_MASK;
+        1: random_mask = random32();
+        2: random_mask = 32'h1 << random_range(0, 31);
+        3: random_mask = 32'h0;
+        4: random_mask = 32'h0F0F_0F0F;
+        5: random_mask = 32'hF0F0_F0F0;
+        6: random_mask = 32'hFF << (8 * random_range(0, 3));
+        7: random_mask = random32() & random32();
+        default: random_mask = FULL_MASK;
+      endcase
+    endfunction
+
+    function bit [31:0] any_mask();
+      int unsigned roll;
+      roll = random_range(0, 99);
+      if (roll < 40)
+        any_mask = random_mask(0);
+      else if (roll < 62)
+        any_mask = random_mask(1);
+      else if (roll < 72)
+        any_mask = random_mask(2);
+      else if (roll < 75)
+        any_mask = random_mask(3);
+      else if (roll < 80)
+        any_mask = random_mask(4);
+      else if (roll < 85)
+        any_mask = random_mask(5);
+      else if (roll < 92)
+        any_mask = random_mask(6);
+      else
+        any_mask = random_mask(7);
+    endfunction
+
+    function bit [31:0] divergent_mask();
+      divergent_mask = random_mask(random_range(1, 7));
+    endfunction
+
+    // Bits outside the shuffle's fields are random, since the unit must ignore them
+    function bit [31:0] shuffle_imm(int mode, int width_code, int value);
+      shuffle_imm = random32() & 32'hFFFF_C0E0;
+      shuffle_imm[4:0] = value[4:0];
+      shuffle_imm[10:8] = width_code[2:0];
+      shuffle_imm[13:12] = mode[1:0];
+    endfunction
+
+    // Any register but the address registers r1 and r2
+    function int data_register();
+      data_register = random_range(0, 29);
+      if (data_register >= 1)
+        data_register += 2;
+    endfunction
+
+    // One op of any kind; loads and stores address the warp's own region through r1 or r2
+    function bit [95:0] random_op(int warp, bit divergent);
+      bit [3:0]    opcode;
+      bit [31:0]   imm;
+      bit [31:0]   mask;
+      bit [95:0]   op;
+      int unsigned roll;
+      roll = random_range(0, 99);
+      if (roll < 45)
+        opcode = 4'(random_range(0, 10));
+      else if (roll < 58)
+        opcode = chance(50) ? OP_DOT4 : OP_DOT4U;
+      else if (roll < 72)
+        opcode = OP_SHFL;
+      else if (roll < 86)
+        opcode = OP_LD;
+      else
+        opcode = OP_ST;
+      mask = divergent ? divergent_mask() : any_mask();
+      if (opcode == OP_SHFL)
+        imm = shuffle_imm(random_range(0, 3), random_range(0, 7), random_range(0, 31));
+      else if (chance(30))
+        imm = random_range(0, 40);
+      else
+        imm = random32();
+      op = make_op(warp, opcode, data_register(), random_range(0, 31), random_range(0, 31),
+                   random_range(0, 31), chance(30), imm, mask);
+      if (opcode == OP_LD || opcode == OP_ST)
+        op[OP_SRC_A_LSB +: 5] = chance(50) ? 5'd1 : 5'd2;
+      op[31:28] = 4'(random32());
+      return op;
+    endfunction
+
+    // Dot product whose three sources lie in three different banks
+    function bit [95:0] conflict_free_dot(int warp, int dst);
+      int residue [4];
+      int swap;
+      int other;
+      for (int i = 0; i < 4; i++)
+        residue[i] = i;
+      for (int i = 3; i > 0; i--) begin
+        other = random_range(0, i);
+        swap = residue[i];
+        residue[i] = residue[other];
+        residue[other] = swap;
+      end
+      return make_op(warp, OP_DOT4, dst, 4 * random_range(0, 3) + residue[0],
+                     4 * random_range(0, 3) + residue[1], 4 * random_range(0, 3) + residue[2], 1'b0,
+                     32'h0, FULL_MASK);
+    endfunction
+
+    // Loads and stores with some lane ops between them
+    function void memory_ops(int per_warp);
+      bit [95:0] op;
+      for (int i = 0; i < per_warp; i++) begin
+        for (int w = 0; w < 8; w++) begin
+          op = random_op(w, 1'b0);
+          if (chance(65)) begin
+            op[OP_OPCODE_LSB +: 4] = chance(50) ? OP_LD : OP_ST;
+            op[OP_SRC_A_LSB +: 5] = chance(50) ? 5'd1 : 5'd2;
+          end
+          push_op(op);
+        end
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------------------
+    // Tests
+
+    // Sustained independent dot products from every warp
+    task test_workload();
+      longint unsigned start_cycle;
+      longint unsigned start_ops;
+      longint unsigned window_ops;
+      real             macs;
+      init_all();
+      drain();
+      for (int i = 0; i < 300; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(conflict_free_dot(w, 16 + i % 16));
+      wait_ops(ops_accepted + 160);
+      start_cycle = cycle;
+      start_ops = ops_accepted;
+      wait_cycles(4000);
+      window_ops = ops_accepted - start_ops;
+      macs = 128.0 * window_ops / (cycle - start_cycle);
+      $display("workload window: %0d ops in %0d cycles", window_ops, cycle - start_cycle);
+      $display("FIGURE macs_per_cycle %0.2f", macs);
+      if (macs < 62.7)
+        fail($sformatf("dot-product throughput %0.2f MACs per cycle, goal 64", macs));
+    endtask
+
+    // Random op mixes under random backpressure
+    task test_random();
+      init_all();
+      lsu_ready_mode = READY_RANDOM;
+      lsu_ready_percent = 75;
+      return_delay_max = 40;
+      return_long_percent = 5;
+      return_gap_percent = 15;
+      issue_gap_percent = 10;
+      for (int i = 0; i < 70; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(random_op(w, 1'b0));
+      wait_ops(ops_accepted + 300);
+      lsu_ready_mode = READY_LONG;
+      lsu_ready_percent = 90;
+      for (int i = 0; i < 50; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(random_op(w, 1'b0));
+      drain();
+      lsu_ready_mode = READY_RANDOM;
+      issue_gap_percent = 0;
+    endtask
+
+    // Every shuffle mode and width, back to back, then reductions and scans across passes
+    task test_shuffle();
+      int              count;
+      int              values [10];
+      longint unsigned start_cycle;
+      longint unsigned start_ops;
+      longint unsigned total;
+      real             interval;
+      values = '{0, 1, 2, 3, 4, 7, 8, 15, 16, 31};
+      init_all();
+      drain();
+      count = 0;
+      for (int mode = 0; mode < 4; mode++)
+        for (int width_code = 0; width_code < 8; width_code++)
+          for (int v = 0; v < 10; v++) begin
+            push_op(make_op(count % 8, OP_SHFL, 16 + (count / 8) % 16, 3 + count % 13, 0, 0, chance(50),
+                            shuffle_imm(mode, width_code, values[v]),
+                            chance(75) ? FULL_MASK : divergent_mask()));
+            count++;
+          end
+      total = count;
+      start_ops = ops_accepted;
+      wait_ops(start_ops + 40);
+      start_cycle = cycle;
+      wait_ops(start_ops + total - 40);
+      interval = 1.0 * (cycle - start_cycle) / (total - 80);
+      $display("FIGURE shuffle_interval_cycles %0.3f", interval);
+      if (interval > 2.05)
+        fail($sformatf("back-to-back shuffles every %0.3f cycles, expected 2", interval));
+      drain();
+
+      for (int w = 0; w < 8; w++) begin
+
+        // Butterfly reduction: every thread ends with the warp's sum
+        for (int v = 16; v >= 1; v = v / 2) begin
+          push_op(make_op(w, OP_SHFL, 20, 3, 0, 0, 1'b0, shuffle_imm(SHFL_BFLY, 5, v), FULL_MASK));
+          push_op(make_op(w, OP_ADD, 3, 3, 20, 0, 1'b0, 32'h0, FULL_MASK));
+        end
+
+        // Inclusive scan with UP, adding only where a source exists
+        for (int v = 1; v < 32; v = v * 2) begin
+          push_op(make_op(w, OP_SHFL, 21, 4, 0, 0, 1'b0, shuffle_imm(SHFL_UP, 5, v), FULL_MASK));
+          push_op(make_op(w, OP_ADD, 4, 4, 21, 0, 1'b0, 32'h0, FULL_MASK << v));
+        end
+
+        // Segmented maximum with DOWN over 8 threads, then a broadcast by IDX within 4
+        for (int v = 4; v >= 1; v = v / 2) begin
+          push_op(make_op(w, OP_SHFL, 22, 5, 0, 0, 1'b0, shuffle_imm(SHFL_DOWN, 3, v), FULL_MASK));
+          push_op(make_op(w, OP_MAX, 5, 5, 22, 0, 1'b0, 32'h0, FULL_MASK));
+        end
+        push_op(make_op(w, OP_SHFL, 6, 5, 0, 0, 1'b0, shuffle_imm(SHFL_IDX, 2, w), FULL_MASK));
+      end
+      drain();
+      if (shuffle_rows_checked == 0)
+        fail("shuffle latency checker saw no shuffle");
+    endtask
+
+    // Conflict degree k must cost 2k cycles an op
+    task measure_interval(string name, int unsigned expected_interval, bit [3:0] opcode, int src_a,
+                          int src_b, int src_c);
+      longint unsigned start_ops;
+      longint unsigned start_cycle;
+      int              per_warp;
+      real             interval;
+      per_warp = 30;
+      start_ops = ops_accepted;
+      for (int i = 0; i < per_warp; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(make_op(w, opcode, 16 + i % 16, src_a, src_b, src_c, 1'b0, 32'h0, FULL_MASK));
+      wait_ops(start_ops + 40);
+      start_cycle = cycle;
+      wait_ops(start_ops + per_warp * 8 - 40);
+      interval = 1.0 * (cycle - start_cycle) / (per_warp * 8 - 80);
+      $display("FIGURE conflict_interval_%s %0.3f", name, interval);
+      if (interval > expected_interval * 1.03 || interval < expected_interval * 0.97)
+        fail($sformatf("%s: an op every %0.3f cycles, expected %0d", name, interval, expected_interval));
+      drain();
+    endtask
+
+    // Sources named by register; their residues mod 4 set the conflict degree
+    task test_conflicts();
+      init_all();
+      drain();
+      measure_interval("dot_k1", 2, OP_DOT4, 0, 5, 10);
+      measure_interval("dot_k2", 4, OP_DOT4, 0, 4, 10);
+      measure_interval("dot_k3", 6, OP_DOT4, 3, 7, 11);
+      measure_interval("dot_k2_same_ab", 4, OP_DOT4, 8, 8, 12);
+      measure_interval("add_k2", 4, OP_ADD, 6, 14, 0);
+      measure_interval("add_same_source", 2, OP_ADD, 9, 9, 0);
+      measure_interval("dotu_k2_ac", 4, OP_DOT4U, 5, 6, 13);
+    endtask
+
+    // Divergent and single-thread masks on every kind of op
+    task test_masks();
+      init_all();
+      for (int t = 0; t < 32; t++)
+        push_op(make_op(t % 8, OP_MOV, 3 + t % 29, 0, 0, 0, 1'b1, 32'hA000_0000 + t, 32'h1 << t));
+      for (int i = 0; i < 90; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(random_op(w, 1'b1));
+      drain();
+    endtask
+
+    // Loads and stores under random and long backpressure, and ready low at each store beat
+    task test_memory();
+      init_all();
+      lsu_ready_mode = READY_RANDOM;
+      lsu_ready_percent = 50;
+      return_delay_max = 60;
+      return_long_percent = 10;
+      return_gap_percent = 20;
+      memory_ops(40);
+      drain();
+
+      lsu_ready_mode = READY_LONG;
+      lsu_ready_percent = 70;
+      return_long_percent = 30;
+      memory_ops(30);
+      drain();
+
+      lsu_ready_mode = READY_STORE_BEAT;
+      return_long_percent = 0;
+      return_gap_percent = 0;
+      for (int i = 0; i < 12; i++)
+        for (int w = 0; w < 8; w++) begin
+          push_op(make_op(w, OP_ST, 0, 1 + i % 2, data_register(), 0, 1'b0, 32'h0, any_mask()));
+          if (chance(50))
+            push_op(make_op(w, OP_LD, data_register(), 1 + (i + 1) % 2, 0, 0, 1'b0, 32'h0, any_mask()));
+        end
+      drain();
+      $display("ready held low at store beats 0 to 3: %0d %0d %0d %0d", store_holds[0], store_holds[1],
+               store_holds[2], store_holds[3]);
+      for (int position = 0; position < 4; position++)
+        if (store_holds[position] == 0)
+          fail($sformatf("ready was never held low at store beat %0d", position));
+      lsu_ready_mode = READY_RANDOM;
+      lsu_ready_percent = 80;
+    endtask
+
+    // Write after write and load after load to one register, under long load returns
+    task test_hazards();
+      init_all();
+      drain();
+      return_delay_min = 150;
+      return_delay_max = 300;
+      for (int w = 0; w < 8; w++) begin
+        push_op(make_op(w, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_ADD, 5, 6, 7, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_ST, 0, 2, 5, 0, 1'b0, 32'h0, FULL_MASK));
+
+        push_op(make_op(w, OP_LD, 8, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_LD, 8, 2, 0, 0, 1'b0, 32'h0, 32'h00FF_FF00));
+        push_op(make_op(w, OP_ST, 0, 1, 8, 0, 1'b0, 32'h0, FULL_MASK));
+
+        push_op(make_op(w, OP_LD, 9, 1, 0, 0, 1'b0, 32'h0, random_mask(1)));
+        push_op(make_op(w, OP_MOV, 9, 0, 0, 0, 1'b1, 32'h1234_0000 + w, random_mask(4)));
+        push_op(make_op(w, OP_SHFL, 9, 9, 0, 0, 1'b0, shuffle_imm(SHFL_DOWN, 5, 3), random_mask(1)));
+
+        push_op(make_op(w, OP_ST, 0, 2, 10, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_ADD, 10, 11, 12, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_LD, 11, 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_DOT4, 13, 11, 10, 13, 1'b0, 32'h0, FULL_MASK));
+
+        push_op(make_op(w, OP_LD, 14, 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_LD, 14, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_SUB, 15, 14, 14, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_ADD, 14, 14, 0, 0, 1'b1, 32'h1, random_mask(7)));
+      end
+      drain();
+
+      // Short returns mixed with long ones, so returns of different registers overtake each other
+      return_delay_min = 2;
+      return_delay_max = 20;
+      return_long_percent = 40;
+      for (int i = 0; i < 30; i++)
+        for (int w = 0; w < 8; w++) begin
+          push_op(make_op(w, OP_LD, 16 + i % 4, 1 + i % 2, 0, 0, 1'b0, 32'h0, any_mask()));
+          push_op(make_op(w, OP_ADD, 16 + (i + 1) % 4, 16 + (i + 2) % 4, 3, 0, 1'b0, 32'h0, any_mask()));
+        end
+      drain();
+      return_long_percent = 0;
+    endtask
+
+    task test_axi();
+      bit [31:0]       data;
+      bit [31:0]       first;
+      bit [1:0]        write_response;
+      bit [1:0]        read_response;
+      bit [31:0]       old_scratch;
+      bit [31:0]       new_scratch;
+      longint unsigned read_cycle;
+      longint unsigned write_cycle;
+      longint unsigned first_cycle;
+      longint unsigned accepted_warp3;
+      longint unsigned elapsed;
+      bit [11:0]       holes [6];
+      holes = '{12'h00C, 12'h01C, 12'h020, 12'h100, 12'h7FC, 12'hFFC};
+
+      // Identifier, status and the read-only registers
+      read_check(REG_ID, data);
+      read_check(REG_STATUS, data);
+      if (data[1:0] !== 2'b11)
+        fail($sformatf("STATUS %08h after reset, expected core_ready and idle", data));
+      write_check(REG_ID, 32'h1234_5678, 4'hF);
+      write_check(REG_STATUS, 32'hFFFF_FFFF, 4'hF);
+      read_check(REG_ID, data);
+
+      // SCRATCH with every strobe pattern
+      read_check(REG_SCRATCH, data);
+      write_check(REG_SCRATCH, 32'hDEAD_BEEF, 4'hF);
+      read_check(REG_SCRATCH, data);
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        write_check(REG_SCRATCH, random32(), strobe[3:0]);
+        read_check(REG_SCRATCH, data);
+      end
+
+      // WARP_ENABLE takes byte 0 only
+      read_check(REG_WARP_ENABLE, data);
+      write_check(REG_WARP_ENABLE, 32'hFFFF_FF5A, 4'hF);
+      read_check(REG_WARP_ENABLE, data);
+      write_check(REG_WARP_ENABLE, 32'hFFFF_FFFF, 4'hE);
+      read_check(REG_WARP_ENABLE, data);
+      write_check(REG_WARP_ENABLE, 32'h0000_00FF, 4'h1);
+      read_check(REG_WARP_ENABLE, data);
+
+      // Unmapped offsets
+      foreach (holes[i]) begin
+        read_check(holes[i], data);
+        write_check(holes[i], 32'hFFFF_FFFF, 4'hF);
+      end
+      read_check(REG_SCRATCH, data);
+
+      // Cycle counter runs with clk, and a write clears it
+      axi_read(REG_CYCLE_COUNT, first, read_response, first_cycle);
+      wait_cycles(random_range(20, 60));
+      axi_read(REG_CYCLE_COUNT, data, read_response, read_cycle);
+      elapsed = read_cycle - first_cycle;
+      if (read_response !== RESP_OKAY || data - first > elapsed + 3 || data - first + 3 < elapsed)
+        fail($sformatf("CYCLE_COUNT advanced %0d in %0d cycles", data - first, elapsed));
+      axi_write(REG_CYCLE_COUNT, 32'h0, 4'hF, write_response, write_cycle);
+      axi_read(REG_CYCLE_COUNT, data, read_response, read_cycle);
+      elapsed = read_cycle - write_cycle;
+      if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data > elapsed + 4)
+        fail($sformatf("CYCLE_COUNT %0d read %0d cycles after its clear", data, elapsed));
+
+      // Issue counter, and WARP_ENABLE masking issue
+      init_all();
+      drain();
+      check_idle_status();
+      write_check(REG_ISSUE_COUNT, 32'h0, 4'hF);
+      read_check(REG_ISSUE_COUNT, data);
+      if (data !== 32'h0)
+        fail($sformatf("ISSUE_COUNT %0d after its clear", data));
+      write_check(REG_WARP_ENABLE, 32'h0000_00F7, 4'h1);
+      warps_disabled = 8'h08;
+      accepted_warp3 = ops_accepted_warp[3];
+      for (int i = 0; i < 6; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(make_op(w, OP_ST, 0, 1, data_register(), 0, 1'b0, 32'h0, FULL_MASK));
+      wait_cycles(300);
+      if (issue_queue[3].size() == 0 || issue_ready_seen[3] !== 1'b0)
+        fail("a disabled warp kept accepting ops");
+      if (ops_accepted_warp[3] - accepted_warp3 > 2)
+        fail($sformatf("disabled warp accepted %0d ops", ops_accepted_warp[3] - accepted_warp3));
+      for (int w = 0; w < 8; w++)
+        if (w != 3 && issue_queue[w].size() != 0)
+          fail($sformatf("warp %0d stalled while warp 3 is disabled", w));
+      read_check(REG_STATUS, data);
+      if (data[1] !== 1'b0)
+        fail("STATUS.idle set with ops buffered for a disabled warp");
+      warps_disabled = 8'h00;
+      write_check(REG_WARP_ENABLE, 32'h0000_00FF, 4'h1);
+      drain();
+      check_idle_status();
+
+      // Read and write of one register together: the earlier handshake goes first, the read on a tie
+      for (int i = 0; i < 24; i++) begin
+        old_scratch = model.scratch;
+        new_scratch = random32();
+        axi_delay_max = i % 3;
+        fork
+          axi_write(REG_SCRATCH, new_scratch, 4'hF, write_response, write_cycle);
+          axi_read(REG_SCRATCH, data, read_response, read_cycle);
+        join
+        void'(model.axi_write(REG_SCRATCH, new_scratch, 4'hF, 1'b0));
+        if (write_response !== RESP_OKAY || read_response !== RESP_OKAY)
+          fail("SCRATCH access together with another not OKAY");
+        if (data !== (read_cycle <= write_cycle ? old_scratch : new_scratch))
+          fail($sformatf("SCRATCH read %08h, handshakes at read %0d write %0d, old %08h new %08h", data,
+                         read_cycle, write_cycle, old_scratch, new_scratch));
+      end
+      axi_delay_max = 2;
+    endtask
+
+    // Each reset alone in mid-traffic
+    task test_resets();
+      init_all();
+      lsu_ready_mode = READY_RANDOM;
+      lsu_ready_percent = 80;
+      return_long_percent = 20;
+      write_check(REG_SCRATCH, 32'hA5A5_5A5A, 4'hF);
+      for (int i = 0; i < 60; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(random_op(w, 1'b0));
+      wait_ops(ops_accepted + 500);
+      core_reset_in_traffic();
+
+      // Warp 4 stays disabled through the AXI reset, which must not touch WARP_ENABLE
+      drain();
+      write_check(REG_WARP_ENABLE, 32'hEF, 4'h1);
+      for (int i = 0; i < 60; i++)
+        for (int w = 0; w < 8; w++)
+          if (w != 4)
+            push_op(random_op(w, 1'b0));
+      wait_ops(ops_accepted + 100);
+      axi_reset_in_traffic();
+      drain();
+      write_check(REG_WARP_ENABLE, 32'hFF, 4'h1);
+      for (int i = 0; i < 20; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(random_op(w, 1'b0));
+      drain();
+    endtask
+
+    // One warp waits on a long load while the other seven keep issuing
+    task test_stall_one_warp();
+      longint unsigned start_ops;
+      longint unsigned start_cycle;
+      real             rate;
+      init_all();
+      drain();
+      return_warp_delay[5] = 600;
+      push_op(make_op(5, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+      push_op(make_op(5, OP_ADD, 6, 5, 5, 0, 1'b0, 32'h0, FULL_MASK));
+      push_op(make_op(5, OP_ADD, 7, 6, 5, 0, 1'b0, 32'h0, FULL_MASK));
+      push_op(make_op(5, OP_ADD, 8, 7, 5, 0, 1'b0, 32'h0, FULL_MASK));
+      push_op(make_op(5, OP_ST, 0, 2, 8, 0, 1'b0, 32'h0, FULL_MASK));
+      for (int i = 0; i < 90; i++)
+        for (int w = 0; w < 8; w++)
+          if (w != 5)
+            push_op(conflict_free_dot(w, 16 + i % 16));
+      while (ops_accepted_warp[5] == 0)
+        @(clock_rise);
+      wait_cycles(60);
+      start_cycle = cycle;
+      start_ops = ops_accepted - ops_accepted_warp[5];
+      wait_cycles(300);
+      rate = 1.0 * (ops_accepted - ops_accepted_warp[5] - start_ops) / (cycle - start_cycle);
+      $display("FIGURE others_ops_per_cycle %0.3f", rate);
+      if (issue_ready_seen[5] !== 1'b0 || ops_accepted_warp[5] > 3)
+        fail("stalled warp's buffer did not fill during the long load");
+      if (rate < 0.47)
+        fail($sformatf("other warps issued %0.3f ops per cycle while one warp waited, expected 0.5", rate));
+      drain();
+      return_warp_delay[5] = 0;
+    endtask
+
+    // -------------------------------------------------------------------------------------
+    // Run
+
+    task run();
+      power_on_reset();
+      if (finished)
+        return;
+      case (test_name)
+        "workload":       test_workload();
+        "random":         test_random();
+        "shuffle":        test_shuffle();
+        "conflicts":      test_conflicts();
+        "masks":          test_masks();
+        "memory":         test_memory();
+        "hazards":        test_hazards();
+        "axi":            test_axi();
+        "resets":         test_resets();
+        "stall_one_warp": test_stall_one_warp();
+        default:          fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      // Every register of every warp leaves through the operand port
+      for (int w = 0; w < 8; w++)
+        dump_warp(w);
+      drain();
+      compare_memory();
+      check_idle_status();
+      if (test_name == "workload")
+        $display("FIGURE cycles %0d", cycle);
+    endtask
+
+  endclass
+
+endpackage
