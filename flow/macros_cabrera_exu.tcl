@@ -13,7 +13,7 @@ set shuffle_width [um [$shuffle_master getWidth]]
 set slice_bottom [expr {$core_bottom + $south_strip}]
 set slice_places {}
 for {set slice 0} {$slice < $slice_count} {incr slice} {
-  set x [expr {$core_left + $channel + $slice * ($slice_width + $channel)}]
+  set x [expr {$core_left + $edge_channel + $slice * ($slice_width + $channel)}]
   set x [expr {round($x / $grid_x) * $grid_x}]
   set orientation [expr {$slice < $slice_count / 2 ? "R0" : "MY"}]
   place_macro -macro_name u_slice$slice -location [list $x $slice_bottom] -orientation $orientation -exact
@@ -22,12 +22,14 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
 }
 
 # Shuffle unit above slices 1 and 2, centred on the channel between them
+# Its bottom is rounded down to a pair of rows, so the channel below it stays within the limit.
 set slice_top [expr {$slice_bottom + $slice_height}]
 lassign [lindex $slice_places 1] left_1 right_1
 lassign [lindex $slice_places 2] left_2 right_2
 set centre [expr {($right_1 + $left_2) / 2.0}]
 set x [expr {round(($centre - $shuffle_width / 2.0) / $grid_x) * $grid_x}]
-set y [expr {ceil(($slice_top + $channel) / $grid_y) * $grid_y}]
+set row_pair [expr {2 * $row_height}]
+set y [expr {$core_bottom + floor(($slice_top + $channel - $core_bottom) / $row_pair) * $row_pair}]
 place_macro -macro_name u_shuffle -location [list $x $y] -orientation R0 -exact
 [$block findInst u_shuffle] setPlacementStatus FIRM
 
@@ -45,9 +47,12 @@ foreach layer $keepout_layers {
 }
 
 # Rows stop at the keep-out, so no tap, end cap or rail lands in it.
+# A row whose edge meets the keep-out is cut too, because its rail on that edge reaches inside and
+# the grid drops it there.
+set rail_reach [expr {round(0.009 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+  if {[$box yMax] + $rail_reach <= $y1 || [$box yMin] - $rail_reach >= $y2} continue
   set site [$row getSite]
   set step [$site getWidth]
   set name [$row getName]
@@ -66,7 +71,11 @@ if {$gap < $corridor} {
 }
 puts [format "keep-out at (%.2f %.2f) to (%.2f %.2f), %.1f um above the slices" {*}$keepout $gap]
 
-# Each slice's share of the south data ports lies below that slice.
+# West pins along the control band, above the slices
+set die_height [expr {$die_top - $die_bottom}]
+lappend pin_groups [list left [expr {$slice_top / $die_height}] 1.0 $west_ports]
+
+# Each slice's share of the south data and mask ports lies below that slice.
 # A mirrored slice keeps its share in bit order from west to east all the same.
 set die_width [expr {$die_right - $die_left}]
 for {set slice 0} {$slice < $slice_count} {incr slice} {
@@ -74,6 +83,9 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
   set names {}
   for {set bit [expr {128 * $slice}]} {$bit < 128 * ($slice + 1)} {incr bit} {
     lappend names "ld_ret_data\[$bit\]" "lsu_op_data\[$bit\]"
+  }
+  for {set bit [expr {4 * $slice}]} {$bit < 4 * ($slice + 1)} {incr bit} {
+    lappend names "ld_ret_mask\[$bit\]" "lsu_op_mask\[$bit\]"
   }
   lappend pin_groups [list bottom [expr {$left / $die_width}] [expr {$right / $die_width}] $names]
 }

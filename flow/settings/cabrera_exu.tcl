@@ -1,8 +1,23 @@
 # Top level layout settings
 
+# Partition timing views at SS
+# They are read from the partitions' build folders, or from BLOCK_VIEWS where that is set.
+foreach partition {exu_slice exu_shuffle} {
+  set view_dir build/$partition
+  if {[info exists env(BLOCK_VIEWS)]} {
+    set view_dir $env(BLOCK_VIEWS)
+  }
+  if {[file exists $view_dir/${partition}_slow.lib]} {
+    read_liberty $view_dir/${partition}_slow.lib
+  }
+}
+
 # Outline
+# The channel is a whole number of placement steps (0.432 um), so every slice lands on the grid
+# with no channel over the specification's 12 um.
 set slice_count 4
-set channel 12.0
+set channel 11.664
+set edge_channel 2.16
 set south_strip 10.8
 set corridor 15.0
 set aspect_range {1.0 1.3}
@@ -28,10 +43,10 @@ set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4 M6}
 
 # Pins by edge, as a fraction of its length
-# Each slice's share of the south data ports is placed below that slice by the block placement.
-set pin_groups {
-  {left 0.0 1.0 {clk axi_clk rst_n axi_rst_n issue_* axil_* scan_*}}
-}
+# The partition placement adds the groups: west pins along the control band, and each slice's share
+# of the south ports below that slice.
+set west_ports {clk axi_clk rst_n axi_rst_n issue_* axil_* scan_*}
+set pin_groups {}
 
 # Port registers stay within this distance of their pin edge
 set port_band 6.48
