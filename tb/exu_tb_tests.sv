@@ -204,11 +204,12 @@ package exu_tb_tests_pkg;
                ld_ret_open_seen ? ld_ret_open_cycle - core_release_cycle : 0);
     endtask
 
+    // Both resets are held for 16 cycles of their own clock at least
     task power_on_reset();
       wait_cycles(6);
       check_ports_closed = 1'b1;
       axi_closed = 1'b1;
-      wait_cycles(14);
+      wait_cycles(34);
       wait_fall();
       axi_reset_n = 1'b1;
       axi_reset = 1'b0;
@@ -750,7 +751,9 @@ package exu_tb_tests_pkg;
       for (int i = 0; i < 6; i++)
         for (int w = 0; w < 8; w++)
           push_op(make_op(w, OP_ST, 0, 1, data_register(), 0, 1'b0, 32'h0, FULL_MASK));
-      wait_cycles(300);
+      for (int i = 0; i < 3000 && queued_ops() != issue_queue[3].size(); i++)
+        @(clock_rise);
+      wait_cycles(50);
       if (issue_queue[3].size() == 0 || issue_ready_seen[3] !== 1'b0)
         fail("a disabled warp kept accepting ops");
       if (ops_accepted_warp[3] - accepted_warp3 > 2)
@@ -817,12 +820,14 @@ package exu_tb_tests_pkg;
 
     // One warp waits on a long load while the other seven keep issuing
     task test_stall_one_warp();
+      longint unsigned accepted_before;
       longint unsigned start_ops;
       longint unsigned start_cycle;
       real             rate;
       init_all();
       drain();
       return_warp_delay[5] = 600;
+      accepted_before = ops_accepted_warp[5];
       push_op(make_op(5, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
       push_op(make_op(5, OP_ADD, 6, 5, 5, 0, 1'b0, 32'h0, FULL_MASK));
       push_op(make_op(5, OP_ADD, 7, 6, 5, 0, 1'b0, 32'h0, FULL_MASK));
@@ -832,7 +837,7 @@ package exu_tb_tests_pkg;
         for (int w = 0; w < 8; w++)
           if (w != 5)
             push_op(conflict_free_dot(w, 16 + i % 16));
-      while (ops_accepted_warp[5] == 0)
+      while (ops_accepted_warp[5] == accepted_before)
         @(clock_rise);
       wait_cycles(60);
       start_cycle = cycle;
@@ -840,8 +845,9 @@ package exu_tb_tests_pkg;
       wait_cycles(300);
       rate = 1.0 * (ops_accepted - ops_accepted_warp[5] - start_ops) / (cycle - start_cycle);
       $display("FIGURE others_ops_per_cycle %0.3f", rate);
-      if (issue_ready_seen[5] !== 1'b0 || ops_accepted_warp[5] > 3)
-        fail("stalled warp's buffer did not fill during the long load");
+      if (issue_ready_seen[5] !== 1'b0 || ops_accepted_warp[5] - accepted_before != 3)
+        fail($sformatf("stalled warp took %0d ops with issue_ready[5] %b, expected the load and a full buffer of two",
+                       ops_accepted_warp[5] - accepted_before, issue_ready_seen[5]));
       if (rate < 0.47)
         fail($sformatf("other warps issued %0.3f ops per cycle while one warp waited, expected 0.5", rate));
       drain();
