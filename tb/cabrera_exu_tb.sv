@@ -221,6 +221,7 @@ module cabrera_exu_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    compaction = $test$plusargs("compaction");
     seed_random(seed);
     model = new();
     for (int w = 0; w < 8; w++) begin

@@ -156,6 +156,8 @@ module exu_tb_lsu (
       last_progress = cycle;
       last_beat_cycle = cycle;
     end
+    if (ld_ret_valid === 1'b1 && ld_ret_ready !== 1'b1)
+      return_stalls++;
     if (ld_ret_valid === 1'b1 && ld_ret_ready === 1'b1) begin
       if (ports_closed || lsu_hold)
         fail("load-return beat accepted while the core is in reset");

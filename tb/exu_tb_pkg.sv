@@ -8,6 +8,7 @@ package exu_tb_pkg;
 
   // Run status
   string           test_name = "workload";
+  bit              compaction = 1'b0;
   int unsigned     failures = 0;
   longint unsigned cycle = 0;
   longint unsigned last_progress = 0;
@@ -49,6 +50,7 @@ package exu_tb_pkg;
   bit              lsu_flush = 1'b0;
   bit [31:0]       lsu_memory [bit [31:0]];
   int unsigned     loads_pending = 0;
+  longint unsigned return_stalls = 0;
   int unsigned     store_holds [4];
   longint unsigned beats_checked = 0;
   longint unsigned shuffle_rows_checked = 0;

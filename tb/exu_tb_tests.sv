@@ -478,13 +478,13 @@ package exu_tb_tests_pkg;
       return_long_percent = 5;
       return_gap_percent = 15;
       issue_gap_percent = 10;
-      for (int i = 0; i < 70; i++)
+      for (int i = 0; i < 200; i++)
         for (int w = 0; w < 8; w++)
           push_op(random_op(w, 1'b0));
-      wait_ops(ops_accepted + 300);
+      wait_ops(ops_accepted + 1000);
       lsu_ready_mode = READY_LONG;
       lsu_ready_percent = 90;
-      for (int i = 0; i < 50; i++)
+      for (int i = 0; i < 150; i++)
         for (int w = 0; w < 8; w++)
           push_op(random_op(w, 1'b0));
       drain();
@@ -550,8 +550,8 @@ package exu_tb_tests_pkg;
     endtask
 
     // Conflict degree k must cost 2k cycles an op
-    task measure_interval(string name, int unsigned expected_interval, bit [3:0] opcode, int src_a,
-                          int src_b, int src_c);
+    task measure_interval(string name, real expected_interval, bit [3:0] opcode, int src_a, int src_b,
+                          int src_c, bit [31:0] mask);
       longint unsigned start_ops;
       longint unsigned start_cycle;
       int              per_warp;
@@ -560,14 +560,14 @@ package exu_tb_tests_pkg;
       start_ops = ops_accepted;
       for (int i = 0; i < per_warp; i++)
         for (int w = 0; w < 8; w++)
-          push_op(make_op(w, opcode, 16 + i % 16, src_a, src_b, src_c, 1'b0, 32'h0, FULL_MASK));
+          push_op(make_op(w, opcode, 16 + i % 16, src_a, src_b, src_c, 1'b0, 32'h0, mask));
       wait_ops(start_ops + 40);
       start_cycle = cycle;
       wait_ops(start_ops + per_warp * 8 - 40);
       interval = 1.0 * (cycle - start_cycle) / (per_warp * 8 - 80);
       $display("FIGURE conflict_interval_%s %0.3f", name, interval);
       if (interval > expected_interval * 1.03 || interval < expected_interval * 0.97)
-        fail($sformatf("%s: an op every %0.3f cycles, expected %0d", name, interval, expected_interval));
+        fail($sformatf("%s: an op every %0.3f cycles, expected %0.1f", name, interval, expected_interval));
       drain();
     endtask
 
@@ -575,13 +575,20 @@ package exu_tb_tests_pkg;
     task test_conflicts();
       init_all();
       drain();
-      measure_interval("dot_k1", 2, OP_DOT4, 0, 5, 10);
-      measure_interval("dot_k2", 4, OP_DOT4, 0, 4, 10);
-      measure_interval("dot_k3", 6, OP_DOT4, 3, 7, 11);
-      measure_interval("dot_k2_same_ab", 4, OP_DOT4, 8, 8, 12);
-      measure_interval("add_k2", 4, OP_ADD, 6, 14, 0);
-      measure_interval("add_same_source", 2, OP_ADD, 9, 9, 0);
-      measure_interval("dotu_k2_ac", 4, OP_DOT4U, 5, 6, 13);
+      measure_interval("dot_k1", 2, OP_DOT4, 0, 5, 10, FULL_MASK);
+      measure_interval("dot_k2", 4, OP_DOT4, 0, 4, 10, FULL_MASK);
+      measure_interval("dot_k3", 6, OP_DOT4, 3, 7, 11, FULL_MASK);
+      measure_interval("dot_k2_same_ab", 4, OP_DOT4, 8, 8, 12, FULL_MASK);
+      measure_interval("add_k2", 4, OP_ADD, 6, 14, 0, FULL_MASK);
+      measure_interval("add_same_source", 2, OP_ADD, 9, 9, 0, FULL_MASK);
+      measure_interval("dotu_k2_ac", 4, OP_DOT4U, 5, 6, 13, FULL_MASK);
+
+      // Divergent warps whose threads fit four lanes a slice: only two sources an odd distance apart
+      // may go in one compacted pass
+      measure_interval("fit_odd_pair", compaction ? 1 : 2, OP_ADD, 5, 8, 0, 32'h0F0F_0F0F);
+      measure_interval("fit_odd_pair_high", compaction ? 1 : 2, OP_XOR, 3, 14, 0, 32'hF0F0_F0F0);
+      measure_interval("fit_even_pair", 2, OP_SUB, 4, 6, 0, 32'h0F0F_0F0F);
+      measure_interval("fit_three_sources", 2, OP_DOT4, 5, 8, 11, 32'hF0F0_F0F0);
     endtask
 
     // Divergent and single-thread masks on every kind of op
@@ -611,6 +618,23 @@ package exu_tb_tests_pkg;
       return_long_percent = 30;
       memory_ops(30);
       drain();
+
+      // Quick returns while half the warps keep every bank write port busy
+      lsu_ready_mode = READY_ALWAYS;
+      return_long_percent = 0;
+      return_gap_percent = 0;
+      return_delay_min = 1;
+      return_delay_max = 3;
+      for (int i = 0; i < 40; i++)
+        for (int w = 0; w < 8; w++)
+          if (w % 2 == 0)
+            push_op(conflict_free_dot(w, 16 + i % 16));
+          else
+            push_op(make_op(w, OP_LD, 3 + i % 13, 1 + i % 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
+      drain();
+      $display("load-return beats held back by ld_ret_ready: %0d cycles", return_stalls);
+      return_delay_min = 2;
+      return_delay_max = 60;
 
       lsu_ready_mode = READY_STORE_BEAT;
       return_long_percent = 0;
@@ -687,6 +711,7 @@ package exu_tb_tests_pkg;
       longint unsigned first_cycle;
       longint unsigned accepted_warp3;
       longint unsigned elapsed;
+      int unsigned     order [3];
       bit [11:0]       holes [6];
       holes = '{12'h00C, 12'h01C, 12'h020, 12'h100, 12'h7FC, 12'hFFC};
 
@@ -770,22 +795,30 @@ package exu_tb_tests_pkg;
       check_idle_status();
 
       // Read and write of one register together: the earlier handshake goes first, the read on a tie
-      for (int i = 0; i < 24; i++) begin
+      order = '{0, 0, 0};
+      for (int i = 0; i < 48; i++) begin
         old_scratch = model.scratch;
         new_scratch = random32();
-        axi_delay_max = i % 3;
+        axi_delay_max = (i / 4) % 3;
         fork
           axi_write(REG_SCRATCH, new_scratch, 4'hF, write_response, write_cycle);
-          axi_read(REG_SCRATCH, data, read_response, read_cycle);
+          begin
+            wait_cycles(2 * (i % 4));
+            axi_read(REG_SCRATCH, data, read_response, read_cycle);
+          end
         join
         void'(model.axi_write(REG_SCRATCH, new_scratch, 4'hF, 1'b0));
         if (write_response !== RESP_OKAY || read_response !== RESP_OKAY)
           fail("SCRATCH access together with another not OKAY");
+        order[(read_cycle < write_cycle) ? 0 : (read_cycle == write_cycle) ? 1 : 2]++;
         if (data !== (read_cycle <= write_cycle ? old_scratch : new_scratch))
           fail($sformatf("SCRATCH read %08h, handshakes at read %0d write %0d, old %08h new %08h", data,
                          read_cycle, write_cycle, old_scratch, new_scratch));
       end
       axi_delay_max = 2;
+      $display("SCRATCH read before, with and after the write: %0d %0d %0d", order[0], order[1], order[2]);
+      if (order[1] == 0)
+        fail("no read met a write of SCRATCH at the same edge");
     endtask
 
     // Each reset alone in mid-traffic
