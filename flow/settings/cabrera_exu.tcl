@@ -34,7 +34,19 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement
-set place_density 0.5
+set place_density 0.7
+
+# Clock tree
+# The partitions' clock pins are tapped from the tree ahead of the registers by their own insertion
+# delay, so the skew bound covers the top's registers alone.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_cluster_size 20
+set clock_wire_layers {M5 M6}
+
+# Repair after the tree
+set setup_margin 5
+set hold_margin 5
 
 # Layers
 set signal_layers M2-M7
@@ -55,3 +67,10 @@ set port_band 6.48
 # Chains 0 to 45 belong to the partitions, 46 to 56 to the top's core clock, 57 to its AXI clock.
 set scan_chains {{clk 46 11} {axi_clk 57 1}}
 set scan_keep {*u_*sync*}
+
+# Global route
+# Share of each layer's capacity that the global router leaves to the detailed router
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
