@@ -10,6 +10,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # Placement and routing (OpenROAD commands in flow/)
 PNR := laypnr -threads $(THREADS) -no_splash -exit
+CTS_HOOK := tools/cts_hook.tcl
 
 # Simulation
 SIM := poppy
