@@ -23,7 +23,7 @@ export CELL_LEFS := $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(PLATFORM_DIR
 # Flops without a rising-edge scan twin, the platform's small cells, latches and the larger clock gates
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-export THREADS SEED
+export THREADS SEED CTS_HOOK
 
 # Sources of each level
 RTL_COMMON := rtl/exu_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
@@ -39,6 +39,15 @@ BLOCKS_cabrera_exu := exu_slice exu_shuffle
 
 # Layout scripts that every stage reads
 FLOW_COMMON := flow/platform.tcl
+
+# Corners: repair from the clock tree on times setup at SS and hold at FF, and each hardened level
+# gets a timing view at every corner.
+REPAIR_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
+
+# Cell layouts for the GDS; the register-file macro ships none.
+CELL_GDS := $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the
 # inputs' hashes and settings, and is rewritten only when these differ.
@@ -57,16 +66,26 @@ BLOCK_LEFS="$(foreach b,$(BLOCKS_$(1)),$(abspath $(BUILD)/$(b)/$(b).lef))" \
 BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_$(1))"
 endef
 
-.PHONY: all partitions ci-flow eqcheck-slice clean FORCE
+.PHONY: all partitions handoff ci-flow eqcheck-slice clean FORCE
 all: $(foreach level,$(PARTITIONS),timing-$(level)) floorplan-cabrera_exu
 partitions: $(foreach level,$(PARTITIONS),timing-$(level))
+handoff: $(foreach level,$(PARTITIONS),handoff-$(level))
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1) cts-$(1) global-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: gds-$(1) abstract-$(1) handoff-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.png
 place-$(1): $(BUILD)/$(1)/3_place.odb
 timing-$(1): $(BUILD)/$(1)/reports/3_place_timing.rpt $(BUILD)/$(1)/3_place.png
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+global-$(1): $(BUILD)/$(1)/5_1_global.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
+gds-$(1): $(BUILD)/$(1)/6_final.gds
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+handoff-$(1): $(BUILD)/handoff/$(1)/.done
 
 # Synthesis
 $(BUILD)/$(1)/1_synth.stamp: $(RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
@@ -100,7 +119,83 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	  $(PNR) flow/place.tcl > $(BUILD)/$(1)/logs/3_place.log 2>&1
 
 $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
-$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/3_place.odb ;
+$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/3_place.lef: $(BUILD)/$(1)/3_place.odb ;
+
+# Clock tree, and repair at SS and FF
+$(BUILD)/$(1)/4_cts.stamp: $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
+    flow/cts.tcl flow/settings/$(1).tcl $(wildcard flow/cts_$(1).tcl) $(CTS_HOOK) tools/tools.mk FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.stamp
+	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR) flow/cts.tcl > $(BUILD)/$(1)/logs/4_cts.log 2>&1
+
+# Global route and repair on its wires
+$(BUILD)/$(1)/5_1_global.stamp: $(BUILD)/$(1)/4_cts.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
+    flow/global_route.tcl flow/settings/$(1).tcl $(wildcard flow/global_route_$(1).tcl) tools/tools.mk FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/5_1_global.odb: $(BUILD)/$(1)/5_1_global.stamp
+	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR) flow/global_route.tcl > $(BUILD)/$(1)/logs/5_1_global.log 2>&1
+
+# Detailed route
+$(BUILD)/$(1)/5_route.stamp: $(BUILD)/$(1)/5_1_global.odb $(FLOW_COMMON) flow/route.tcl \
+    flow/settings/$(1).tcl tools/tools.mk FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.stamp
+	$(call level_env,$(1)) $(PNR) flow/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1
+
+# Timing ECO on extracted parasitics
+$(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_route.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
+    flow/eco.tcl flow/settings/$(1).tcl $(wildcard flow/eco_$(1).tcl) tools/tools.mk FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp
+	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR) flow/eco.tcl > $(BUILD)/$(1)/logs/5_3_eco.log 2>&1
+
+# Fill, final database, netlist, parasitics and final timing
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
+    flow/finish.tcl flow/settings/$(1).tcl $(wildcard flow/finish_$(1).tcl) tools/tools.mk FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT) $(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
+	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR) flow/finish.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb ;
+
+# GDS, merged by KLayout with the kit's layer map; a macro that ships no layout stays an empty cell
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd gds_out=$$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS_$(1)),$(abspath $(BUILD)/$(b)/$(b).lef))" \
+	  -rd gds_files="$(CELL_GDS) $(foreach b,$(BLOCKS_$(1)),$(abspath $(BUILD)/$(b)/6_final.gds))" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1
+
+# Abstract: LEF, and one Liberty view per corner, each from a session with that corner alone
+$(BUILD)/$(1)/$(1).abstract.sdc: constraints/$(1).func.sdc
+	grep -v set_driving_cell $$< > $$@
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl $(FLOW_COMMON)
+	$(call level_env,$(1)) ABSTRACT_SDC=$(BUILD)/$(1)/$(1).abstract.sdc CORNERS=$$* \
+	  $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$*.log 2>&1
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib ;
+
+# Hand-off views
+$(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+    $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(1)/6_final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $$(@D)/$(1).spef
+	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $$(@D)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
+	touch $$@
 
 # Placed timing at SS with estimated parasitics
 $(BUILD)/$(1)/3_place_timing.stamp: $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc $(FLOW_COMMON) \

@@ -53,4 +53,4 @@ write_def $results/3_place.def
 write_verilog $results/3_place.v
 
 # Abstract of the placed partition, for the floorplan of the level above
-write_abstract_lef -bloat_occupied_layers $results/$level.lef
+write_abstract_lef -bloat_occupied_layers $results/3_place.lef
