@@ -226,3 +226,11 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 include checks/checks.mk
+
+# Top level only: congestion around the sensor keep-out after global route
+.PHONY: congestion-cabrera_exu
+congestion-cabrera_exu: $(BUILD)/cabrera_exu/reports/5_global_keepout.rpt
+
+$(BUILD)/cabrera_exu/reports/5_global_keepout.rpt: $(BUILD)/cabrera_exu/5_1_global.odb \
+    flow/congestion_cabrera_exu.tcl flow/settings/cabrera_exu.tcl $(FLOW_COMMON)
+	$(call level_env,cabrera_exu) $(PNR) flow/congestion_cabrera_exu.tcl > $(BUILD)/cabrera_exu/logs/5_global_keepout.log 2>&1

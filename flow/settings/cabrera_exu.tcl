@@ -1,14 +1,20 @@
 # Top level layout settings
 
-# Partition timing views at SS
+# Partition timing views, one for each corner of the session
 # They are read from the partitions' build folders, or from BLOCK_VIEWS where that is set.
 foreach partition {exu_slice exu_shuffle} {
   set view_dir build/$partition
   if {[info exists env(BLOCK_VIEWS)]} {
     set view_dir $env(BLOCK_VIEWS)
   }
-  if {[file exists $view_dir/${partition}_slow.lib]} {
-    read_liberty $view_dir/${partition}_slow.lib
+  foreach corner $corners {
+    set view $view_dir/${partition}_$corner.lib
+    if {![file exists $view]} continue
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $view
+    } else {
+      read_liberty $view
+    }
   }
 }
 

@@ -1,5 +1,7 @@
 # Congestion around the sensor keep-out, from the global routes
 
+source flow/platform.tcl
+read_db $results/5_1_global.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
