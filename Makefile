@@ -234,3 +234,7 @@ congestion-cabrera_exu: $(BUILD)/cabrera_exu/reports/5_global_keepout.rpt
 $(BUILD)/cabrera_exu/reports/5_global_keepout.rpt: $(BUILD)/cabrera_exu/5_1_global.odb \
     flow/congestion_cabrera_exu.tcl flow/settings/cabrera_exu.tcl $(FLOW_COMMON)
 	$(call level_env,cabrera_exu) $(PNR) flow/congestion_cabrera_exu.tcl > $(BUILD)/cabrera_exu/logs/5_global_keepout.log 2>&1
+
+# The top's timed stages follow the partitions' timing views, which its settings read.
+TOP_VIEWS := $(foreach b,$(BLOCKS_cabrera_exu),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(b)/$(b)_$(corner).lib))
+$(foreach stage,3_place_timing 4_cts 5_1_global 5_3_eco 6_final,$(BUILD)/cabrera_exu/$(stage).stamp): $(TOP_VIEWS)
