@@ -44,7 +44,7 @@ foreach layer [$tech getLayers] {
 # A net counts once a layer where one of its guides spans the line.
 set centre_x [expr {($keepout_left + $keepout_right) / 2}]
 set crossings [dict create]
-set exchange [dict create below 0 above 0 none 0]
+set sides [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set where {}
@@ -62,25 +62,42 @@ foreach net [$block getNets] {
   }
   foreach side {below above} {
     if {![dict exists $where $side]} continue
+    dict set sides [$net getName] $side
     foreach layer [dict keys [dict get $where $side]] {
       dict incr crossings "$side $layer"
     }
   }
-  set exchange_net 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] eq "u_slice3" && [string match shf_* [[$iterm getMTerm] getName]]} {
-      set exchange_net 1
+}
+
+# Slice 3's exchange, each pin followed through the buffers that repair put on its wire
+proc buffer_chain {net} {
+  set chain [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND} || $next in $chain} continue
+        lappend chain $next
+        lappend queue $next
+      }
     }
   }
-  if {$exchange_net} {
-    if {[dict exists $where below]} {
-      dict incr exchange below
-    } elseif {[dict exists $where above]} {
-      dict incr exchange above
-    } else {
-      dict incr exchange none
+  return $chain
+}
+set exchange [dict create below 0 above 0 none 0]
+foreach iterm [[$block findInst u_slice3] getITerms] {
+  if {![string match shf_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  set side none
+  foreach net [buffer_chain [$iterm getNet]] {
+    if {[dict exists $sides [$net getName]]} {
+      set side [dict get $sides [$net getName]]
     }
   }
+  dict incr exchange $side
 }
 
 set out [open $reports/5_global_keepout.rpt w]
@@ -103,7 +120,7 @@ foreach side {below above} {
     puts $out [format "%-6s %-6s %6d %7d %5.1f%%" $side $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
   }
 }
-puts $out "slice 3 exchange nets crossing the line: [dict get $exchange below] below the keep-out,\
+puts $out "slice 3 exchange pins whose wires cross the line: [dict get $exchange below] below the keep-out,\
   [dict get $exchange above] above it, [dict get $exchange none] not crossing it"
 close $out
 
