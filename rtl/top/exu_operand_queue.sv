@@ -1,8 +1,8 @@
 // Operand-port output queue in the south strip.
 // The four slices send their shares of a beat in the same cycle; we take the control
-// fields from slice 0 and the mask and data shares from each. Entry 0 drives the pins,
-// lsu_op_ready pops it directly and the other entries move down. The scheduler reserves
-// room before issue, so a beat always finds a free entry.
+// fields from slice 0 and the mask and data shares from each. The head entry drives the
+// pins and lsu_op_ready pops it directly. The scheduler reserves room before issue, so a
+// beat always finds a free entry.
 module exu_operand_queue (
   input  logic               clk,
   input  logic               rst_n,
@@ -29,63 +29,84 @@ module exu_operand_queue (
   output logic               pop
 );
 
-  localparam int DEPTH = 4;
+  // The head register drives the pins and three storage slots stand behind it. A beat
+  // always goes into storage, and only the head's load depends on lsu_op_ready, which keeps
+  // that input's fan-out to one entry.
+  localparam int SLOTS = 3;
 
   // Entry layout: {data, mask, kind, pass, warp, reg}
   localparam int ENTRY_BITS = 539;
 
-  logic [ENTRY_BITS-1:0]            incoming;
-  logic [DEPTH-1:0]                 entry_valid;
-  logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
-  logic [DEPTH-1:0]                 shifted_valid;
-  logic [DEPTH-1:0]                 write;
+  logic [ENTRY_BITS-1:0]           incoming;
+  logic                            head_valid;
+  logic [ENTRY_BITS-1:0]           head;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] slot;
+  logic [1:0]                      write_slot;
+  logic [1:0]                      read_slot;
+  logic [1:0]                      stored;
+  logic                            head_free;
+  logic                            from_slot;
+  logic                            bypass;
+  logic                            load_head;
 
-  assign incoming = {share_data, share_mask, share_kind, share_pass, share_warp, share_reg};
-  assign pop      = entry_valid[0] && lsu_op_ready;
+  assign incoming  = {share_data, share_mask, share_kind, share_pass, share_warp, share_reg};
+  assign pop       = head_valid && lsu_op_ready;
+  assign head_free = !head_valid || lsu_op_ready;
+  assign from_slot = stored != 2'd0;
+  assign bypass    = !from_slot && share_valid;
+  assign load_head = head_free && (from_slot || share_valid);
 
-  // A beat goes into the first entry that is free after the pop
-  always_comb begin
-    shifted_valid = pop ? entry_valid >> 1 : entry_valid;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (i == 0) begin
-        write[i] = share_valid && !shifted_valid[i];
-      end else begin
-        write[i] = share_valid && !shifted_valid[i] && shifted_valid[i-1];
-      end
+  function automatic logic [1:0] next_slot(input logic [1:0] index);
+    next_slot = (index == 2'(SLOTS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (share_valid) begin
+      slot[write_slot] <= incoming;
     end
   end
 
+  // A beat that goes straight to the head still takes its slot, and the read side skips it
+  // at the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      write_slot <= 2'd0;
+      read_slot  <= 2'd0;
+      stored     <= 2'd0;
     end else begin
-      entry_valid <= shifted_valid | write;
+      if (share_valid) begin
+        write_slot <= next_slot(write_slot);
+      end
+      if (load_head) begin
+        read_slot <= next_slot(read_slot);
+      end
+      stored <= stored + 2'(share_valid) - 2'(load_head);
     end
   end
 
-  for (genvar i = 0; i < DEPTH - 1; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (write[i]) begin
-        entry[i] <= incoming;
-      end else if (pop) begin
-        entry[i] <= entry[i+1];
-      end
+  // Head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= from_slot || share_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write[DEPTH-1]) begin
-      entry[DEPTH-1] <= incoming;
+    if (load_head) begin
+      head <= bypass ? incoming : slot[read_slot];
     end
   end
 
   // Head fields
-  assign lsu_op_valid = entry_valid[0];
-  assign lsu_op_reg   = entry[0][4:0];
-  assign lsu_op_warp  = entry[0][7:5];
-  assign lsu_op_pass  = entry[0][8];
-  assign lsu_op_kind  = entry[0][10:9];
-  assign lsu_op_mask  = entry[0][26:11];
-  assign lsu_op_data  = entry[0][538:27];
+  assign lsu_op_valid = head_valid;
+  assign lsu_op_reg   = head[4:0];
+  assign lsu_op_warp  = head[7:5];
+  assign lsu_op_pass  = head[8];
+  assign lsu_op_kind  = head[10:9];
+  assign lsu_op_mask  = head[26:11];
+  assign lsu_op_data  = head[538:27];
 
 endmodule
