@@ -61,7 +61,8 @@ set_max_delay -ignore_clock_latency 1818 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
 # Scan data
-# Chain ends are functional flops, so in this mode they take the budget of the south-edge ports.
+# Scan inputs only reach scan pins, which scan_en holds off. The tester samples no scan output in
+# this mode, so the outside keeps 100 ps and the chain ends' wires to the west pins get the rest.
 # Chain 57 is the AXI clock domain's own.
 set core_scan_in {}
 set core_scan_out {}
@@ -73,9 +74,9 @@ set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set_input_delay {*}$core -max 450 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$axi -max 450 [get_ports {scan_in[57]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[57]}]
-set_output_delay {*}$axi -max 450 [get_ports {scan_out[57]}]
+set_output_delay {*}$axi -max 100 [get_ports {scan_out[57]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[57]}]

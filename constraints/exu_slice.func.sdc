@@ -36,9 +36,14 @@ set_output_delay {*}$outside -min 0 [get_ports shf_src_*]
 # Load-return and operand interface
 set south_inputs [get_ports -filter "direction == input" ld_ret_*]
 set south_outputs [get_ports -filter "direction == output" {ld_ret_* lsu_op_*}]
-# Load-return beats come from the top's pins through a port buffer and the valid-and-ready gate,
-# with no register between, so they take the top's 450 ps budget plus 90 ps for that path.
-set_input_delay {*}$outside -max 540 $south_inputs
+# Load-return beats come from the top's pins with no register between, so they take the top's
+# 450 ps budget plus the path through the south strip: 90 ps for the data and mask, which lie
+# below their slice, and 250 ps for the valid, register, warp and pass fields, which the top
+# spreads over all four slices from one pin each.
+set south_data [get_ports {ld_ret_data* ld_ret_mask*}]
+set south_control [get_ports {ld_ret_valid ld_ret_pass ld_ret_reg* ld_ret_warp*}]
+set_input_delay {*}$outside -max 540 $south_data
+set_input_delay {*}$outside -max 700 $south_control
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 636 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs

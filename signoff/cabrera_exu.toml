@@ -41,13 +41,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
 
-# Port budgets beyond the specification's: scan data takes the south budget in func and 3 ns of
-# the 10 ns shift cycle on each side in shift, where the other ports keep their func budgets.
+# Port budgets beyond the specification's. In func the tester samples no scan output, so the
+# outside keeps only 100 ps of a scan output's cycle, which leaves the chain ends' long wires to
+# the west pins the rest. In shift scan data gets 3 ns of the 10 ns cycle on each side, and the
+# other ports keep their func budgets.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -25,7 +25,9 @@ set place_density 0.62
 # Layers
 set signal_layers M2-M6
 set clock_layers M4-M6
-set pin_layers_vertical {M3 M5}
+# Pins on the north and south edges take M5 alone. Slices 2 and 3 are mirrored at the top, and no
+# x offset puts a mirrored pin on both the M3 and the M5 track grids of the top.
+set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4}
 
 # Pins by edge, as a fraction of its length
