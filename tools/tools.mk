@@ -15,6 +15,11 @@ CTS_HOOK := tools/cts_hook.tcl
 # Simulation
 SIM := poppy
 
+# Four-state simulation of a file list under a top module, compiled and run at once:
+# $(call SIM_RUN,LIST,TOP). Gate-level netlists run with the cell models' timing blocks off.
+SIM_RUN = $(SIM) sim --threads 2 --timescale 1ns/1ps -f $(1) --top $(2)
+SIM_GATES = $(SIM) sim --threads 2 --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_JOB := tools/equiv_job.sh
