@@ -78,6 +78,7 @@ module exu_slice (
   logic [31:0]  op_imm_q;
   logic [31:0]  op_mask_q;
   logic [1:0]   slice_q;
+  logic         shf_dst_valid_q;
   logic [127:0] shf_dst_data_q;
   logic         ld_ret_valid_q;
   logic         ld_ret_pass_q;
@@ -181,6 +182,7 @@ module exu_slice (
   logic             wb_valid;
   logic             wb_lane;
   logic [3:0]       wb_threads;
+  logic [3:0]       pipeline_threads;
   logic [1:0]       wb_bank;
   logic [6:0]       wb_row;
   logic [3:0][31:0] lane_result;
@@ -279,9 +281,10 @@ module exu_slice (
   // Shuffle result port register
   // It is the write register of a shuffle pass and loads at the edge where that pass's
   // write control reaches WB. The write takes its register, warp, pass and threads from
-  // that control, so shf_dst_valid and shf_dst_pass are left unread.
+  // that control, and only a row that the shuffle unit marks valid is written.
   always_ff @(posedge core_clk) begin
-    shf_dst_data_q <= shf_dst_data;
+    shf_dst_valid_q <= shf_dst_valid;
+    shf_dst_data_q  <= shf_dst_data;
   end
 
   // Command decode
@@ -553,7 +556,8 @@ module exu_slice (
   end
 
   // Shuffle passes write the shuffle result port register instead of the lanes' result.
-  assign pipeline_data = wb_lane ? wb_data : shf_dst_data_q;
+  assign pipeline_data    = wb_lane ? wb_data : shf_dst_data_q;
+  assign pipeline_threads = (wb_lane || shf_dst_valid_q) ? wb_threads : 4'b0000;
 
   // Load-return queues
   assign load_bank = bank_of(ld_ret_reg_q, ld_ret_warp_q, ld_ret_pass_q);
@@ -650,7 +654,7 @@ module exu_slice (
     assign write_enable[bank]  = pipeline_target[bank] | load_grant[bank];
     assign write_row[bank]     = pipeline_target[bank] ? wb_row : row_of(load_register[bank], load_warp[bank]);
     assign write_data[bank]    = pipeline_target[bank] ? pipeline_data : load_data[bank];
-    assign write_threads[bank] = pipeline_target[bank] ? wb_threads : load_threads[bank];
+    assign write_threads[bank] = pipeline_target[bank] ? pipeline_threads : load_threads[bank];
 
     exu_bank u_bank (
       .clk           (core_clk),
