@@ -36,3 +36,50 @@ targets-%: $(BUILD)/%/2_floorplan.def $(BUILD)/%/3_place.def
 	  openroad -no_splash -exit checks/floorplan_targets.tcl > $(BUILD)/$*/reports/targets_place.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL|TARGETS)" $(BUILD)/$*/reports/targets_place.log; exit 1; }
 	@grep -E "^(PASS|FAIL|TARGETS)" $(BUILD)/$*/reports/targets_place.log
+
+# Checks beyond sign-off, on the latest netlist or layout of each level
+CHECKS_OUT := $(BUILD)/checks
+FAULTS_OUT := $(CHECKS_OUT)/faults
+MACRO_MODELS := model/cells/fakeregfile_128x64.sv
+
+# A scan netlist is the final one, or the placed one before routing; a missing file fails the check.
+scan_netlist = $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_place.v) $(BUILD)/$(1)/6_final.v)
+
+# Planted faults: each check must fail on its bad input, for the reason planted
+# $(call expect_failure,NAME,COMMAND,PATTERN) passes only if COMMAND fails with a line matching PATTERN.
+define expect_failure
+	@mkdir -p $(FAULTS_OUT)
+	@if $(2) > $(FAULTS_OUT)/$(1).log 2>&1; then echo "FAIL fault/$(1): the check passed"; exit 1; fi
+	@grep -q -E '$(3)' $(FAULTS_OUT)/$(1).log \
+	  || { echo "FAIL fault/$(1): the check failed for another reason"; tail -5 $(FAULTS_OUT)/$(1).log; exit 1; }
+	@echo "PASS fault/$(1): $$(grep -m1 -E '$(3)' $(FAULTS_OUT)/$(1).log)"
+endef
+
+# A fault's copy of its input, made afresh on every run: $(call fault_copy,NAME,SOURCE,COPY)
+define fault_copy
+	@rm -rf $(FAULTS_OUT)/$(1) && mkdir -p $(FAULTS_OUT)/$(1)
+	@cp -r $(2) $(FAULTS_OUT)/$(1)/$(3)
+endef
+
+# Scan shift through every chain; the top runs with its partitions' netlists under it
+SCAN_NETLISTS_exu_slice = $(call scan_netlist,exu_slice)
+SCAN_NETLISTS_exu_shuffle = $(call scan_netlist,exu_shuffle)
+SCAN_NETLISTS_cabrera_exu = $(call scan_netlist,cabrera_exu) $(call scan_netlist,exu_slice) $(call scan_netlist,exu_shuffle)
+scan_shift = LEVEL=$(1) TOP=$(1) NETLISTS="$(2)" MACRO_MODELS="$(MACRO_MODELS)" WORK=$(3) REPORT=$(4) \
+  SIMULATE="$(call SIM_GATES,$(3)/files.f,scan_shift_tb)" tclsh checks/scan_shift.tcl
+
+SCAN_TARGETS := $(addprefix scan-shift-,$(LEVELS))
+.PHONY: scan-shift $(SCAN_TARGETS) fault-scan-crossed fault-scan-broken
+scan-shift: $(SCAN_TARGETS)
+$(SCAN_TARGETS): scan-shift-%:
+	@$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(CHECKS_OUT)/scan_shift/$*,$(BUILD)/$*/reports/scan_shift.rpt)
+
+fault-scan-crossed:
+	$(call fault_copy,scan_crossed,$(call scan_netlist,exu_slice),exu_slice.v)
+	@sh tests/faults/scan_crossed.sh $(FAULTS_OUT)/scan_crossed/exu_slice.v
+	$(call expect_failure,scan_crossed,$(call scan_shift,exu_slice,$(FAULTS_OUT)/scan_crossed/exu_slice.v,$(FAULTS_OUT)/scan_crossed,$(FAULTS_OUT)/scan_crossed/scan_shift.rpt),^FAIL scan/exu_slice/chain0 .*crossed: carries scan_in\[1\])
+
+fault-scan-broken:
+	$(call fault_copy,scan_broken,$(call scan_netlist,exu_slice),exu_slice.v)
+	@sh tests/faults/scan_broken.sh $(FAULTS_OUT)/scan_broken/exu_slice.v
+	$(call expect_failure,scan_broken,$(call scan_shift,exu_slice,$(FAULTS_OUT)/scan_broken/exu_slice.v,$(FAULTS_OUT)/scan_broken,$(FAULTS_OUT)/scan_broken/scan_shift.rpt),^FAIL scan/exu_slice/chain3 .*no walking one)
