@@ -83,3 +83,29 @@ fault-scan-broken:
 	$(call fault_copy,scan_broken,$(call scan_netlist,exu_slice),exu_slice.v)
 	@sh tests/faults/scan_broken.sh $(FAULTS_OUT)/scan_broken/exu_slice.v
 	$(call expect_failure,scan_broken,$(call scan_shift,exu_slice,$(FAULTS_OUT)/scan_broken/exu_slice.v,$(FAULTS_OUT)/scan_broken,$(FAULTS_OUT)/scan_broken/scan_shift.rpt),^FAIL scan/exu_slice/chain3 .*no walking one)
+
+# Reset from an unknown state, on the whole RTL and on the lane slice's netlist
+# Only the netlist shows a clock gate that reset leaves shut: at RTL an unknown enable gives unknown
+# clock edges, which the simulator takes as rising edges.
+RTL_MODELS := model/cells/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.sv
+reset_x_rtl = LEVEL=$(1) SOURCES="$(2) $(RTL_MODELS) checks/reset_x_tb.sv" WORK=$(3) REPORT=$(4) \
+  SIMULATE="$(call SIM_RUN,$(3)/files.f,reset_x_tb)" tclsh checks/reset_x.tcl
+reset_x_gates = LEVEL=$(1) NETLISTS="$(2)" MACRO_MODELS="$(MACRO_MODELS)" SOURCES=checks/reset_x_slice_tb.sv \
+  WORK=$(3) REPORT=$(4) SIMULATE="$(call SIM_GATES,$(3)/files.f,reset_x_slice_tb)" tclsh checks/reset_x.tcl
+
+.PHONY: reset-x reset-x-rtl reset-x-exu_slice fault-reset-credit fault-reset-gate
+reset-x: reset-x-rtl reset-x-exu_slice
+reset-x-rtl:
+	@$(call reset_x_rtl,cabrera_exu,$(RTL_cabrera_exu),$(CHECKS_OUT)/reset_x/rtl,$(BUILD)/cabrera_exu/reports/reset_x_rtl.rpt)
+reset-x-exu_slice:
+	@$(call reset_x_gates,exu_slice,$(call scan_netlist,exu_slice),$(CHECKS_OUT)/reset_x/exu_slice,$(BUILD)/exu_slice/reports/reset_x.rpt)
+
+fault-reset-credit:
+	$(call fault_copy,reset_credit,rtl,rtl)
+	@sh tests/faults/credit_reset.sh $(FAULTS_OUT)/reset_credit
+	$(call expect_failure,reset_credit,$(call reset_x_rtl,cabrera_exu,$(addprefix $(FAULTS_OUT)/reset_credit/,$(RTL_cabrera_exu)),$(FAULTS_OUT)/reset_credit,$(FAULTS_OUT)/reset_credit/reset_x.rpt),^FAIL reset/cabrera_exu/ld_ret_ready .*unknown)
+
+fault-reset-gate:
+	$(call fault_copy,reset_gate,$(call scan_netlist,exu_slice),exu_slice.v)
+	@sh tests/faults/gate_shut_in_reset.sh $(FAULTS_OUT)/reset_gate/exu_slice.v
+	$(call expect_failure,reset_gate,$(call reset_x_gates,exu_slice,$(FAULTS_OUT)/reset_gate/exu_slice.v,$(FAULTS_OUT)/reset_gate,$(FAULTS_OUT)/reset_gate/reset_x.rpt),^FAIL reset/exu_slice/shf_src_valid .*unknown)
