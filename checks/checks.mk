@@ -109,3 +109,19 @@ fault-reset-gate:
 	$(call fault_copy,reset_gate,$(call scan_netlist,exu_slice),exu_slice.v)
 	@sh tests/faults/gate_shut_in_reset.sh $(FAULTS_OUT)/reset_gate/exu_slice.v
 	$(call expect_failure,reset_gate,$(call reset_x_gates,exu_slice,$(FAULTS_OUT)/reset_gate/exu_slice.v,$(FAULTS_OUT)/reset_gate,$(FAULTS_OUT)/reset_gate/reset_x.rpt),^FAIL reset/exu_slice/shf_src_valid .*unknown)
+
+# SLVT share of each level's own cells
+latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/1_synth.v) \
+  $(BUILD)/$(1)/6_final.v)
+vt_share = LEVEL=$(1) NETLIST=$(2) REPORT=$(3) tclsh checks/vt_share.tcl
+
+VT_TARGETS := $(addprefix vt-share-,$(LEVELS))
+.PHONY: vt-share $(VT_TARGETS) fault-vt-share
+vt-share: $(VT_TARGETS)
+$(VT_TARGETS): vt-share-%:
+	@$(call vt_share,$*,$(call latest_netlist,$*),$(BUILD)/$*/reports/vt_share.rpt)
+
+fault-vt-share:
+	$(call fault_copy,vt_share,$(call latest_netlist,exu_slice),exu_slice.v)
+	@sh tests/faults/slvt_swap.sh $(FAULTS_OUT)/vt_share/exu_slice.v
+	$(call expect_failure,vt_share,$(call vt_share,exu_slice,$(FAULTS_OUT)/vt_share/exu_slice.v,$(FAULTS_OUT)/vt_share/vt_share.rpt),^FAIL vt_share/exu_slice .*SLVT)
