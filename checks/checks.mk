@@ -45,6 +45,13 @@ MACRO_MODELS := model/cells/fakeregfile_128x64.sv
 # A scan netlist is the final one, or the placed one before routing; a missing file fails the check.
 scan_netlist = $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_place.v) $(BUILD)/$(1)/6_final.v)
 
+# A chatty tool's log is kept, and only its PASS and FAIL lines are shown, or the log's end if
+# it has none: $(call quiet,COMMAND,LOG)
+define quiet
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; grep -E "^(PASS|FAIL|TARGETS)" $(2) || { tail -5 $(2); status=1; }; exit $$status
+endef
+
 # Planted faults: each check must fail on its bad input, for the reason planted
 # $(call expect_failure,NAME,COMMAND,PATTERN) passes only if COMMAND fails with a line matching PATTERN.
 define expect_failure
@@ -125,3 +132,21 @@ fault-vt-share:
 	$(call fault_copy,vt_share,$(call latest_netlist,exu_slice),exu_slice.v)
 	@sh tests/faults/slvt_swap.sh $(FAULTS_OUT)/vt_share/exu_slice.v
 	$(call expect_failure,vt_share,$(call vt_share,exu_slice,$(FAULTS_OUT)/vt_share/exu_slice.v,$(FAULTS_OUT)/vt_share/vt_share.rpt),^FAIL vt_share/exu_slice .*SLVT)
+
+# Floorplan targets on each routed level, keep-out wires included
+# The partitions come in as their abstracts, whose LEF libraries have names of their own.
+FINAL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(BUILD)/exu_slice/exu_slice.lef $(BUILD)/exu_shuffle/exu_shuffle.lef
+latest_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_place.def) $(BUILD)/$(1)/6_final.def)
+final_targets = LEVEL=$(1) STAGE=final DEF=$(2) LEFS="$(FINAL_LEFS)" openroad -no_splash -exit checks/floorplan_targets.tcl
+
+FINAL_TARGETS := $(addprefix targets-final-,$(LEVELS))
+.PHONY: targets-final $(FINAL_TARGETS) fault-keepout-wire
+targets-final: $(FINAL_TARGETS)
+$(FINAL_TARGETS): targets-final-%:
+	$(call quiet,$(call final_targets,$*,$(BUILD)/$*/6_final.def),$(BUILD)/$*/reports/targets_final.log)
+
+fault-keepout-wire:
+	$(call fault_copy,keepout_wire,$(call latest_def,cabrera_exu),cabrera_exu.def)
+	@sh tests/faults/keepout_wire.sh $(FAULTS_OUT)/keepout_wire/cabrera_exu.def
+	$(call expect_failure,keepout_wire,$(call final_targets,cabrera_exu,$(FAULTS_OUT)/keepout_wire/cabrera_exu.def),^FAIL keepout/wires +1 nets)

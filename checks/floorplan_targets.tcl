@@ -1,5 +1,5 @@
 # Holds a placed level and its flow settings to the specification's floorplan and scan targets
-# Usage: openroad -exit checks/floorplan_targets.tcl with LEVEL, STAGE (floorplan or place), DEF and LEFS set
+# Usage: openroad -exit checks/floorplan_targets.tcl with LEVEL, STAGE (floorplan, place or final), DEF and LEFS set
 # Utilization is judged on the floorplan, as sized, and scan chains on the placed design.
 
 set level $env(LEVEL)
@@ -8,6 +8,9 @@ foreach lef $env(LEFS) {
   read_lef $lef
 }
 read_def $env(DEF)
+# The top's settings read the partitions' timing views for each corner of a session, and this
+# check needs none.
+set corners {}
 source flow/settings/$level.tcl
 
 set block [ord::get_db_block]
@@ -201,7 +204,7 @@ if {$level eq "cabrera_exu"} {
     if {[$blockage isSoft]} {
       continue
     }
-    if {abs([$box dx] - 2 * $half_width) <= $dbu && abs([$box dy] - 2 * $half_height) <= $dbu
+    if {abs([$box getDX] - 2 * $half_width) <= $dbu && abs([$box getDY] - 2 * $half_height) <= $dbu
         && abs(([$box xMin] + [$box xMax]) / 2 - $x) <= $dbu && abs(([$box yMin] + [$box yMax]) / 2 - $y) <= $dbu} {
       set found 1
       set keepout $box
@@ -231,6 +234,73 @@ if {$level eq "cabrera_exu"} {
       }
     }
     check keepout/routing_blockages [expr {[llength $missing] == 0}] "blocked [lsort -unique $layers], missing $missing"
+
+    # Wires: no shape of any net on M1 to M6 over the keep-out, supply straps and rails included
+    # Patches and via landings are taken as a square of the layer's width around their point.
+    proc over_keepout {layer x1 y1 x2 y2} {
+      global keepout
+      if {$layer ni {M1 M2 M3 M4 M5 M6}} {
+        return 0
+      }
+      set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+      expr {max($x1, $x2) + $half > [$keepout xMin] && min($x1, $x2) - $half < [$keepout xMax]
+        && max($y1, $y2) + $half > [$keepout yMin] && min($y1, $y2) - $half < [$keepout yMax]}
+    }
+    set crossing {}
+    foreach net [$block getNets] {
+      set hit 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set layers [list [[$sbox getTechLayer] getName]]
+          }
+          foreach layer $layers {
+            if {[over_keepout $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+              set hit 1
+            }
+          }
+        }
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL" && !$hit} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer ""
+        set point {}
+        while {!$hit && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+          if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set point {}
+          } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set next [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {[llength $point]} {
+              set hit [over_keepout $layer {*}$point {*}$next]
+            } else {
+              set hit [over_keepout $layer {*}$next {*}$next]
+            }
+            set point $next
+          } elseif {$opcode in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA] && [llength $point]} {
+            set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            foreach end {getBottomLayer getTopLayer} {
+              if {[over_keepout [[$via $end] getName] {*}$point {*}$point]} {
+                set hit 1
+              }
+            }
+            set layer [[$decoder getLayer] getName]
+          }
+        }
+      }
+      if {$hit} {
+        lappend crossing [$net getName]
+      }
+    }
+    check keepout/wires [expr {[llength $crossing] == 0}] "[llength $crossing] nets on M1 to M6 over it [lrange $crossing 0 3]"
   }
 }
 
