@@ -40,12 +40,20 @@ module exu_tb_issue (
     end
   end
 
-  // Offer between edges
+  // Offer between edges; a stray offer names a warp whose buffer is full and must not be taken
   always @(negedge clk) begin
     bit offered;
     int candidate;
     offered = 1'b0;
-    if (!issue_hold && (issue_gap_percent == 0 || !chance(issue_gap_percent))) begin
+    if (!issue_hold && issue_stray_percent != 0 && chance(issue_stray_percent)) begin
+      candidate = random_range(0, 7);
+      if (issue_queue[candidate].size() != 0 && issue_ready[candidate] === 1'b0) begin
+        issue_valid = 1'b1;
+        issue_op = issue_queue[candidate][0];
+        offered = 1'b1;
+      end
+    end
+    if (!offered && !issue_hold && (issue_gap_percent == 0 || !chance(issue_gap_percent))) begin
       for (int i = 0; i < 8 && !offered; i++) begin
         candidate = (next_warp + i) % 8;
         if (issue_queue[candidate].size() != 0
@@ -57,9 +65,11 @@ module exu_tb_issue (
         end
       end
     end
+
+    // With no offer the op lines carry noise, which the block must ignore
     if (!offered) begin
       issue_valid = 1'b0;
-      issue_op = {64'h0, 32'h0};
+      issue_op = {random32(), random32(), random32()};
     end
   end
 

@@ -233,6 +233,10 @@ module exu_tb_lsu (
       ld_ret_valid = 1'b0;
     end else if (!active_valid) begin
       ld_ret_valid = 1'b0;
+      ld_ret_reg = 5'(random32());
+      ld_ret_warp = 3'(random32());
+      ld_ret_pass = random32() % 2;
+      ld_ret_mask = 16'(random32());
       if (return_gap_percent == 0 || !chance(return_gap_percent)) begin
         due_count = 0;
         foreach (returns[i])

@@ -30,6 +30,7 @@ package exu_tb_pkg;
   bit              issue_hold = 1'b0;
   bit              issue_offer_any = 1'b0;
   int unsigned     issue_gap_percent = 0;
+  int unsigned     issue_stray_percent = 0;
   longint unsigned ops_accepted = 0;
   longint unsigned ops_accepted_warp [8];
   longint unsigned last_accept_cycle [8];

@@ -221,6 +221,8 @@ package exu_tb_tests_pkg;
     task core_reset_in_traffic();
       bit [31:0]       data;
       bit [31:0]       scratch_before;
+      bit [1:0]        response;
+      longint unsigned handshake;
       longint unsigned first_accept;
 
       wait_cycles(1);
@@ -232,7 +234,7 @@ package exu_tb_tests_pkg;
       ports_closed = 1'b1;
       $display("core reset at cycle %0d with %0d ops queued, %0d beats and %0d loads due", cycle,
                queued_ops(), expected_beats(), loads_pending);
-      wait_cycles(5);
+      wait_cycles(4);
       check_ports_closed = 1'b1;
 
       // Everything in flight is lost; memory is what the load-store unit saw
@@ -245,8 +247,8 @@ package exu_tb_tests_pkg;
       // Register accesses during the reset
       scratch_before = model.scratch;
       read_check(REG_STATUS, data);
-      if (data[0] !== 1'b0)
-        fail("STATUS.core_ready set while the core is in reset");
+      if (data !== 32'h0)
+        fail($sformatf("STATUS %08h while the core is in reset, expected 0", data));
       read_check(REG_SCRATCH, data);
       read_check(REG_WARP_ENABLE, data);
       write_check(REG_WARP_ENABLE, 32'h0, 4'hF);
@@ -276,6 +278,12 @@ package exu_tb_tests_pkg;
         fail("STATUS.core_ready low after the core ports opened");
       read_check(REG_WARP_ENABLE, data);
       read_check(REG_SCRATCH, data);
+
+      // The cycle counter restarts with the core
+      axi_read(REG_CYCLE_COUNT, data, response, handshake);
+      if (response !== RESP_OKAY || data > handshake - core_release_cycle + 2
+          || data + 16 < handshake - core_release_cycle)
+        fail($sformatf("CYCLE_COUNT %0d read %0d cycles after rst_n rose", data, handshake - core_release_cycle));
     endtask
 
     // AXI reset alone, with the core executing; the held read goes at the first chance
@@ -478,6 +486,7 @@ package exu_tb_tests_pkg;
       return_long_percent = 5;
       return_gap_percent = 15;
       issue_gap_percent = 10;
+      issue_stray_percent = 10;
       for (int i = 0; i < 200; i++)
         for (int w = 0; w < 8; w++)
           push_op(random_op(w, 1'b0));
@@ -490,6 +499,7 @@ package exu_tb_tests_pkg;
       drain();
       lsu_ready_mode = READY_RANDOM;
       issue_gap_percent = 0;
+      issue_stray_percent = 0;
     endtask
 
     // Every shuffle mode and width, back to back, then reductions and scans across passes
