@@ -150,3 +150,26 @@ fault-keepout-wire:
 	$(call fault_copy,keepout_wire,$(call latest_def,cabrera_exu),cabrera_exu.def)
 	@sh tests/faults/keepout_wire.sh $(FAULTS_OUT)/keepout_wire/cabrera_exu.def
 	$(call expect_failure,keepout_wire,$(call final_targets,cabrera_exu,$(FAULTS_OUT)/keepout_wire/cabrera_exu.def),^FAIL keepout/wires +1 nets)
+
+# Flat timing of the routed hierarchy in each mode
+# ASAP7 has one set of wire values, so the flow's extraction serves both corners. A sign-off run's
+# parasitics can stand in: make flat-timing SPEF_exu_slice=build/so/RUN/parasitics/SS.spef
+MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SPEF_cabrera_exu ?= $(BUILD)/cabrera_exu/6_final.spef
+SPEF_exu_slice ?= $(BUILD)/exu_slice/6_final.spef
+SPEF_exu_shuffle ?= $(BUILD)/exu_shuffle/6_final.spef
+FLAT_PARTITIONS = $(foreach index,0 1 2 3,u_slice$(index) $(BUILD)/exu_slice/6_final.v $(SPEF_exu_slice)) \
+  u_shuffle $(BUILD)/exu_shuffle/6_final.v $(SPEF_exu_shuffle)
+flat_timing = MODE=$(1) SDC=$(2) TOP=$(3) TOP_NETLIST=$(4) TOP_SPEF=$(5) PARTITIONS="$(6)" REPORT=$(7) \
+  MACRO_LIBS=$(MACRO_LIB) $(PNR) checks/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-func flat-timing-shift fault-flat-timing
+flat-timing: flat-timing-func flat-timing-shift
+flat-timing-func flat-timing-shift: flat-timing-%:
+	$(call quiet,$(call flat_timing,$*,constraints/cabrera_exu.$*.sdc,cabrera_exu,$(BUILD)/cabrera_exu/6_final.v,$(SPEF_cabrera_exu),$(FLAT_PARTITIONS),$(CHECKS_OUT)/flat_timing_$*.rpt),$(CHECKS_OUT)/flat_timing_$*.log)
+
+# The lane slice alone stands in for the hierarchy, since it is the level that routes first.
+fault-flat-timing:
+	$(call fault_copy,flat_timing,constraints/exu_slice.func.sdc,exu_slice.func.sdc)
+	@sh tests/faults/squeeze_clock.sh $(FAULTS_OUT)/flat_timing/exu_slice.func.sdc
+	$(call expect_failure,flat_timing,$(call flat_timing,func,$(FAULTS_OUT)/flat_timing/exu_slice.func.sdc,exu_slice,$(BUILD)/exu_slice/6_final.v,$(SPEF_exu_slice),,$(FAULTS_OUT)/flat_timing/flat_timing.rpt),^FAIL flat_timing/func/setup/slow)
