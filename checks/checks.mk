@@ -173,3 +173,17 @@ fault-flat-timing:
 	$(call fault_copy,flat_timing,constraints/exu_slice.func.sdc,exu_slice.func.sdc)
 	@sh tests/faults/squeeze_clock.sh $(FAULTS_OUT)/flat_timing/exu_slice.func.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func,$(FAULTS_OUT)/flat_timing/exu_slice.func.sdc,exu_slice,$(BUILD)/exu_slice/6_final.v,$(SPEF_exu_slice),,$(FAULTS_OUT)/flat_timing/flat_timing.rpt),^FAIL flat_timing/func/setup/slow)
+
+# Static IR drop end to end, from the sign-off reports
+ir_budget = RUNS=$(1) REPORT=$(2) tclsh checks/ir_budget.tcl
+
+.PHONY: ir-budget fault-ir-budget
+ir-budget:
+	@$(call ir_budget,$(SIGNOFF_OUT),$(CHECKS_OUT)/ir_budget.rpt)
+
+# The case within the shares must pass and the case over them must fail.
+fault-ir-budget:
+	@mkdir -p $(FAULTS_OUT)
+	@$(call ir_budget,tests/cases/ir_budget/within,$(FAULTS_OUT)/ir_within.rpt) > $(FAULTS_OUT)/ir_within.log 2>&1 \
+	  || { echo "FAIL fault/ir_budget: the case within the shares failed"; cat $(FAULTS_OUT)/ir_within.log; exit 1; }
+	$(call expect_failure,ir_budget,$(call ir_budget,tests/cases/ir_budget/over,$(FAULTS_OUT)/ir_over.rpt),^FAIL ir/end_to_end/VSS)
