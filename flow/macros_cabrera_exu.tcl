@@ -89,4 +89,8 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
   }
   lappend pin_groups [list bottom [expr {$left / $die_width}] [expr {$right / $die_width}] $names]
 }
-lappend pin_groups {bottom 0.0 1.0 {ld_ret_* lsu_op_*}}
+# The handshake and the fields that every slice shares sit in the channel between slices 1 and 2,
+# so the far slices are no further from them than the near ones.
+set south_control {ld_ret_valid ld_ret_ready ld_ret_pass ld_ret_reg* ld_ret_warp*
+  lsu_op_valid lsu_op_ready lsu_op_pass lsu_op_reg* lsu_op_warp* lsu_op_kind*}
+lappend pin_groups [list bottom [expr {$right_1 / $die_width}] [expr {$left_2 / $die_width}] $south_control]
