@@ -68,19 +68,20 @@ define fault_copy
 	@cp -r $(2) $(FAULTS_OUT)/$(1)/$(3)
 endef
 
-# Every check, and every planted fault, runs to the end; the target fails if any of them failed.
+# Every check, and every planted fault, runs to the end, each at every level; the target fails if
+# any of them failed.
 CHECK_TARGETS := scan-shift reset-x vt-share targets-final flat-timing ir-budget
 FAULT_TARGETS := fault-scan-crossed fault-scan-broken fault-reset-credit fault-reset-gate fault-vt-share \
   fault-keepout-wire fault-flat-timing fault-ir-budget
 .PHONY: checks checks-faults
 checks:
 	@failed=""; \
-	for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	for target in $(CHECK_TARGETS); do $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
 
 checks-faults:
 	@failed=""; \
-	for target in $(FAULT_TARGETS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	for target in $(FAULT_TARGETS); do $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "FAULTS FAIL:$$failed"; exit 1; fi; echo "FAULTS PASS"
 
 # Scan shift through every chain; the top runs with its partitions' netlists under it
