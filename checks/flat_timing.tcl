@@ -113,8 +113,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     }
   }
   check flat_timing/$mode/parasitics [expr {[llength $names] >= $listed && [llength $loaded] == 0 && $partial == 0}] \
-    "[llength $loaded] loaded drivers without parasitics [lrange $loaded 0 4], $partial in part,\
-    [expr {[llength $names] - [llength $loaded]}] unloaded"
+    [string trim "[llength $loaded] loaded drivers without parasitics, $partial in part,\
+    [expr {[llength $names] - [llength $loaded]}] unloaded [lrange $loaded 0 4]"]
 }
 
 # Slack, setup and hold at both corners
