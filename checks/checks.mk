@@ -1,9 +1,9 @@
 # Project checks and continuous integration, included by the Makefile
 
 SIGNOFF_OUT := $(BUILD)/so
-# The top reads its partitions as placed abstracts
+# The top reads its partitions by their abstracts
 LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-  $(if $(filter cabrera_exu,$*),$(BUILD)/exu_slice/3_place.lef $(BUILD)/exu_shuffle/3_place.lef)
+  $(if $(filter cabrera_exu,$*),$(BUILD)/exu_slice/exu_slice.lef $(BUILD)/exu_shuffle/exu_shuffle.lef)
 
 # Checks of sign-off that need only the sources, at every level
 FUNCTION_CHECKS := lock,design,bench
