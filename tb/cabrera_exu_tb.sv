@@ -183,7 +183,7 @@ module cabrera_exu_tb;
       if ($isunknown({issue_ready, ld_ret_ready, lsu_op_valid}))
         fail("unknown ready or valid on a core port after reset");
     end
-    if (waiting_for_ports && !ld_ret_open_seen && ld_ret_ready === 1'b1) begin
+    if (!core_reset && !ld_ret_open_seen && ld_ret_ready === 1'b1) begin
       ld_ret_open_seen = 1'b1;
       ld_ret_open_cycle = cycle;
     end

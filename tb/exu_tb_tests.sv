@@ -199,9 +199,11 @@ package exu_tb_tests_pkg;
         finish_run();
         return;
       end
-      $display("core ports open %0d cycles after rst_n rises (issue_ready), ld_ret_ready after %0d",
-               issue_open_cycle - core_release_cycle,
-               ld_ret_open_seen ? ld_ret_open_cycle - core_release_cycle : 0);
+      wait_cycles(4);
+      if (!ld_ret_open_seen)
+        fail("ld_ret_ready still low after issue_ready rose");
+      $display("ports open after rst_n rises: issue_ready %0d cycles, ld_ret_ready %0d cycles",
+               issue_open_cycle - core_release_cycle, ld_ret_open_cycle - core_release_cycle);
     endtask
 
     // Both resets are held for 16 cycles of their own clock at least
