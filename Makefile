@@ -239,9 +239,14 @@ $(BUILD)/cabrera_exu/reports/5_global_keepout.rpt: $(BUILD)/cabrera_exu/5_1_glob
 TOP_VIEWS := $(foreach b,$(BLOCKS_cabrera_exu),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(b)/$(b)_$(corner).lib))
 $(foreach stage,3_place_timing 4_cts 5_1_global 5_3_eco 6_final,$(BUILD)/cabrera_exu/$(stage).stamp): $(TOP_VIEWS)
 
-# The top alone: make top-STAGE hands make every partition view as an old file, so no partition
-# stage runs from here, while the stamps still redo a top stage whose views changed.
-TOP_ALONE := $(addprefix top-,floorplan place timing cts global route eco final gds congestion)
-.PHONY: $(TOP_ALONE)
-$(TOP_ALONE): top-%:
-	$(MAKE) $(addprefix -o ,$(TOP_VIEWS) $(foreach b,$(BLOCKS_cabrera_exu),$(BUILD)/$(b)/$(b).lef)) $*-cabrera_exu
+# The top alone: make top-STAGE takes the partitions' views as they stand. Their rules give way to
+# empty ones, so no partition stage runs from here, while the stamps still redo a top stage whose
+# views changed.
+TOP_STAGES := $(addprefix top-,floorplan place timing cts global route eco final gds congestion)
+.PHONY: $(TOP_STAGES)
+$(TOP_STAGES): top-%:
+	$(MAKE) TOP_ALONE=1 $*-cabrera_exu
+
+ifdef TOP_ALONE
+$(TOP_VIEWS): ;
+endif
