@@ -51,8 +51,11 @@ set clock_cluster_size 20
 set clock_wire_layers {M5 M6}
 
 # Repair after the tree
+# Nets over the partitions get no buffers for noise, which no limit asks for. At the first global
+# route these took 6,600 buffers and 60 ps of the worst slack.
 set setup_margin 5
 set hold_margin 5
+set noise_repair 0
 
 # Layers
 set signal_layers M2-M7
