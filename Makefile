@@ -38,7 +38,7 @@ BLACKBOXES_cabrera_exu := exu_slice exu_shuffle
 BLOCKS_cabrera_exu := exu_slice exu_shuffle
 
 # Layout scripts that every stage reads
-FLOW_COMMON := flow/platform.tcl
+FLOW_COMMON := flow/platform.tcl flow/extract.tcl
 
 # Corners: repair from the clock tree on times setup at SS and hold at FF, and each hardened level
 # gets a timing view at every corner.

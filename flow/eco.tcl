@@ -7,9 +7,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $env(DONT_USE)
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_3_eco_before.spef
-read_spef $results/5_3_eco_before.spef
+set spef_file $results/5_3_eco_before.spef
+source flow/extract.tcl
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
@@ -66,9 +65,8 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/5_3_eco_after.spef
-  read_spef $results/5_3_eco_after.spef
+  set spef_file $results/5_3_eco_after.spef
+  source flow/extract.tcl
   set out [open $report a]
   puts $out "nets routed again: $touched"
   puts $out [format "after: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

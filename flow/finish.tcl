@@ -20,9 +20,8 @@ write_def $results/6_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $results/6_final.v
 
 # Parasitics
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+set spef_file $results/6_final.spef
+source flow/extract.tcl
 
 set ::clock_tree_built 1
 read_sdc $env(SDC)

@@ -23,6 +23,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# A buffer on every switching port, so that no port meets logic directly and the abstract's pin
+# loads and drives are those of one cell
+buffer_ports -inputs -outputs
+
 # Electrical repair, which also builds the scan-enable tree
 estimate_parasitics -placement
 repair_design

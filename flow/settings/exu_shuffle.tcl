@@ -32,3 +32,24 @@ set port_band 6.48
 # Scan
 set scan_chains {{clk 0 6}}
 set scan_keep {}
+
+# Clock tree
+# The skew bound keeps the port registers within the sign-off's port skew of the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_cluster_size 20
+set clock_wire_layers {M4 M5}
+
+# Repair after the tree
+# The hold margin covers the sign-off's extraction, which reads long clock wires up to 5 ps slower
+# than the router's.
+set setup_margin 5
+set hold_margin 10
+
+# Global route
+# Share of each layer's capacity that the global router leaves to the detailed router
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1}
+
+# Fill
+# Each threshold flavour takes fillers of its own implant.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -54,10 +54,10 @@ set clock_cluster_size 20
 set clock_wire_layers {M4 M5}
 
 # Repair after the tree
-# The macros' inputs need about 50 ps of hold, which their Liberty states, so a few ps of margin
-# on top of it is enough.
+# The macros' inputs need about 50 ps of hold, which their Liberty states. The hold margin covers
+# the sign-off's extraction, which reads long clock wires up to 5 ps slower than the router's.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 10
 
 # Global route
 # Share of each layer's capacity that the global router leaves to the detailed router
