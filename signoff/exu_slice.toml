@@ -19,6 +19,14 @@ sdc = ["constraints/exu_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["model/cells/fakeregfile_128x64.sv"]
 
+# The shuffle result takes its register, warp and pass from the write control that the issued
+# command carries, so shf_dst_pass is not read. op_pass[1] marks a compacted pass, which only the
+# final revision issues.
+[[allow]]
+what = "unread_input"
+names = ["shf_dst_pass", "op_pass[1]"]
+reason = "the shuffle result's pass comes with the issued command, and the base revision issues no compacted pass"
+
 # Scan flops and chains are inserted in layout; the RTL declares the ports only
 [[inserted]]
 hold = { scan_en = 0 }
