@@ -10,12 +10,24 @@ set shuffle_width [um [$shuffle_master getWidth]]
 
 # Slices in a row along the south edge
 # Slices 2 and 3 are mirrored, so that every slice's exchange pins lean towards the shuffle unit.
+# A mirrored pin on a slice's M5 track lands on the top's M5 track only if the slice's x equals
+# twice the track offset less the slice's width, modulo the track pitch, so the mirrored slices
+# move east by that remainder.
+lassign [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0] track_offset - track_pitch
+set track_offset [um $track_offset]
+set track_pitch [um $track_pitch]
+set mirror_shift [expr {2 * $track_offset - $slice_width}]
+set mirror_shift [expr {$mirror_shift - floor($mirror_shift / $track_pitch) * $track_pitch}]
+set mirror_shift [expr {round($mirror_shift * $dbu) / double($dbu)}]
 set slice_bottom [expr {$core_bottom + $south_strip}]
 set slice_places {}
 for {set slice 0} {$slice < $slice_count} {incr slice} {
   set x [expr {$core_left + $edge_channel + $slice * ($slice_width + $channel)}]
   set x [expr {round($x / $grid_x) * $grid_x}]
   set orientation [expr {$slice < $slice_count / 2 ? "R0" : "MY"}]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + $mirror_shift}]
+  }
   place_macro -macro_name u_slice$slice -location [list $x $slice_bottom] -orientation $orientation -exact
   [$block findInst u_slice$slice] setPlacementStatus FIRM
   lappend slice_places [list $x [expr {$x + $slice_width}]]
