@@ -16,6 +16,8 @@ module exu_alu (
   logic [31:0] shift_input;
   logic        shift_fill;
   logic [31:0] shifted;
+  logic [31:0] reversed_a;
+  logic [31:0] reversed_shifted;
   logic [31:0] shift_result;
   logic [31:0] minimum;
   logic [31:0] maximum;
@@ -34,10 +36,15 @@ module exu_alu (
   // Shifter
   // A left shift is done as a right shift of the bit-reversed operand, so all three
   // shifts share one barrel.
-  assign shift_input  = shift_left ? 32'({<<{operand_a}}) : operand_a;
+  for (genvar position = 0; position < 32; position++) begin : g_reverse
+    assign reversed_a[position]       = operand_a[31 - position];
+    assign reversed_shifted[position] = shifted[31 - position];
+  end
+
+  assign shift_input  = shift_left ? reversed_a : operand_a;
   assign shift_fill   = shift_arithmetic & operand_a[31];
   assign shifted      = 32'($signed({shift_fill, shift_input}) >>> operand_b[4:0]);
-  assign shift_result = shift_left ? 32'({<<{shifted}}) : shifted;
+  assign shift_result = shift_left ? reversed_shifted : shifted;
 
   // Result select, one-hot
   assign result = ({32{result_select[0]}} & sum)
