@@ -29,6 +29,10 @@ ci-early: $(BUILD)/exu_slice/3_place.def $(BUILD)/exu_shuffle/1_synth.v $(BUILD)
 ci-targets: targets-exu_slice
 
 targets-%: $(BUILD)/%/2_floorplan.def $(BUILD)/%/3_place.def
+	$(MAKE) check-targets-$*
+
+# The same check on the DEFs as they stand, without building them
+check-targets-%:
 	LEVEL=$* STAGE=floorplan DEF=$(BUILD)/$*/2_floorplan.def LEFS="$(LEVEL_LEFS)" \
 	  openroad -no_splash -exit checks/floorplan_targets.tcl > $(BUILD)/$*/reports/targets_floorplan.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL|TARGETS)" $(BUILD)/$*/reports/targets_floorplan.log; exit 1; }

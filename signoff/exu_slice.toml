@@ -64,5 +64,5 @@ load_ff = 4
 [[fault]]
 name = "turned_macro"
 build = "sh tests/faults/turn_macro.sh"
-command = "make targets-exu_slice"
+command = "make check-targets-exu_slice"
 says = "FAIL macros/orientation"
