@@ -51,6 +51,7 @@
       "tb/exu_tb_lsu.sv",
       "tb/exu_tb_axi.sv",
       "tb/exu_shuffle_latency_check.sv",
+      "tb/exu_tb_tests.sv",
       "tb/cabrera_exu_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=shuffle",
+      "+test=conflicts",
+      "+test=masks",
+      "+test=memory",
+      "+test=hazards",
+      "+test=axi",
+      "+test=resets",
+      "+test=stall_one_warp"
     ]
   },
   "spec": "doc/spec.rst",
