@@ -15,6 +15,13 @@ sdc = ["constraints/exu_shuffle.func.sdc"]
 name = "shift"
 sdc = ["constraints/exu_shuffle.shift.sdc"]
 
+# A shuffle command's immediate carries the lane value in bits 4 to 0, the width code in bits 10
+# to 8 and the mode in bits 13 and 12. Bits 7 to 5 and 11 are reserved.
+[[allow]]
+what = "unread_input"
+names = ["op_imm[5]", "op_imm[6]", "op_imm[7]", "op_imm[11]"]
+reason = "reserved bits of the shuffle command's immediate"
+
 # Scan flops and chains are inserted in layout; the RTL declares the ports only
 [[inserted]]
 hold = { scan_en = 0 }
