@@ -290,10 +290,10 @@ package exu_ref_pkg;
       endcase
     endfunction
 
-    // AXI4-Lite write: response, and the effect on the model's registers
+    // AXI4-Lite write: response, and the effect on the model's registers (bits 1:0 of the address are ignored)
     function bit [1:0] axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
                                  bit core_in_reset);
-      case (address)
+      case ({address[11:2], 2'b00})
         REG_ID, REG_STATUS:
           axi_write = RESP_OKAY;
         REG_SCRATCH: begin
@@ -306,9 +306,9 @@ package exu_ref_pkg;
           if (core_in_reset) begin
             axi_write = RESP_SLVERR;
           end else begin
-            if (address == REG_WARP_ENABLE && strobe[0])
+            if (address[11:2] == REG_WARP_ENABLE[11:2] && strobe[0])
               warp_enable = data[7:0];
-            if (address == REG_ISSUE_COUNT)
+            if (address[11:2] == REG_ISSUE_COUNT[11:2])
               ops_since_clear = 0;
             axi_write = RESP_OKAY;
           end
@@ -318,13 +318,13 @@ package exu_ref_pkg;
       endcase
     endfunction
 
-    // AXI4-Lite read: response and data; exact is 0 where only the testbench can judge the data
+    // AXI4-Lite read, with exact cleared where only the testbench can judge the data
     function void axi_read(bit [11:0] address, bit core_in_reset, output bit [1:0] response,
                            output bit [31:0] data, output bit exact);
       response = RESP_OKAY;
       data = 32'h0;
       exact = 1'b1;
-      case (address)
+      case ({address[11:2], 2'b00})
         REG_ID:
           data = ID_VALUE;
         REG_STATUS:
@@ -334,7 +334,7 @@ package exu_ref_pkg;
         REG_WARP_ENABLE, REG_ISSUE_COUNT, REG_CYCLE_COUNT: begin
           if (core_in_reset)
             response = RESP_SLVERR;
-          else if (address == REG_WARP_ENABLE)
+          else if (address[11:2] == REG_WARP_ENABLE[11:2])
             data = {24'h0, warp_enable};
           else
             exact = 1'b0;

@@ -40,7 +40,7 @@ module exu_tb_issue (
     end
   end
 
-  // Offer between edges; a stray offer names a warp whose buffer is full and must not be taken
+  // Offer between edges. A stray offer names a warp whose buffer is full and must not be taken.
   always @(negedge clk) begin
     bit offered;
     int candidate;

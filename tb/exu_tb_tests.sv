@@ -239,7 +239,7 @@ package exu_tb_tests_pkg;
       wait_cycles(4);
       check_ports_closed = 1'b1;
 
-      // Everything in flight is lost; memory is what the load-store unit saw
+      // Everything in flight is lost, and memory holds what the load-store unit saw
       model.reset_core();
       model.memory = lsu_memory;
       for (int w = 0; w < 8; w++)
@@ -288,7 +288,7 @@ package exu_tb_tests_pkg;
         fail($sformatf("CYCLE_COUNT %0d read %0d cycles after rst_n rose", data, handshake - core_release_cycle));
     endtask
 
-    // AXI reset alone, with the core executing; the held read goes at the first chance
+    // AXI reset alone, with the core executing and a read held until the slave takes it
     task axi_reset_in_traffic();
       bit [31:0]       data;
       bit [1:0]        response;
@@ -387,7 +387,7 @@ package exu_tb_tests_pkg;
         data_register += 2;
     endfunction
 
-    // One op of any kind; loads and stores address the warp's own region through r1 or r2
+    // One op of any kind, with loads and stores in the warp's own region through r1 or r2
     function bit [95:0] random_op(int warp, bit divergent);
       bit [3:0]    opcode;
       bit [31:0]   imm;
@@ -583,7 +583,7 @@ package exu_tb_tests_pkg;
       drain();
     endtask
 
-    // Sources named by register; their residues mod 4 set the conflict degree
+    // Sources whose residues mod 4 set the conflict degree
     task test_conflicts();
       init_all();
       drain();
@@ -754,25 +754,34 @@ package exu_tb_tests_pkg;
       write_check(REG_WARP_ENABLE, 32'h0000_00FF, 4'h1);
       read_check(REG_WARP_ENABLE, data);
 
-      // Unmapped offsets
+      // Unmapped offsets, and byte addresses within a register
       foreach (holes[i]) begin
         read_check(holes[i], data);
         write_check(holes[i], 32'hFFFF_FFFF, 4'hF);
       end
       read_check(REG_SCRATCH, data);
+      write_check(12'h00B, 32'h0BAD_CAFE, 4'hF);
+      read_check(12'h009, data);
+      read_check(12'h003, data);
+      read_check(12'h00E, data);
 
       // Cycle counter runs with clk, and a write clears it
       axi_read(REG_CYCLE_COUNT, first, read_response, first_cycle);
       wait_cycles(random_range(20, 60));
       axi_read(REG_CYCLE_COUNT, data, read_response, read_cycle);
       elapsed = read_cycle - first_cycle;
-      if (read_response !== RESP_OKAY || data - first > elapsed + 3 || data - first + 3 < elapsed)
+      if (read_response !== RESP_OKAY || data - first != elapsed)
         fail($sformatf("CYCLE_COUNT advanced %0d in %0d cycles", data - first, elapsed));
-      axi_write(REG_CYCLE_COUNT, 32'h0, 4'hF, write_response, write_cycle);
-      axi_read(REG_CYCLE_COUNT, data, read_response, read_cycle);
-      elapsed = read_cycle - write_cycle;
-      if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data > elapsed + 4)
-        fail($sformatf("CYCLE_COUNT %0d read %0d cycles after its clear", data, elapsed));
+
+      // A clear holds the count at 0 for both clk edges after the write's axi_clk edge
+      for (int i = 0; i < 6; i++) begin
+        axi_write(REG_CYCLE_COUNT, random32(), 4'(random32()), write_response, write_cycle);
+        axi_read(REG_CYCLE_COUNT, data, read_response, read_cycle);
+        elapsed = read_cycle - write_cycle;
+        if (write_response !== RESP_OKAY || read_response !== RESP_OKAY
+            || data != (elapsed > 3 ? elapsed - 3 : 0))
+          fail($sformatf("CYCLE_COUNT %0d read %0d cycles after its clear", data, elapsed));
+      end
 
       // Issue counter, and WARP_ENABLE masking issue
       init_all();
@@ -865,20 +874,21 @@ package exu_tb_tests_pkg;
 
     // One warp waits on a long load while the other seven keep issuing
     task test_stall_one_warp();
+      bit [31:0]       data;
       longint unsigned accepted_before;
       longint unsigned start_ops;
       longint unsigned start_cycle;
       real             rate;
       init_all();
       drain();
-      return_warp_delay[5] = 600;
+      return_warp_delay[5] = 1200;
       accepted_before = ops_accepted_warp[5];
       push_op(make_op(5, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
       push_op(make_op(5, OP_ADD, 6, 5, 5, 0, 1'b0, 32'h0, FULL_MASK));
       push_op(make_op(5, OP_ADD, 7, 6, 5, 0, 1'b0, 32'h0, FULL_MASK));
       push_op(make_op(5, OP_ADD, 8, 7, 5, 0, 1'b0, 32'h0, FULL_MASK));
       push_op(make_op(5, OP_ST, 0, 2, 8, 0, 1'b0, 32'h0, FULL_MASK));
-      for (int i = 0; i < 90; i++)
+      for (int i = 0; i < 60; i++)
         for (int w = 0; w < 8; w++)
           if (w != 5)
             push_op(conflict_free_dot(w, 16 + i % 16));
@@ -890,6 +900,16 @@ package exu_tb_tests_pkg;
       wait_cycles(300);
       rate = 1.0 * (ops_accepted - ops_accepted_warp[5] - start_ops) / (cycle - start_cycle);
       $display("FIGURE others_ops_per_cycle %0.3f", rate);
+
+      // Once the others are done, the outstanding load alone keeps the core from idle
+      while (queued_ops() != issue_queue[5].size() || expected_beats() != 0)
+        @(clock_rise);
+      wait_cycles(40);
+      read_check(REG_STATUS, data);
+      if (loads_pending == 0)
+        fail("the stalled warp's load returned before the other warps finished");
+      if (data[1:0] !== 2'b01)
+        fail($sformatf("STATUS %08h with a load outstanding, expected core_ready without idle", data));
       if (issue_ready_seen[5] !== 1'b0 || ops_accepted_warp[5] - accepted_before != 3)
         fail($sformatf("stalled warp took %0d ops with issue_ready[5] %b, expected the load and a full buffer of two",
                        ops_accepted_warp[5] - accepted_before, issue_ready_seen[5]));
