@@ -103,9 +103,10 @@ module exu_tb_axi (
       @(posedge axi_clk);
       if (axi_write_requests.size() != 0) begin
         request = axi_write_requests.pop_front();
+        axi_write_taken = 1'b0;
         address_delay = random_range(0, axi_delay_max);
         data_delay = random_range(0, axi_delay_max);
-        ready_delay = random_range(0, axi_delay_max);
+        ready_delay = axi_response_wait != 0 ? axi_response_wait : random_range(0, axi_delay_max);
         @(negedge clk);
 
         // Address and data
@@ -120,6 +121,7 @@ module exu_tb_axi (
           @(posedge axi_clk);
           if (awvalid && wvalid && awready === 1'b1 && wready === 1'b1) begin
             taken = 1'b1;
+            axi_write_taken = 1'b1;
             result.handshake_cycle = cycle;
           end else if ((awvalid && awready === 1'b1) || (wvalid && wready === 1'b1)) begin
             fail("write address and data taken apart");
@@ -162,8 +164,9 @@ module exu_tb_axi (
       @(posedge axi_clk);
       if (axi_read_requests.size() != 0) begin
         request = axi_read_requests.pop_front();
+        axi_read_taken = 1'b0;
         address_delay = random_range(0, axi_delay_max);
-        ready_delay = random_range(0, axi_delay_max);
+        ready_delay = axi_response_wait != 0 ? axi_response_wait : random_range(0, axi_delay_max);
         @(negedge clk);
 
         // Address
@@ -175,6 +178,7 @@ module exu_tb_axi (
           @(posedge axi_clk);
           if (arvalid && arready === 1'b1) begin
             taken = 1'b1;
+            axi_read_taken = 1'b1;
             result.handshake_cycle = cycle;
           end
           @(negedge clk);

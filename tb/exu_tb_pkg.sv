@@ -84,6 +84,9 @@ package exu_tb_pkg;
   axi_result_t  axi_write_results [$];
   axi_result_t  axi_read_results [$];
   int unsigned  axi_delay_max = 2;
+  int unsigned  axi_response_wait = 0;
+  bit           axi_write_taken = 1'b0;
+  bit           axi_read_taken = 1'b0;
 
   // Random source of the testbench, independent of the simulator's own
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;

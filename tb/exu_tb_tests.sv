@@ -224,14 +224,28 @@ package exu_tb_tests_pkg;
       bit [31:0]       data;
       bit [31:0]       scratch_before;
       bit [1:0]        response;
+      bit [1:0]        write_response;
       longint unsigned handshake;
       longint unsigned first_accept;
 
-      wait_cycles(1);
-      issue_hold = 1'b1;
-      lsu_hold = 1'b1;
-      wait_fall();
-      core_reset_n = 1'b0;
+      // A core-domain write and read are taken, and the reset comes before their responses
+      axi_response_wait = 12;
+      fork
+        axi_write(REG_WARP_ENABLE, 32'h0, 4'hF, write_response, handshake);
+        axi_read(REG_ISSUE_COUNT, data, response, handshake);
+        begin
+          while (!axi_write_taken || !axi_read_taken)
+            @(clock_rise);
+          issue_hold = 1'b1;
+          lsu_hold = 1'b1;
+          wait_fall();
+          core_reset_n = 1'b0;
+        end
+      join
+      axi_response_wait = 0;
+      if (write_response !== RESP_OKAY || response !== RESP_OKAY)
+        fail($sformatf("core-domain write and read taken before the core reset answered %0d and %0d, expected OKAY",
+                       write_response, response));
       core_reset = 1'b1;
       ports_closed = 1'b1;
       $display("core reset at cycle %0d with %0d ops queued, %0d beats and %0d loads due", cycle,
@@ -814,6 +828,17 @@ package exu_tb_tests_pkg;
       write_check(REG_WARP_ENABLE, 32'h0000_00FF, 4'h1);
       drain();
       check_idle_status();
+
+      // WARP_ENABLE changed under random traffic holds warps back but changes no result
+      for (int i = 0; i < 60; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(random_op(w, 1'b0));
+      for (int i = 0; i < 16; i++) begin
+        write_check(REG_WARP_ENABLE, random32(), 4'hF);
+        wait_cycles(random_range(10, 80));
+      end
+      write_check(REG_WARP_ENABLE, 32'hFF, 4'h1);
+      drain();
 
       // Read and write of one register together: the earlier handshake goes first, the read on a tie
       order = '{0, 0, 0};
