@@ -23,10 +23,14 @@ module exu_shuffle_latency_check (
   longint unsigned started [$];
   longint unsigned elapsed;
   bit              pass0_seen = 1'b0;
+  bit              reset_seen = 1'b0;
 
+  // Nothing is judged before the slice has seen its reset
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    if (rst_n !== 1'b1) begin
+    if (rst_n === 1'b0)
+      reset_seen = 1'b1;
+    if (rst_n !== 1'b1 || !reset_seen) begin
       started.delete();
       pass0_seen = 1'b0;
     end else begin

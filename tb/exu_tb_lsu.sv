@@ -174,7 +174,9 @@ module exu_tb_lsu (
     if (lsu_hold) begin
       lsu_op_ready = 1'b0;
     end else if (ports_closed) begin
-      lsu_op_ready = 1'b1;
+
+      // Offer ready only once the reset has acted, so a start-up value of lsu_op_valid is not judged
+      lsu_op_ready = check_ports_closed;
     end else begin
       case (lsu_ready_mode)
         READY_ALWAYS:
