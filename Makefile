@@ -38,7 +38,7 @@ BLACKBOXES_cabrera_exu := exu_slice exu_shuffle
 BLOCKS_cabrera_exu := exu_slice exu_shuffle
 
 # Layout scripts that every stage reads
-FLOW_COMMON := flow/platform.tcl flow/extract.tcl
+FLOW_COMMON := flow/platform.tcl
 
 # Corners: repair from the clock tree on times setup at SS and hold at FF, and each hardened level
 # gets a timing view at every corner.
@@ -82,7 +82,7 @@ cts-$(1): $(BUILD)/$(1)/4_cts.odb
 global-$(1): $(BUILD)/$(1)/5_1_global.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
-final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
+final-$(1): $(BUILD)/$(1)/reports/6_final.rpt $(BUILD)/$(1)/6_final.png
 gds-$(1): $(BUILD)/$(1)/6_final.gds
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 handoff-$(1): $(BUILD)/handoff/$(1)/.done
@@ -147,8 +147,14 @@ $(BUILD)/$(1)/5_route.stamp: $(BUILD)/$(1)/5_1_global.odb $(FLOW_COMMON) flow/ro
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.stamp
 	$(call level_env,$(1)) $(PNR) flow/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1
 
+$(BUILD)/$(1)/5_route.def: $(BUILD)/$(1)/5_route.odb ;
+
+# Parasitics of a routed layout, extracted by OpenROAD from its DEF with the platform's cut resistance
+$(BUILD)/$(1)/%.spef: $(BUILD)/$(1)/%.def flow/extract.tcl
+	$(call level_env,$(1)) DEF=$$< SPEF=$$@ openroad -no_splash -exit flow/extract.tcl > $(BUILD)/$(1)/logs/$$*_extract.log 2>&1
+
 # Timing ECO on extracted parasitics
-$(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_route.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
+$(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef constraints/$(1).func.sdc $(FLOW_COMMON) \
     flow/eco.tcl flow/settings/$(1).tcl $(wildcard flow/eco_$(1).tcl) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
 
@@ -156,16 +162,21 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp
 	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
 	  $(PNR) flow/eco.tcl > $(BUILD)/$(1)/logs/5_3_eco.log 2>&1
 
-# Fill, final database, netlist, parasitics and final timing
-$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc $(FLOW_COMMON) \
-    flow/finish.tcl flow/settings/$(1).tcl $(wildcard flow/finish_$(1).tcl) tools/tools.mk FORCE
-	$$(call stamp,$$^,$(LAYOUT_VT) $(REPAIR_CORNERS))
+# Fill, final database and netlist
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_eco.odb $(FLOW_COMMON) flow/finish.tcl \
+    flow/settings/$(1).tcl $(wildcard flow/finish_$(1).tcl) tools/tools.mk FORCE
+	$$(call stamp,$$^,$(LAYOUT_VT))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
-	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
-	  $(PNR) flow/finish.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1
+	$(call level_env,$(1)) $(PNR) flow/finish.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1
 
-$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb ;
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb ;
+
+# Final timing on extracted wires, and the figures of the layout
+$(BUILD)/$(1)/reports/6_final.rpt: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+    constraints/$(1).func.sdc $(FLOW_COMMON) flow/final_timing.tcl
+	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR) flow/final_timing.tcl > $(BUILD)/$(1)/logs/6_final_timing.log 2>&1
 
 # GDS, merged by KLayout with the kit's layer map; a macro that ships no layout stays an empty cell
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/gds.py
@@ -179,7 +190,8 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/gds.py
 $(BUILD)/$(1)/$(1).abstract.sdc: constraints/$(1).func.sdc
 	grep -v set_driving_cell $$< > $$@
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/$(1).abstract.sdc flow/abstract.tcl $(FLOW_COMMON)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/$(1).abstract.sdc \
+    flow/abstract.tcl $(FLOW_COMMON)
 	$(call level_env,$(1)) ABSTRACT_SDC=$(BUILD)/$(1)/$(1).abstract.sdc CORNERS=$$* \
 	  $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$*.log 2>&1
 

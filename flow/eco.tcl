@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, with extracted parasitics
+# Timing ECO on the routed database, with its extracted parasitics
 
 source flow/platform.tcl
 read_db $results/5_route.odb
@@ -7,8 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $env(DONT_USE)
 set block [ord::get_db_block]
 
-set spef_file $results/5_3_eco_before.spef
-source flow/extract.tcl
+read_spef $results/5_route.spef
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
@@ -22,8 +21,8 @@ if {[file exists flow/eco_$level.tcl]} {
   source flow/eco_$level.tcl
 }
 
-# A routed database that meets timing goes through unchanged.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# A routed database that meets setup, and hold by the ECO's margin, goes through unchanged.
+if {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_margin} {
   # Pin places of every net, to find the nets that the repair touches
   proc net_pins {block} {
     set pins [dict create]
@@ -43,7 +42,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   check_placement
 
@@ -65,11 +64,8 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 
-  set spef_file $results/5_3_eco_after.spef
-  source flow/extract.tcl
   set out [open $report a]
   puts $out "nets routed again: $touched"
-  puts $out [format "after: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   close $out
 }
 

@@ -13,3 +13,4 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 write_db $results/5_route.odb
+write_def $results/5_route.def

@@ -41,10 +41,10 @@ set clock_cluster_size 20
 set clock_wire_layers {M4 M5}
 
 # Repair after the tree
-# The hold margin covers the sign-off's extraction, which reads long clock wires up to 5 ps slower
-# than the router's.
+# Hold is repaired with room before routing and closed on extracted wires in the ECO.
 set setup_margin 5
 set hold_margin 10
+set eco_hold_margin 2
 
 # Global route
 # Share of each layer's capacity that the global router leaves to the detailed router

@@ -49,15 +49,18 @@ set scan_keep {}
 # Clock tree
 # The skew bound keeps the port registers within the sign-off's port skew of the mean arrival.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 20
+set clock_max_skew 10
 set clock_cluster_size 20
 set clock_wire_layers {M4 M5}
 
 # Repair after the tree
-# The macros' inputs need about 50 ps of hold, which their Liberty states. The hold margin covers
-# the sign-off's extraction, which reads long clock wires up to 5 ps slower than the router's.
+# The macros' inputs need about 50 ps of hold, which their Liberty states. The load-return control
+# inputs have a window of about 15 ps between hold at FF and setup at SS, and every ps of hold
+# costs about 2.5 ps of setup, so hold is repaired by a small margin before routing and closed on
+# extracted wires in the ECO.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 5
+set eco_hold_margin 2
 
 # Global route
 # Share of each layer's capacity that the global router leaves to the detailed router
