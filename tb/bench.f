@@ -34,3 +34,4 @@ tb/exu_tb_axi.sv
 tb/exu_shuffle_latency_check.sv
 tb/exu_tb_tests.sv
 tb/cabrera_exu_tb.sv
+tb/exu_shuffle_latency_bind.sv

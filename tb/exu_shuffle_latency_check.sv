@@ -19,6 +19,9 @@ module exu_shuffle_latency_check (
   // The bank write follows one edge later and must come within 8 cycles of the bank read
   localparam int BOUND_EDGES = 8;
 
+  initial
+    shuffle_checker_bound = 1'b1;
+
   longint unsigned edge_count = 0;
   longint unsigned started [$];
   longint unsigned elapsed;

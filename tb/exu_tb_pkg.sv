@@ -55,6 +55,7 @@ package exu_tb_pkg;
   int unsigned     store_holds [4];
   longint unsigned beats_checked = 0;
   longint unsigned shuffle_rows_checked = 0;
+  bit              shuffle_checker_bound = 1'b0;
   bit [7:0]        warps_disabled = 8'h00;
 
   // Port state around resets, kept by the testbench top

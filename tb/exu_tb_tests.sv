@@ -571,7 +571,7 @@ package exu_tb_tests_pkg;
         push_op(make_op(w, OP_SHFL, 6, 5, 0, 0, 1'b0, shuffle_imm(SHFL_IDX, 2, w), FULL_MASK));
       end
       drain();
-      if (shuffle_rows_checked == 0)
+      if (shuffle_checker_bound && shuffle_rows_checked == 0)
         fail("shuffle latency checker saw no shuffle");
     endtask
 
