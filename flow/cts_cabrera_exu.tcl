@@ -52,3 +52,21 @@ proc match_axi_clock {args} {
     $added $gap]
 }
 trace add execution clock_tree_synthesis leave match_axi_clock
+
+# Late taps for the far slices
+# Each partition named in the settings takes delay buffers at its clock pin once the tree stands.
+proc delay_partition_clocks {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_buffer [lindex $::clock_buffers 0]
+  dict for {name count} $::partition_clock_delay {
+    set box [[$block findITerm $name/clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    for {set added 0} {$added < $count} {incr added} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/clk] -location $location \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay
+    }
+    puts "clock: $count buffers ahead of $name/clk"
+  }
+}
+trace add execution clock_tree_synthesis leave delay_partition_clocks

@@ -50,12 +50,22 @@ set clock_max_skew 20
 set clock_cluster_size 20
 set clock_wire_layers {M5 M6}
 
+# The tree builder balances the partitions' late insertion delay against the top's late arrival,
+# which leaves their registers about 17 ps ahead of the top's mean arrival. Slices 2 and 3 take one
+# delay buffer at their clock pins, which puts them on the mean and gives that time to their inputs
+# that cross the die (scan data from the west pins, load-return fields from the middle channel).
+# Slices 0 and 1 stay ahead, since slice 0's operand-port valid fans out across the south strip.
+set partition_clock_delay {u_slice2 1 u_slice3 1}
+
 # Repair after the tree
 # Nets over the partitions get no buffers for noise, which no limit asks for. At the first global
 # route these took 6,600 buffers and 60 ps of the worst slack.
 set setup_margin 5
 set hold_margin 5
 set noise_repair 0
+
+# Timing ECO on extracted wires
+set eco_hold_margin 2
 
 # Layers
 set signal_layers M2-M7
