@@ -90,119 +90,122 @@ module exu_tb_axi (
     end
   end
 
-  // Writes: address and data with independent delays, then the response
+  // Writes: address and data with independent delays, then the response. With axi_overlap set, the
+  // next write is offered while the previous response is still awaited.
   initial begin
-    axi_request_t request;
-    axi_result_t  result;
-    int unsigned  address_delay;
-    int unsigned  data_delay;
-    int unsigned  ready_delay;
-    int unsigned  step;
-    bit           taken;
+    axi_request_t    request;
+    axi_result_t     result;
+    longint unsigned handshakes [$];
+    bit              offering;
+    int unsigned     address_delay;
+    int unsigned     data_delay;
+    int unsigned     ready_delay;
+    int unsigned     step;
+    int unsigned     wait_step;
+    offering = 1'b0;
+    step = 0;
+    wait_step = 0;
+    address_delay = 0;
+    data_delay = 0;
+    ready_delay = 0;
     forever begin
       @(posedge axi_clk);
-      if (axi_write_requests.size() != 0) begin
-        request = axi_write_requests.pop_front();
-        axi_write_taken = 1'b0;
-        address_delay = random_range(0, axi_delay_max);
-        data_delay = random_range(0, axi_delay_max);
-        ready_delay = axi_response_wait != 0 ? axi_response_wait : random_range(0, axi_delay_max);
-        @(negedge clk);
 
-        // Address and data
-        taken = 1'b0;
-        step = 0;
-        while (!taken) begin
-          awvalid = (step >= address_delay);
-          awaddr = request.address;
-          wvalid = (step >= data_delay);
-          wdata = request.data;
-          wstrb = request.strobe;
-          @(posedge axi_clk);
-          if (awvalid && wvalid && awready === 1'b1 && wready === 1'b1) begin
-            taken = 1'b1;
-            axi_write_taken = 1'b1;
-            result.handshake_cycle = cycle;
-          end else if ((awvalid && awready === 1'b1) || (wvalid && wready === 1'b1)) begin
-            fail("write address and data taken apart");
-          end
-          @(negedge clk);
-          step++;
-        end
-        awvalid = 1'b0;
-        wvalid = 1'b0;
-
-        // Response
-        step = 0;
-        taken = 1'b0;
-        while (!taken) begin
-          bready = (step >= ready_delay);
-          @(posedge axi_clk);
-          if (bready && bvalid === 1'b1) begin
-            taken = 1'b1;
-            result.response = bresp;
-            result.data = 32'h0;
-          end
-          @(negedge clk);
-          step++;
-        end
-        bready = 1'b0;
+      // Handshakes at the edge
+      if (bready && bvalid === 1'b1 && handshakes.size() != 0) begin
+        result.handshake_cycle = handshakes.pop_front();
+        result.response = bresp;
+        result.data = 32'h0;
         axi_write_results.push_back(result);
       end
+      if (offering && awvalid && wvalid && awready === 1'b1 && wready === 1'b1) begin
+        offering = 1'b0;
+        axi_write_taken = 1'b1;
+        handshakes.push_back(cycle);
+        wait_step = 0;
+        ready_delay = axi_response_wait != 0 ? axi_response_wait : random_range(0, axi_delay_max);
+      end else if ((awvalid && awready === 1'b1) || (wvalid && wready === 1'b1)) begin
+        fail("write address and data taken apart");
+      end
+      if (axi_closed)
+        handshakes.delete();
+      @(negedge clk);
+
+      // Next write
+      if (!offering && axi_write_requests.size() != 0 && (axi_overlap || handshakes.size() == 0)) begin
+        request = axi_write_requests.pop_front();
+        axi_write_taken = 1'b0;
+        offering = 1'b1;
+        step = 0;
+        address_delay = random_range(0, axi_delay_max);
+        data_delay = random_range(0, axi_delay_max);
+      end
+
+      // Between transfers the address and data lines carry noise
+      awvalid = offering && step >= address_delay;
+      wvalid = offering && step >= data_delay;
+      awaddr = awvalid ? request.address : 12'(random32());
+      wdata = wvalid ? request.data : random32();
+      wstrb = wvalid ? request.strobe : 4'(random32());
+      if (offering)
+        step++;
+      bready = handshakes.size() != 0 && wait_step >= ready_delay;
+      if (handshakes.size() != 0)
+        wait_step++;
     end
   end
 
-  // Reads: address, then the data
+  // Reads: address, then the data, overlapping like the writes
   initial begin
-    axi_request_t request;
-    axi_result_t  result;
-    int unsigned  address_delay;
-    int unsigned  ready_delay;
-    int unsigned  step;
-    bit           taken;
+    axi_request_t    request;
+    axi_result_t     result;
+    longint unsigned handshakes [$];
+    bit              offering;
+    int unsigned     address_delay;
+    int unsigned     ready_delay;
+    int unsigned     step;
+    int unsigned     wait_step;
+    offering = 1'b0;
+    step = 0;
+    wait_step = 0;
+    address_delay = 0;
+    ready_delay = 0;
     forever begin
       @(posedge axi_clk);
-      if (axi_read_requests.size() != 0) begin
-        request = axi_read_requests.pop_front();
-        axi_read_taken = 1'b0;
-        address_delay = random_range(0, axi_delay_max);
-        ready_delay = axi_response_wait != 0 ? axi_response_wait : random_range(0, axi_delay_max);
-        @(negedge clk);
 
-        // Address
-        taken = 1'b0;
-        step = 0;
-        while (!taken) begin
-          arvalid = (step >= address_delay);
-          araddr = request.address;
-          @(posedge axi_clk);
-          if (arvalid && arready === 1'b1) begin
-            taken = 1'b1;
-            axi_read_taken = 1'b1;
-            result.handshake_cycle = cycle;
-          end
-          @(negedge clk);
-          step++;
-        end
-        arvalid = 1'b0;
-
-        // Data
-        step = 0;
-        taken = 1'b0;
-        while (!taken) begin
-          rready = (step >= ready_delay);
-          @(posedge axi_clk);
-          if (rready && rvalid === 1'b1) begin
-            taken = 1'b1;
-            result.response = rresp;
-            result.data = rdata;
-          end
-          @(negedge clk);
-          step++;
-        end
-        rready = 1'b0;
+      // Handshakes at the edge
+      if (rready && rvalid === 1'b1 && handshakes.size() != 0) begin
+        result.handshake_cycle = handshakes.pop_front();
+        result.response = rresp;
+        result.data = rdata;
         axi_read_results.push_back(result);
       end
+      if (offering && arvalid && arready === 1'b1) begin
+        offering = 1'b0;
+        axi_read_taken = 1'b1;
+        handshakes.push_back(cycle);
+        wait_step = 0;
+        ready_delay = axi_response_wait != 0 ? axi_response_wait : random_range(0, axi_delay_max);
+      end
+      if (axi_closed)
+        handshakes.delete();
+      @(negedge clk);
+
+      // Next read
+      if (!offering && axi_read_requests.size() != 0 && (axi_overlap || handshakes.size() == 0)) begin
+        request = axi_read_requests.pop_front();
+        axi_read_taken = 1'b0;
+        offering = 1'b1;
+        step = 0;
+        address_delay = random_range(0, axi_delay_max);
+      end
+      arvalid = offering && step >= address_delay;
+      araddr = arvalid ? request.address : 12'(random32());
+      if (offering)
+        step++;
+      rready = handshakes.size() != 0 && wait_step >= ready_delay;
+      if (handshakes.size() != 0)
+        wait_step++;
     end
   end
 

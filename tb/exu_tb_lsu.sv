@@ -55,6 +55,10 @@ module exu_tb_lsu (
     ld_ret_mask = 16'h0;
   end
 
+  function automatic int bank_of_return(load_return_t response);
+    bank_of_return = (response.register_number + response.warp + 2 * response.pass) % 4;
+  endfunction
+
   function automatic int position_in_store(bit [1:0] kind, bit pass);
     position_in_store = (kind == LSU_STORE_DATA ? 2 : 0) + pass;
   endfunction
@@ -131,6 +135,8 @@ module exu_tb_lsu (
         else
           delay = random_range(return_delay_min, return_delay_max);
         response.due = cycle + delay;
+        if (response.due < return_hold_until)
+          response.due = return_hold_until;
         returns.push_back(response);
         loads_pending++;
       end
@@ -225,6 +231,7 @@ module exu_tb_lsu (
   // Load-return driver: a beat stays valid until it is taken
   always @(negedge clk) begin
     int due_count;
+    int preferred_count;
     int pick;
     int chosen;
     if (lsu_flush) begin
@@ -241,14 +248,20 @@ module exu_tb_lsu (
       ld_ret_mask = 16'(random32());
       if (return_gap_percent == 0 || !chance(return_gap_percent)) begin
         due_count = 0;
-        foreach (returns[i])
-          if (returns[i].due <= cycle)
+        preferred_count = 0;
+        foreach (returns[i]) begin
+          if (returns[i].due <= cycle) begin
             due_count++;
+            if (bank_of_return(returns[i]) == return_preferred_bank)
+              preferred_count++;
+          end
+        end
         if (due_count != 0) begin
-          pick = random_range(0, due_count - 1);
+          pick = random_range(0, (preferred_count != 0 ? preferred_count : due_count) - 1);
           chosen = -1;
           foreach (returns[i]) begin
-            if (returns[i].due <= cycle) begin
+            if (returns[i].due <= cycle
+                && (preferred_count == 0 || bank_of_return(returns[i]) == return_preferred_bank)) begin
               if (pick == 0)
                 chosen = i;
               pick--;

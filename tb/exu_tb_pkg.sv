@@ -47,6 +47,8 @@ package exu_tb_pkg;
   int unsigned     return_long_max = 300;
   int unsigned     return_gap_percent = 0;
   int unsigned     return_warp_delay [8];
+  int              return_preferred_bank = -1;
+  longint unsigned return_hold_until = 0;
   bit              lsu_hold = 1'b0;
   bit              lsu_flush = 1'b0;
   bit [31:0]       lsu_memory [bit [31:0]];
@@ -86,6 +88,7 @@ package exu_tb_pkg;
   axi_result_t  axi_read_results [$];
   int unsigned  axi_delay_max = 2;
   int unsigned  axi_response_wait = 0;
+  bit           axi_overlap = 1'b0;
   bit           axi_write_taken = 1'b0;
   bit           axi_read_taken = 1'b0;
 

@@ -167,6 +167,56 @@ package exu_tb_tests_pkg;
         fail($sformatf("AXI read %03h: data %08h, expected %08h", address, data, expected_data));
     endtask
 
+    // Several SCRATCH writes queued at once, so each is offered while the last response is awaited
+    task scratch_write_burst(int count);
+      axi_request_t request;
+      axi_result_t  result;
+      bit [1:0]     expected [$];
+      for (int i = 0; i < count; i++) begin
+        request.address = REG_SCRATCH;
+        request.data = random32();
+        request.strobe = 4'(random32());
+        axi_write_requests.push_back(request);
+        expected.push_back(model.axi_write(request.address, request.data, request.strobe, 1'b0));
+      end
+      for (int i = 0; i < count; i++) begin
+        while (axi_write_results.size() == 0)
+          @(clock_rise);
+        result = axi_write_results.pop_front();
+        if (result.response !== expected[i])
+          fail($sformatf("queued SCRATCH write answered %0d, expected %0d", result.response, expected[i]));
+      end
+    endtask
+
+    // Several reads queued at once, of registers that no write changes meanwhile
+    task read_burst(int count);
+      axi_request_t request;
+      axi_result_t  result;
+      bit [11:0]    addresses [$];
+      bit [1:0]     response;
+      bit [31:0]    data;
+      bit           exact;
+      for (int i = 0; i < count; i++) begin
+        case (random_range(0, 3))
+          0: request.address = REG_ID;
+          1: request.address = REG_WARP_ENABLE;
+          2: request.address = 12'h00C;
+          default: request.address = 12'h7F0 | 12'(random_range(0, 15));
+        endcase
+        axi_read_requests.push_back(request);
+        addresses.push_back(request.address);
+      end
+      for (int i = 0; i < count; i++) begin
+        while (axi_read_results.size() == 0)
+          @(clock_rise);
+        result = axi_read_results.pop_front();
+        model.axi_read(addresses[i], 1'b0, response, data, exact);
+        if (result.response !== response || result.data !== data)
+          fail($sformatf("queued read of %03h answered %0d with %08h, expected %0d with %08h", addresses[i],
+                         result.response, result.data, response, data));
+      end
+    endtask
+
     // Idle and issue count, once every op has drained
     task check_idle_status();
       bit [31:0] data;
@@ -630,6 +680,7 @@ package exu_tb_tests_pkg;
 
     // Loads and stores under random and long backpressure, and ready low at each store beat
     task test_memory();
+      longint unsigned stalls_before;
       init_all();
       lsu_ready_mode = READY_RANDOM;
       lsu_ready_percent = 50;
@@ -659,6 +710,28 @@ package exu_tb_tests_pkg;
             push_op(make_op(w, OP_LD, 3 + i % 13, 1 + i % 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
       drain();
       $display("load-return beats held back by ld_ret_ready: %0d cycles", return_stalls);
+      return_delay_min = 2;
+      return_delay_max = 60;
+
+      // Load returns crowd bank 2 while lane writes take its write port every other cycle
+      return_delay_min = 2;
+      return_delay_max = 2;
+      return_hold_until = cycle + 400;
+      return_preferred_bank = 2;
+      for (int i = 0; i < 80; i++)
+        for (int w = 0; w < 4; w++)
+          push_op(make_op(w, OP_DOT4, 16 + (4 - w) % 4 + 4 * (i % 4), 0, 5, 10, 1'b0, 32'h0, FULL_MASK));
+      for (int i = 0; i < 12; i++)
+        for (int w = 4; w < 8; w++)
+          push_op(make_op(w, OP_LD, 3 + i, 1 + i % 2, 0, 0, 1'b0, 32'h0, any_mask()));
+      stalls_before = return_stalls;
+      drain();
+      $display("load-return beats held back by ld_ret_ready with bank 2 crowded: %0d cycles",
+               return_stalls - stalls_before);
+      if (return_stalls == stalls_before)
+        fail("ld_ret_ready never fell while returns crowded one bank");
+      return_preferred_bank = -1;
+      return_hold_until = 0;
       return_delay_min = 2;
       return_delay_max = 60;
 
@@ -828,6 +901,33 @@ package exu_tb_tests_pkg;
       write_check(REG_WARP_ENABLE, 32'h0000_00FF, 4'h1);
       drain();
       check_idle_status();
+
+      // Beats waiting in the operand queue keep the core from idle
+      lsu_hold = 1'b1;
+      accepted_warp3 = ops_accepted;
+      push_op(make_op(0, OP_ST, 0, 1, 3, 0, 1'b0, 32'h0, FULL_MASK));
+      wait_ops(accepted_warp3 + 1);
+      wait_cycles(40);
+      read_check(REG_STATUS, data);
+      if (data[1:0] !== 2'b01)
+        fail($sformatf("STATUS %08h with store beats held in the operand queue, expected core_ready without idle",
+                       data));
+      lsu_hold = 1'b0;
+      drain();
+      check_idle_status();
+
+      // Back-to-back transfers: each address is offered while the previous response is awaited
+      axi_overlap = 1'b1;
+      for (int round = 0; round < 6; round++) begin
+        axi_delay_max = round % 3;
+        fork
+          scratch_write_burst(4);
+          read_burst(6);
+        join
+        read_check(REG_SCRATCH, data);
+      end
+      axi_overlap = 1'b0;
+      axi_delay_max = 2;
 
       // WARP_ENABLE changed under random traffic holds warps back but changes no result
       for (int i = 0; i < 60; i++)
