@@ -809,6 +809,7 @@ package exu_tb_tests_pkg;
       longint unsigned write_cycle;
       longint unsigned first_cycle;
       longint unsigned accepted_warp3;
+      longint unsigned accepted_total;
       longint unsigned elapsed;
       int unsigned     order [3];
       bit [11:0]       holes [6];
@@ -904,9 +905,9 @@ package exu_tb_tests_pkg;
 
       // Beats waiting in the operand queue keep the core from idle
       lsu_hold = 1'b1;
-      accepted_warp3 = ops_accepted;
+      accepted_total = ops_accepted;
       push_op(make_op(0, OP_ST, 0, 1, 3, 0, 1'b0, 32'h0, FULL_MASK));
-      wait_ops(accepted_warp3 + 1);
+      wait_ops(accepted_total + 1);
       wait_cycles(40);
       read_check(REG_STATUS, data);
       if (data[1:0] !== 2'b01)
