@@ -44,3 +44,8 @@ input_ns = [0.0, 0.636]
 output_ns = [0.0, 0.636]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The sustained workload issues dot products only and leaves this unit's clock gate shut, so its
+# power and drop are taken from the shuffle run, which keeps shuffles going every 2 cycles.
+[power]
+workload = "test=shuffle"
