@@ -62,7 +62,6 @@
       "tb/exu_tb_issue.sv",
       "tb/exu_tb_lsu.sv",
       "tb/exu_tb_axi.sv",
-      "tb/exu_shuffle_latency_check.sv",
       "tb/exu_tb_tests.sv",
       "tb/cabrera_exu_tb.sv"
     ],
@@ -73,6 +72,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=shuffle",
       "+test=conflicts",
       "+test=masks",

@@ -6,10 +6,10 @@ LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
   $(if $(filter cabrera_exu,$*),$(BUILD)/exu_slice/exu_slice.lef $(BUILD)/exu_shuffle/exu_shuffle.lef)
 
 # Checks of sign-off that need only the sources, at every level
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-function ci-early ci-targets targets-%
-ci: ci-lock ci-function ci-flow eqcheck-slice ci-early ci-targets
+ci: ci-lock ci-function bench-shuffle-latency ci-flow eqcheck-slice ci-early ci-targets
 
 ci-lock:
 	signoff lock
@@ -208,3 +208,13 @@ fault-ir-budget:
 	@$(call ir_budget,tests/cases/ir_budget/within,$(FAULTS_OUT)/ir_within.rpt) > $(FAULTS_OUT)/ir_within.log 2>&1 \
 	  || { echo "FAIL fault/ir_budget: the case within the shares failed"; cat $(FAULTS_OUT)/ir_within.log; exit 1; }
 	$(call expect_failure,ir_budget,$(call ir_budget,tests/cases/ir_budget/over,$(FAULTS_OUT)/ir_over.rpt),^FAIL ir/end_to_end/VSS)
+
+# Shuffle latency bound at every slice's ports. The checker is bound into the slices, which the
+# sign-off bench may not do, so this run of the shuffle test stands beside it.
+.PHONY: bench-shuffle-latency
+bench-shuffle-latency:
+	@mkdir -p $(CHECKS_OUT)
+	$(call SIM_RUN,tb/bench.f,cabrera_exu_tb) +test=shuffle > $(CHECKS_OUT)/shuffle_latency.log 2>&1 \
+	  || { grep -m 3 "BENCH FAIL" $(CHECKS_OUT)/shuffle_latency.log; exit 1; }
+	@grep "shuffle rows timed" $(CHECKS_OUT)/shuffle_latency.log
+	@tail -1 $(CHECKS_OUT)/shuffle_latency.log | grep -qx "BENCH PASS"

@@ -124,3 +124,11 @@ sources.VSS = [
   ["M9", 25.76, 268.32], ["M9", 25.76, 274.32], ["M9", 25.76, 280.32], ["M9", 68.96, 268.32], ["M9", 68.96, 274.32], ["M9", 68.96, 280.32], ["M9", 112.16, 268.32], ["M9", 112.16, 274.32], ["M9", 112.16, 280.32], ["M9", 155.36, 268.32], ["M9", 155.36, 274.32], ["M9", 155.36, 280.32], ["M9", 198.56, 268.32], ["M9", 198.56, 274.32], ["M9", 198.56, 280.32], ["M9", 241.76, 268.32], ["M9", 241.76, 274.32], ["M9", 241.76, 280.32], ["M9", 284.96, 268.32], ["M9", 284.96, 274.32], ["M9", 284.96, 280.32],
   ["M9", 25.76, 311.52], ["M9", 25.76, 317.52], ["M9", 25.76, 323.52], ["M9", 68.96, 311.52], ["M9", 68.96, 317.52], ["M9", 68.96, 323.52], ["M9", 112.16, 311.52], ["M9", 112.16, 317.52], ["M9", 112.16, 323.52], ["M9", 155.36, 311.52], ["M9", 155.36, 317.52], ["M9", 155.36, 323.52], ["M9", 198.56, 311.52], ["M9", 198.56, 317.52], ["M9", 198.56, 323.52], ["M9", 241.76, 311.52], ["M9", 241.76, 317.52], ["M9", 241.76, 323.52], ["M9", 284.96, 311.52], ["M9", 284.96, 317.52], ["M9", 284.96, 323.52],
 ]
+
+# The shuffle latency checker, bound into the slices outside the sign-off bench, must catch a
+# shuffle row that comes back a cycle late.
+[[fault]]
+name = "late_shuffle_row"
+build = "sh tests/faults/late_shuffle_row.sh"
+command = "make bench-shuffle-latency"
+says = "BENCH FAIL shuffle pass 1 row"
