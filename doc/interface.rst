@@ -64,8 +64,8 @@ lsu_op_pass       out  1      clk        410 ps  Half ``p`` that the beat carrie
 lsu_op_mask       out  16     clk        410 ps  Active threads of that half, same layout as ``ld_ret_mask``
 lsu_op_kind       out  2      clk        410 ps  0 load address, 1 store address, 2 store data
 scan_en           in   1                         Scan shift enable, constant in each mode
-scan_in           in   58     shift      4 ns    Scan chain inputs (see Scan)
-scan_out          out  58     shift      4 ns    Scan chain outputs
+scan_in           in   58     shift      3 ns    Scan chain inputs (see Scan)
+scan_out          out  58     shift      3 ns    Scan chain outputs
 ================  ===  =====  =========  ======  =====================================================
 
 The data fields of the load-return and operand ports are meaningful only when
@@ -370,9 +370,12 @@ Any access while the AXI domain is in reset                       Not accepted (
 Scan
 ====
 
-In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In functional
-mode ``scan_en`` is 0. Each chain stays inside one level and one clock
-domain, and each ends on its own pair of top-level pins.
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns, and the scan
+pins have 3 ns of the cycle outside the block. In functional mode
+``scan_en`` is 0, the scan inputs keep a 450 ps budget and the scan outputs
+100 ps, because no tester samples them there. Chain 57 is timed against
+``axi_clk`` and the others against ``clk``. Each chain stays inside one level
+and one clock domain, and each ends on its own pair of top-level pins.
 
 =========  ==========  =====================================
 Bits       Chains      Level and domain
@@ -389,16 +392,20 @@ Bits       Chains      Level and domain
 Partition ports
 ===============
 
-Every partition port except ``clk``, ``op_slice`` and the scan ports runs
-from a flop in one level to a flop in another, within a few microns of its
-pin at both ends. Each is budgeted with 70% of the period (636 ps) outside
-the partition, which leaves 273 ps inside the partition at each end and
-364 ps for the top-level route between them. All run on ``clk``. ``scan_in``
-and ``scan_out`` are unused and tied to 0 in the RTL, and the chains are
-stitched in layout. In shift mode they have 4 ns of the 10 ns cycle outside
-the partition, as the top-level scan pins do. The edges named below are those of the pipeline tables in
-the Cabrera-EXU specification, where ``T`` is the edge at which a partition's
-``op_`` port register loads a command.
+All partition ports run on ``clk``, and every one except ``clk`` lands in a
+flop or is driven by one within a few microns of its pin. Except for ``clk``,
+``op_slice``, the scan ports and the slice's load-return inputs, each runs
+from a flop in one level to a flop in another and is budgeted with 70% of the
+period (636 ps) outside the partition, which leaves 273 ps inside the
+partition at each end and 364 ps for the top-level route between them. The slice's load-return
+inputs come from the top's pins with no register between, and get 540 ps
+outside for the data and mask and 700 ps for the valid, pass, reg and warp
+fields. ``scan_in`` and ``scan_out`` are unused and tied to 0 in the RTL, and
+the chains are stitched in layout. They keep 636 ps in functional mode and
+4 ns of the 10 ns cycle in shift mode. The edges named below are those of the
+pipeline tables in the Cabrera-EXU specification, where ``T`` is the edge at
+which a partition's ``op_`` port register loads a command, and ``A`` is the
+edge at which the top accepts a load-return beat.
 
 Lane slice (exu_slice)
 ----------------------
@@ -428,12 +435,12 @@ shf_src_data        out  128    636 ps  Register a of the slice's four threads o
 shf_dst_valid       in   1      636 ps  A shuffled row for this slice
 shf_dst_pass        in   1      636 ps  Half of that row
 shf_dst_data        in   128    636 ps  Results for the slice's four threads of that half
-ld_ret_valid        in   1      636 ps  A load-return beat, one edge after the top accepts it
-ld_ret_pass         in   1      636 ps  Half
-ld_ret_reg          in   5      636 ps  Register
-ld_ret_warp         in   3      636 ps  Warp
-ld_ret_mask         in   4      636 ps  Write enables of the slice's four threads
-ld_ret_data         in   128    636 ps  The slice's share of the beat
+ld_ret_valid        in   1      700 ps  The top's accept of a beat, sampled at edge ``A``
+ld_ret_pass         in   1      700 ps  Half
+ld_ret_reg          in   5      700 ps  Register
+ld_ret_warp         in   3      700 ps  Warp
+ld_ret_mask         in   4      540 ps  Write enables of the slice's four threads
+ld_ret_data         in   128    540 ps  The slice's share of the beat
 ld_ret_done_valid   out  1      636 ps  A load-return entry was written at the previous edge
 ld_ret_done_bank    out  2      636 ps  Bank of that entry
 ld_ret_done_reg     out  5      636 ps  Register of that entry
@@ -454,6 +461,11 @@ scan_out            out  10             Scan chain outputs
 Within a 128-bit row, position ``j`` is bits ``32j+31:32j`` and belongs to
 thread ``8s+4p+j``. A slice uses bits ``8s+7:8s`` of ``op_mask``, picked by
 ``op_slice``.
+
+A slice writes a shuffled row only when ``shf_dst_valid`` is set, and takes
+the row's register, warp, half and threads from the command that it issued,
+so it does not read ``shf_dst_pass``. The base revision issues no compacted
+pass, and the slice does not read ``op_pass[1]`` either.
 
 Shuffle unit (exu_shuffle)
 --------------------------
@@ -482,3 +494,7 @@ scan_en             in   1              Scan shift enable
 scan_in             in   6              Scan chain inputs
 scan_out            out  6              Scan chain outputs
 ==================  ===  =====  ======  ==============================================================
+
+The unit sets ``shf_dstN_valid`` for a row only when all eight source rows of
+its shuffle, both passes from all four slices, arrived with the pass that the
+commands expect. It does not read the reserved bits 7:5 and 11 of ``op_imm``.

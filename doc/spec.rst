@@ -23,6 +23,10 @@ Lane slice  ``exu_slice``    ``u_slice0`` to ``u_slice3``  21,000               
 Shuffle     ``exu_shuffle``  ``u_shuffle``                 22,000                None
 ==========  ===============  ============================  ====================  ==========================
 
+The cell counts are the first estimates. In slice-signoff-2 and
+shuffle-signoff-2 the lane slice synthesized to 23,527 cells and the shuffle
+unit to 17,138.
+
 The ports, the operation encoding, the register map and the reset behaviour
 seen at the pins are given in the Cabrera-EXU interface specification. This
 document explains how the block works inside and how it is laid out.
@@ -138,11 +142,14 @@ Pipeline
 
 Each register is named by the rising edge that loads it. Edge ``I`` is the
 top's command register, and ``T = I + 2`` is the edge at which a partition's
-``op_`` port register loads the command.
+``op_`` port register loads the command. The scheduler picks an op one cycle
+before its first command, so that the next pick already sees the op's
+destination pending.
 
 =====  =======  =========  ==============================================================
 Edge   Stage    Where      What is loaded
 =====  =======  =========  ==============================================================
+I-1    pick     top        Picked op held for the sequencer, destination's pending bit set
 I      IS       top        Command register, one command per cycle
 I+1    spine    top        Spine flop beside each partition (five copies)
 T      port     partition  ``op_`` port register at the north edge
@@ -205,6 +212,14 @@ Seen at the slice's ports, the pass-0 command is on ``op_`` at edge ``T0``
 and the pass-1 result row is on ``shf_dst_data`` at edge ``T0+7``, both
 sampled at rising edges. The 8-cycle bound allows up to ``T0+8``.
 
+The shuffle unit marks a result row valid only when all eight source rows of
+its shuffle (both passes of all four slices) arrived with the pass that the
+commands expect, and a slice writes a shuffle row only when ``shf_dst_valid``
+is set. A row built from a missing source is therefore never written, although
+it still takes its bank's write port at that edge. The slice takes the row's
+register, warp, half and threads from the write control of the command that
+it issued, so ``shf_dst_pass`` is not read in the base revision.
+
 Load return
 ===========
 
@@ -214,12 +229,17 @@ queue head only where the pipeline leaves that bank's write port free.
 ============  ==============================================================
 Edge          What happens
 ============  ==============================================================
-A             The top's input register accepts the beat
-A+1           Slice's ``ld_ret`` port register (every slice gets every beat)
-A+2           Beat enters the queue of bank ``(reg + warp + 2 pass) mod 4``
-A+3 or later  Queue head is written at an edge with no pipeline write to its bank
+A             Beat accepted at the pins, slice's ``ld_ret`` port register loads
+A+1           Beat enters the queue of bank ``(reg + warp + 2 pass) mod 4``
+A+2 or later  Queue head is written at an edge with no pipeline write to its bank
 write + 1     Slice reports the write on ``ld_ret_done``
 ============  ==============================================================
+
+The top keeps no register on the beat. Its south strip forms the accept
+(``ld_ret_valid`` and ``ld_ret_ready``) and sends it to the slices as their
+valid. The register, warp and pass fields go from the pins straight to every
+slice's port register, and each slice's share of the data and mask to its
+own. The strip keeps only the handshake and the credits below.
 
 Each bank's queue holds 4 entries. A slice writes at most one queue entry per
 edge, picked in turn among the banks whose write port is free, so that every
@@ -229,9 +249,10 @@ lockstep, and the top listens to slice 0 only. For this to hold, a pipeline
 write occupies its bank in every slice even where the slice's mask is zero,
 and every beat enters every slice's queue even with a zero mask.
 
-The top keeps four credits per bank. It takes one when it accepts a beat and
-returns one on slice 0's report, and ``ld_ret_ready`` is a flop that is high
-only while every bank can take the beat of the current cycle and one more.
+The top keeps four credits per bank. It takes one at the edge after it
+accepts a beat and returns one two edges after slice 0's report, and
+``ld_ret_ready`` is a flop that is high only while every bank can take the
+beat of the current cycle and one more.
 
 No bank takes pipeline writes at three consecutive edges in the base
 revision. Writes come only from the last command of a pass, and any three
@@ -249,20 +270,25 @@ every slice per beat.
 Edge   What happens
 =====  ==================================================================
 T+2    Slice's ``lsu_op`` port register loads straight from the bank outputs
-T+3    Top's operand queue (4 beats, each the four slices' shares)
+T+3    Top's operand queue takes the beat (the four slices' shares)
 =====  ==================================================================
 
-The queue's head drives the pins from flops and ``lsu_op_ready`` pops it
-directly. The lanes never stall, so the scheduler issues a memory op only when
-the queue has room for all of its beats, counting beats in flight. A load
-issued at edge ``I`` can offer its first beat on the pins in the cycle after
-``I+5``.
+The queue holds 4 beats: a head register that drives the pins, and three
+storage slots behind it. A new beat goes straight into the head when the
+head is free and no older beat waits, and into a slot otherwise. A beat leaves
+at an edge where ``lsu_op_valid`` and ``lsu_op_ready`` are both high, and the
+head then loads the oldest stored beat. ``lsu_op_ready`` therefore loads only
+the head's 539 flops, not every entry. The lanes never stall, so the
+scheduler issues a memory op only when the queue has room for all of its
+beats, counting beats in flight. A load issued at edge ``I`` can offer its
+first beat on the pins in the cycle after ``I+5``.
 
 Scoreboard
 ==========
 
 The scoreboard keeps one pending bit per register of each warp, 8 x 32 bits.
-An op that writes sets its destination's bit when it starts. A lane op or
+An op that writes sets its destination's bit when the scheduler picks it, at
+edge ``I-1``. A lane op or
 shuffle clears it at the edge of its pass-1 bank write, through a token that
 the top delays by the fixed latency. A load clears it once slice 0 has
 reported both halves written, and each register keeps a half-written bit for
@@ -270,18 +296,21 @@ this. Because an op starts only when its sources and its destination are
 clear, a reader never sees a stale row, two writers of one register are never
 in flight together, and a late load return cannot overwrite a newer result.
 
-A dependent op can start about 11 cycles after the first command of a
-conflict-free producer, because the producer's pass-1 write is at ``I+10``
-and the consumer's command register loads one edge after the bit clears.
-With 8 warps served in turn every 2 cycles, one dependent chain per warp keeps
-the lanes busy.
+A dependent op's first command comes 12 cycles after the first command of a
+conflict-free producer. The producer's pass-1 command is at ``I+1``, so its
+pass-1 write and the bit's clearing are at ``I+10``. The consumer is picked in
+the next cycle, at ``I+11``, and its command register loads at ``I+12``. Its
+bank read at ``I+15`` is well after the write. With 8 warps served in turn
+every 2 cycles, a warp's turn comes every 16 cycles, so one dependent chain
+per warp keeps the lanes busy, and six such warps would be enough.
 
 Throughput
 ==========
 
 A conflict-free DOT4 takes 2 cycles for 32 threads of 4 products, which is 64
 int8 multiply-accumulates per cycle. The top-level testbench measures this
-with a sustained workload of independent dot products from all 8 warps.
+with a sustained workload of independent dot products from all 8 warps, and
+measured 64 per cycle in the sign-off bench of slice-signoff-2.
 
 Clocks, resets and modes
 ========================
@@ -349,16 +378,22 @@ in the north-east corner would cover that point unless the slices were
 narrower than ``W/4 - 11`` um, and the die would have to grow by about a fifth
 with nothing to fill it.
 
-We therefore stand the four tall slices in one row along the south edge, 12 um
-apart, and put a control band across the north. Slices 0 and 1 are placed R0
-and slices 2 and 3 are mirrored (MY), so all four have their exchange pins at
-the end of their north edge nearest the shuffle unit. From west to east the
-band holds the issue block beside the issue and AXI4-Lite pins, the shuffle
-unit above slices 1 and 2, and the keep-out above the channel between slices
-2 and 3. Spine flops sit along the slices' north edges. A strip along the
-south edge holds the port buffers and input register of the load-return port
-and the operand queue, each slice's share directly below that slice, so no
-data bit of the south ports crosses the die.
+We therefore stand the four tall slices in one row along the south edge, about
+11.7 um apart, and put a control band across the north. Slices 0 and 1 are
+placed R0 and slices 2 and 3 are mirrored (MY), so all four have their
+exchange pins at the end of their north edge nearest the shuffle unit. From
+west to east the band holds the issue block beside the issue and AXI4-Lite
+pins, the shuffle unit above slices 1 and 2, and the keep-out above the
+channel between slices 2 and 3. Spine flops sit along the slices' north edges.
+A strip along the south edge holds the port buffers, the load-return handshake
+and credits, and the operand queue, with each slice's share of the data and
+mask directly below that slice, so no data bit of the south ports crosses the
+die. The handshake pins and the fields that all slices share
+(``ld_ret_valid``, ``ld_ret_ready``, ``ld_ret_reg``, ``ld_ret_warp``,
+``ld_ret_pass`` and the ``lsu_op_`` valid, ready, reg, warp, pass and kind)
+sit on the south edge in the channel between slices 1 and 2. From the middle
+of the edge the accept and the load-return fields reach all four slices, and
+``lsu_op_ready`` reaches the operand queue's head, within about 160 um.
 
 The keep-out is 20 x 30 um and carries a hard placement blockage and routing
 blockages on M1 to M6, supply rails included. The top routes signals on M1 to
@@ -370,9 +405,10 @@ the slices' north edge and the keep-out's south edge, which sets the die's
 height. A 15 um corridor crosses 416 M2, 312 M4 and 234 M6 tracks, about 960
 in all and about 870 once the M2 rails and M6 straps are taken out. Slice 3's
 260 exchange wires use 30% of that, and with the ``op_`` buses of slices 2 and
-3 (99 wires each) the total is about 460. The first global route of the top
-decides whether slice 3's exchange takes the corridor or the way above the
-keep-out.
+3 (99 wires each) the total is about 460. In top-place-1 all 260 of slice 3's
+exchange wires took the corridor and none the way above the keep-out. After
+the clock tree the corridor's horizontal layers were at 79% (M2), 101% (M4)
+and 65% (M6) of their tracks.
 
 Lane slice
 ----------
@@ -382,14 +418,16 @@ stand in two columns of four along the slice's long edges, bank 0 at the north
 end. Macro 0 of each bank is in the west column, mirrored so that its pins
 face the centre, and macro 1 in the east column. Collectors and lanes fill the
 centre column, with lanes 0-1 beside the macro-0 column and lanes 2-3 beside
-the macro-1 column. The ``op_`` and shuffle pins are on the north edge, and
-the load-return and operand pins on the south edge.
+the macro-1 column. The ``op_``, clock, reset and scan pins take the west 45%
+of the north edge and the exchange pins its east 55%, which faces the shuffle
+unit in every slice once slices 2 and 3 are mirrored. The load-return and
+operand pins are on the south edge. The north and south pins are on M5 only
+(see Exchange pins and tracks).
 
 Each macro brings about 210 signal pins to its inner edge, and the collector
 mux sits among them, where pin access is tightest. A band of low placement
-density in front of each macro's pins keeps room for hold buffers, and the
-macro halos and the centre column's width are set from a placement trial
-before the outline is frozen.
+density in front of each macro's pins keeps room for about five hold buffers
+per macro input, and the macro halos are 1.08 um.
 
 Shuffle unit
 ------------
@@ -397,61 +435,80 @@ Shuffle unit
 The shuffle unit is a square at 50% utilization with no macros. Its 1,040
 exchange pins are on its south edge, slices 0 and 1 in the west half and
 slices 2 and 3 in the east half, with ``op_``, clock, reset and scan pins on
-the north edge.
+the north edge. It stands above slices 1 and 2, centred on the channel
+between them, with its south edge 11.3 um above the slices.
 
 Sizes
 -----
 
-The sizes below are first estimates, derived from the planned cell counts and
-the macro's LEF. They will be recomputed from the first placement, and the
-partitions' floorplan scripts compute their outlines from the synthesized
-area in the same way. Each level has a 2.16 um margin between its core and its outline.
+Each partition's floorplan script computes its outline from the synthesized
+cell area, with every flop counted at the size of its scan twin, and each
+level has a 2.16 um margin between its core and its outline. The slices came
+out wider than planned. In slice-signoff-2 the slice synthesized to 23,527
+cells, which count as 3,699 um2 at the floorplan, against the 21,000 cells and
+2,700 um2 of the first estimate.
 
 The slice's height is set by its macro columns: four macros of 33.6 um, three
 gaps of 6.48 um between them and 10.8 um at each end for the port registers,
-which is 175 um. Its 21,000 cells are about 2,700 um2 and its eight macros
-2,247 um2, so at 51% utilization the core is 4,947 / 0.51 / 175 = 55.4 um
-wide, about 56 um with the tap cells. The centre column between the two macro
-columns and their halos is then about 37 um wide.
+which is 175.44 um, or 174.96 um on the 2.16 um grid of row pairs. With its
+eight macros of 2,247 um2 at 51% utilization, the core is
+(3,699 + 2,247) / 0.51 / 174.96 = 66.6 um wide, and the tap cells and the
+0.432 um placement step make it 66.96 um. The centre column between the two
+macro columns and their halos is then about 48 um wide, against 37 um in the
+first estimate.
 
-The shuffle unit's 22,000 cells are about 2,500 um2, so at 50% its core is a
-square of about 71 um.
+The shuffle unit's cells count as 2,652 um2, so at 50% its core is a square of
+about 73 um, 73.01 x 73.44 um on the placement grid.
 
-The top's width is four slice outlines, three 12 um channels and the two
-margins, 4 x 60.3 + 3 x 12 + 2 x 2.16 = 282 um. Its height follows from the
-keep-out. The keep-out's south edge is at ``2H/3 - 15`` um, and it must lie at
-least 15 um above the slices' north edge. With a south strip of about 10 um
-(about 2,700 flops of operand queue and load-return register, with their
-muxes, at about 60%), the slices reach 10 + 179.3 = 189.3 um, so
-``H >= 1.5 x (189.3 + 15 + 15) = 328.9`` um, and we take 330 um. The aspect
-is then 330 / 282 = 1.17, within the required 1.0 to 1.3. The keep-out
-spans 201.5 to 221.5 um in x and 205 to 235 um in y, and the corridor is
-15.7 um tall. The height does not depend on the slices' width, so the aspect stays in
-range for slice cores from 49 to 68 um wide, that is for slice cell areas
-from about 2,100 to 3,800 um2. A wider slice would need a taller die, which
-only widens the corridor.
+The top's width is four slice outlines, three channels of 11.664 um (27
+placement steps, under the 12 um limit), a 2.16 um channel at each end of the
+row and the two margins, 4 x 71.28 + 3 x 11.664 + 2 x 2.16 + 2 x 2.16 =
+328.75 um. Its height follows from the keep-out. The south strip is 10.8 um
+tall, so the slices' north edge is at 2.16 + 10.8 + 179.28 = 192.24 um. The
+keep-out's south edge must lie at least 15 um above it, and its centre 15 um
+above that at 0.67 H, so ``H >= (192.24 + 15 + 15) / 0.67 = 331.70`` um. The
+core height is rounded up to the row-pair grid, which gives 332.64 um and an
+aspect of 332.64 / 328.75 = 1.01. The keep-out spans 236.56 to 256.56 um in x
+and 207.87 to 237.87 um in y, so the corridor is 15.63 um tall. Note that its
+centre, at 0.67 H, lies 1.1 um north of two thirds of the height.
 
-.. list-table:: Planned outlines (first estimates, to be recomputed from the first placement)
+The height does not depend on the slices' width, so the aspect stays within
+1.0 to 1.3 for slice cores from 49 to 67.9 um wide, that is for slice cell
+areas from about 2,100 to 3,750 um2. The built slice is near the top of that
+range. A wider slice would need a die as tall as it is wide, and the outline
+script raises the height to the width in that case, which only widens the
+corridor. In top-place-1 the top was built on the slice of that time, 71.71 um
+wide with its pins on M3 and M5, so its die was 330.48 x 332.64 um.
+
+.. list-table:: Outlines as built (partitions from slice-signoff-2 and shuffle-signoff-2)
    :header-rows: 1
 
    * - Level
      - Core (um)
      - Outline (um)
+     - Utilization
      - Basis
    * - Lane slice
-     - 56 x 175
-     - 60.3 x 179.3
-     - (2,700 + 2,247) um2 at 51%, height from the macro columns
+     - 66.96 x 174.96
+     - 71.28 x 179.28
+     - 51.2% at floorplan, 54.5% routed
+     - (3,699 + 2,247) um2 at 51%, height from the macro columns
    * - Shuffle unit
-     - 71 x 71
-     - 75 x 75
-     - 2,500 um2 at 50%, square
+     - 73.01 x 73.44
+     - 77.33 x 77.76
+     - 49.9% at floorplan, 56.0% routed
+     - 2,652 um2 at 50%, square
    * - Top
-     - 278 x 326
-     - 282 x 330
-     - four slices and three channels wide, height from the keep-out and corridor
+     - 324.43 x 328.32
+     - 328.75 x 332.64
+     - 56.9% at floorplan, partitions included
+     - four slices, three channels and two end channels wide, height from
+       the keep-out and corridor
 
-The band above the slices is about 141 um tall and holds little logic apart
+The first estimates were 60.3 x 179.3 um for the slice, 75 x 75 um for the
+shuffle unit and 282 x 330 um (H/W 1.17) for the top.
+
+The band above the slices is about 138 um tall and holds little logic apart
 from the issue block, the spine flops and the shuffle unit. Its low
 utilization is the cost of the keep-out's position, and the floorplan report
 states it.
@@ -459,12 +516,27 @@ states it.
 Exchange pins and tracks
 ------------------------
 
-A slice's north edge carries about 380 pins (99 ``op_`` inputs, 260 exchange
-wires, clock, reset and scan) over 60 um, where M3 and M5 offer about 1,670
-and 1,250 tracks. Its south edge carries about 300 (142 load-return inputs,
-12 report outputs and 144 operand outputs). The shuffle unit's south edge
-carries its 1,040 exchange pins over 75 um, against about 2,080 M3 and 1,560
-M5 tracks, so even with pins on every second track it is under 60% full.
+A slice's north edge carries 384 pins: 260 exchange wires on its east 55%
+and 124 others (``op_`` inputs, clock, reset and scan) on its west 45%. Its
+south edge carries 298 (142 load-return inputs, 12 report outputs and 144
+operand outputs). These pins are on M5 alone, whose 0.048 um pitch gives
+about 1,485 tracks along the slice's 71.28 um. The exchange pins take about a
+third of the tracks of their part of the edge, and the south pins a fifth of
+the edge.
+
+Slices 2 and 3 are mirrored, so a pin's position on the top's track grid
+depends on the slice's width and x position. No position puts a mirrored
+slice's pins on the top's tracks on both M3 (offset 0.009 um, pitch 0.036 um)
+and M5 (offset 0.012 um, pitch 0.048 um), because the two layers need shifts
+that differ modulo their common step of 0.012 um. In top-place-1 the router
+found no access point for 1,316 pins of the mirrored slices. With M5 alone,
+slices 2 and 3 move east by the remainder of ``2 x 0.012 - 71.28`` modulo
+0.048 um, which is 24 nm, and their M5 pins land on the top's M5 tracks.
+
+The shuffle unit is not mirrored and keeps its pins on M3 and M5. Its south
+edge carries its 1,040 exchange pins over 77.3 um, against about 2,150 M3 and
+1,610 M5 tracks, so even with pins on every second track it is under 60%
+full.
 
 Power
 =====
@@ -490,23 +562,43 @@ The macro's 218 ps read becomes 240 ps with its derate. From RD to OC that
 leaves 909 - 240 - 25 = 644 ps before the capturing flop's setup, so about
 600 ps for the wire and the six-way collector mux. The same budget covers the
 bank-to-north-edge path of the shuffle source and the bank-to-south-edge path
-of the operand port.
+of the operand port. In slice-place-1 the bank-to-``shf_src`` path met one
+cycle with at least 299 ps to spare on every macro. These figures rest on the
+macro's typical-only view and are estimates.
 
-Every partition port runs between flops and gets 70% of the period outside
-the partition (636 ps). Each end keeps 273 ps inside its partition, and the
-top's route between two partitions gets the remaining 364 ps. The top's own
-port budgets are those of the interface specification: 360 ps on the issue
-port, 450 ps on the load-return port, 410 ps on the operand port and 800 ps
-against ``axi_clk`` on the AXI4-Lite port.
+A partition port that runs between flops gets 70% of the period outside the
+partition (636 ps). Each end keeps 273 ps inside its partition, and the top's
+route between two partitions gets the remaining 364 ps. The slice's
+load-return inputs are the exception, because they come from the top's pins
+with no register between. They take the top's 450 ps and the path through the
+south strip: 90 ps more for the data and mask (540 ps), which lie below their
+slice, and 250 ps more for the valid, reg, warp and pass fields (700 ps),
+which the top fans out from one pin each to all four slices. The valid is the
+accept that the strip forms from ``ld_ret_valid`` and ``ld_ret_ready``. This
+leaves 209 ps inside the slice for the control fields, which reach their port
+registers within a few microns of the pin.
+
+The top's own port budgets are those of the interface specification: 360 ps on
+the issue port, 450 ps on the load-return port, 410 ps on the operand port and
+800 ps against ``axi_clk`` on the AXI4-Lite port. The top's scan pins are
+timed in both modes. In shift mode a scan pin has 3 ns of the 10 ns cycle
+outside the block, and a partition's scan port 4 ns outside the partition,
+which leaves the top's wires from its pins to the partitions the rest. In
+functional mode no tester samples the scan outputs, so they keep only 100 ps
+outside, and the long wires from the chain ends to the west pins get the rest
+of the cycle. The scan inputs keep 450 ps in functional mode.
 
 The top's clock tree is balanced against the insertion delay that each
 partition's timing view reports, so the port registers of the partitions and
-the spine flops are clocked together. The first placed timing at SS, with
-scan flops, clock gates, OCV and uncertainty in, must be within 5% of the
-period (45 ps) before routing starts, and long paths are fixed in the RTL.
-Sign-off times the top against the partitions' Liberty views, so a project
-script also times the whole hierarchy flat, from each partition's netlist and
-parasitics.
+the spine flops are clocked together. Slices 2 and 3 take one delay buffer at
+their clock pins. It puts their registers on the top's mean arrival and gives
+that time to their inputs that cross the die (scan data from the west pins,
+load-return fields from the middle of the south edge). The first placed timing
+at SS, with scan flops, clock gates, OCV and uncertainty in, must be within 5%
+of the period (45 ps) before routing starts, and long paths are fixed in the
+RTL. Sign-off times the top against the partitions' Liberty views, so a
+project script also times the whole hierarchy flat, from each partition's
+netlist and parasitics.
 
 Final revision
 ==============
@@ -516,24 +608,24 @@ folding and lane shifting of the reference slides "Origami: Folding Warps for
 Energy Efficient GPUs" (the slides on folding granularity and on lane
 shifting). Threads move in pairs, because a lane pair is what one macro of a
 bank delivers and pair moves keep the wiring short. A warp has four thread
-pairs in each slice, positions 0-1 and 2-3 of each half. When, in every
-slice, at most two of these pairs hold an active thread, the active pairs are
-shifted toward the low lane pairs and the warp runs in one pass
-(``op_pass`` = 2). The results shift back before the bank write. For example,
-a slice with active threads ``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` runs pair
-0 of half 0 on lanes 0-1 and pair 0 of half 1 on lanes 2-3. A slice with
-threads ``8s`` and ``8s+2`` active already uses both lane pairs in half 0, so
-if any thread of its half 1 is active the warp keeps two passes. The shifter sits in each slice between the
-collectors and the lanes.
+pairs in each slice, positions 0-1 and 2-3 of each half. When, in every slice,
+at most two of these pairs hold an active thread, the active pairs are shifted
+toward the low lane pairs and the warp runs in one pass (``op_pass`` = 2). The
+results shift back before the bank write. For example, a slice with active
+threads ``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` runs pair 0 of half 0 on lanes
+0-1 and pair 0 of half 1 on lanes 2-3. A slice with threads ``8s`` and
+``8s+2`` active already uses both lane pairs in half 0, so if any thread of
+its half 1 is active the warp keeps two passes. The shifter sits in each slice
+between the collectors and the lanes.
 
 A compacted pass reads both halves of each source in one cycle, so it needs
 four different banks. Two sources whose register numbers differ by an odd
 amount give exactly that, because their halves land in banks ``x``, ``x+2``,
-``x+1`` and ``x+3`` (mod 4). Sources r0 and r2, for instance, would need banks 0, 2, 2
-and 0. Compaction therefore applies only to ops with at most two sources an
-odd distance apart, and the scheduler decides before issue. Three-source dot
-products always keep two passes. For the ops that do compact, the issue
-interval halves to one cycle, and the testbench is to show this on
+``x+1`` and ``x+3`` (mod 4). Sources r0 and r2, for instance, would need banks
+0, 2, 2 and 0. Compaction therefore applies only to ops with at most two
+sources an odd distance apart, and the scheduler decides before issue.
+Three-source dot products always keep two passes. For the ops that do compact,
+the issue interval halves to one cycle, and the testbench is to show this on
 two-source ops without bank conflicts. That result has not been measured yet,
 because the final revision is not built.
 
@@ -547,11 +639,12 @@ from its credits.
 The base revision is built so that compaction needs no new pin and no
 floorplan change. The ``op_`` bus already carries the 32-bit active mask and a
 pass code for a compacted pass, and the bank mapping already puts the halves
-of a register two banks apart. Outlines, pin positions, macro placement,
-keep-out and power grid are frozen at base sign-off. Compaction adds about 8%
-of the block's logic, about 9,300 cells, nearly all in the slices'
-collector-to-lane path. At about 2,300 cells a slice, the slice's utilization
-rises from 51% to about 54%. The final revision is a patch applied to a copy
-of the frozen design, built with the same scripts and signed off with its own
-configuration, and a project script checks that its outlines, pins and
-macros match the base.
+of a register two banks apart. The base revision issues no compacted pass, so
+its slices do not read ``op_pass[1]``. Outlines, pin positions, macro
+placement, keep-out and power grid are frozen at base sign-off. Compaction
+adds about 8% of the block's logic, about 9,300 cells, nearly all in the
+slices' collector-to-lane path. At about 2,300 cells a slice, the slice's
+utilization as the floorplan counts it rises from 51% to about 54%. The final
+revision is a patch applied to a copy of the frozen design, built with the
+same scripts and signed off with its own configuration, and a project script
+checks that its outlines, pins and macros match the base.
