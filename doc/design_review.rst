@@ -9,8 +9,10 @@ changes, or the budgets), worked concrete cases through the plan step by step
 and reported only faults shown by a failing case. The plan was then fixed as
 the table states.
 
-The last column names the test or run that covers each finding. It names the
-check, not a result, and results are kept in the run records.
+The last column names the test or run that covers each finding and what it
+showed where it has been run. The testbench results are those of the sign-off
+bench in slice-signoff-2, in which every run passed (random with seeds 1 and 2,
+since seed 3 was added later).
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -27,7 +29,7 @@ check, not a result, and results are kept in the run records.
        Two loads to one register fail the same way.
      - High
      - An op starts only when its sources and its destination are clear.
-     - The hazards run
+     - The hazards run, which passes
    * - R2
      - With every partition port registered, pass 1 reached the shuffle's
        source registers at RD+4, so the last write slipped to RD+8 and the
@@ -37,8 +39,13 @@ check, not a result, and results are kept in the run records.
      - The slice loads its ``shf_src`` register straight from the bank outputs,
        so the last write is at RD+7, and reservations follow the schedule
        register by register.
-     - The shuffle latency checker, the shuffle run, and placed timing of the
-       bank-to-north-edge path
+     - The shuffle latency checker, bound into every slice and run by ``make
+       bench-shuffle-latency`` beside the sign-off bench, which may not reach
+       inside the design. At every slice's ports it requires each pass-1 row 7
+       edges after the pass-0 command (bank write at RD+7) and fails beyond
+       RD+8. It passes, and so does the shuffle run. In slice-place-1 the
+       bank-to-north-edge path met one cycle with at least 299 ps to spare
+       (an estimate on the macro's typical view).
    * - R3
      - A store's four beats leave in cycles 4 to 7. The LSU drops ready in cycle
        5, the next op already owns the collector in cycle 6, and the last beat
@@ -46,15 +53,17 @@ check, not a result, and results are kept in the run records.
      - High
      - An output queue in the top's south strip, popped directly by
        ``lsu_op_ready``. Memory ops issue only when it has room for all their
-       beats.
-     - The memory run
+       beats. It is built as a head register with three storage slots behind
+       it, so ``lsu_op_ready`` loads only the head.
+     - The memory run, which passes
    * - R4
      - Warp 5's load misses for 200 cycles and its next two ops fill its
        buffer. A single registered ready must then fall for every warp, and the
        lanes idle for about 170 cycles.
      - High
      - ``issue_ready[7:0]``, one flop per warp.
-     - The stall_one_warp run
+     - The stall_one_warp run, which passes. While one warp stalls, the others
+       issue 0.5 ops per cycle, the full rate.
    * - R5
      - Clock gates opened only on ``scan_en``, so gated flops saw no edge in
        reset and came out unknown. The top's ready flops also left reset before
@@ -63,7 +72,7 @@ check, not a result, and results are kept in the run records.
      - Reset opens every clock gate, and a sequencer releases the partitions
        first and the top's ports 8 cycles later. STATUS.core_ready shows the
        core's state.
-     - The four-state reset simulation and the resets run
+     - The four-state reset simulation, and the resets run, which passes
    * - R6
      - In the final revision a compacted warp reads both halves of each source
        in one cycle. Sources r0 and r2 need banks 0, 2, 2 and 0, so the op takes
@@ -79,7 +88,7 @@ check, not a result, and results are kept in the run records.
        at RD+4.
      - Low
      - The shuffle's source stage holds two sets of 32 sources, used in turn.
-     - The shuffle run
+     - The shuffle run, which passes with a shuffle every 2 cycles
    * - R8
      - At 260 x 300 um the keep-out's bottom is at 185 um and the slices' top at
        about 177 um. The 8 um slot holds about 300 tracks, and slice 3's
@@ -87,7 +96,9 @@ check, not a result, and results are kept in the run records.
      - Low
      - A corridor at least 15 um tall between the slices and the keep-out. The
        first top placement decides between it and the route above the keep-out.
-     - The top's first global route, recorded in runs/
+     - The top's first global route. In top-place-1 all 260 of slice 3's
+       exchange wires took the corridor under the keep-out and none the way
+       above it.
 
 Findings on the refined design
 ==============================
@@ -117,7 +128,7 @@ Cabrera-EXU specification and interface specification state the fixes.
      - A slice writes at most one load-return entry per edge, chosen in turn
        among the banks whose write port is free, so every write has its report.
      - The memory run, with back-to-back load returns to different banks
-       during lane-op traffic
+       during lane-op traffic, which passes
    * - R10
      - A write to WARP_ENABLE is accepted and ``axil_bvalid`` rises with OKAY.
        The master holds ``axil_bready`` low, as it may, and ``rst_n`` falls. A
@@ -129,7 +140,8 @@ Cabrera-EXU specification and interface specification state the fixes.
      - The response is decided at the handshake edge from STATUS.core_ready and
        never changes once presented. The reset then returns the register to
        its reset value.
-     - The resets run, with a core reset while a response is held
+     - The resets run, with a core reset while a response is held, which
+       passes
    * - R11
      - In the final revision, warps 0, 2, 4 and 6 stream compacted ADDs with
        mask 0x33333333 into registers that map both halves to banks 0 and 2
@@ -151,5 +163,6 @@ Cabrera-EXU specification and interface specification state the fixes.
        partitions' 2.16 um margins shorten it further.
      - Low
      - Die height derived from the corridor rule with the south strip and the
-       margins, about 330 um for an aspect of 1.17.
-     - The top's floorplan report and first global route, recorded in runs/
+       margins. As built the die is 328.75 x 332.64 um (aspect 1.01) and the
+       corridor 15.63 um tall.
+     - The top's floorplan report and first global route (top-place-1)

@@ -8,8 +8,8 @@ chip sees a rectangle with its signal pins on the west and south edges, a
 supply mesh on M8 and M9, and a keep-out for the core's droop detector and
 thermal sensor. These notes give what the chip must provide and what it can
 rely on. Port behaviour is specified in the Cabrera-EXU interface
-specification, and the planned outline in the Cabrera-EXU specification
-(section Floorplan).
+specification, and the outline and its derivation in the Cabrera-EXU
+specification (section Floorplan).
 
 Clocks
 ======
@@ -76,19 +76,27 @@ Ports                             Clock     Input delay   Output delay
 ``ld_ret_*``                      clk       450 ps        450 ps
 ``lsu_op_*``                      clk       410 ps        410 ps
 ``axil_*``                        axi_clk   800 ps        800 ps
-``scan_in``, ``scan_out``         shift     4 ns          4 ns
+``scan_in``, ``scan_out``         shift     3 ns          3 ns
+``scan_in``, ``scan_out``         clk       450 ps        100 ps
 ================================  ========  ============  =============
 
-The two resets are asynchronous and carry no budget. ``scan_en`` is held at 0
-in functional mode and at 1 in shift mode, and is not timed in either. Every
+In functional mode no tester samples the scan outputs, so they keep only 100
+ps outside, and chain 57 is timed against ``axi_clk`` instead of ``clk``. The
+two resets are asynchronous and carry no budget. ``scan_en`` is held at 0 in
+functional mode and at 1 in shift mode, and is not timed in either. Every
 ready output comes from a flop and every ready input lands in one, so no path
 runs combinationally from an input pin to an output pin.
 
-The clocks, resets, issue, AXI4-Lite and scan pins are on the west edge. The
-load-return and operand ports are on the south edge, and slice ``s``'s share
-of each data bus (bits ``128s`` to ``128s+127``) and mask (bits ``4s`` to
-``4s+3``) lies directly below that slice, so the LSU's wiring to each share
-stays short. The exact pin positions are in the LEF view.
+The clocks, resets, issue, AXI4-Lite and scan pins are on the west edge,
+above the slices. The load-return and operand ports are on the south edge,
+and slice ``s``'s share of each data bus (bits ``128s`` to ``128s+127``) and
+mask (bits ``4s`` to ``4s+3``) lies directly below that slice, so the LSU's
+wiring to each share stays short. The handshakes (``ld_ret_valid``,
+``ld_ret_ready``, ``lsu_op_valid`` and ``lsu_op_ready``) and the fields that
+every beat shares (``ld_ret_reg``, ``ld_ret_warp``, ``ld_ret_pass``,
+``lsu_op_reg``, ``lsu_op_warp``, ``lsu_op_pass`` and ``lsu_op_kind``) sit in
+the middle of the south edge, below the channel between slices 1 and 2. The
+exact pin positions are in the LEF view.
 
 Scan
 ====
@@ -120,9 +128,11 @@ covers the whole die and carries power only. Static IR drop inside the block
 is held to 2.5% per rail from those pins down to the cells, shared as 1.5% in
 the top and 1.0% in each partition. The chip's own drop up to the pins is
 outside that share and must be budgeted by the chip. For the grid, each of
-the 32 register-file macros is counted at 1.5 mW, 48 mW in all. The logic's
-power will come from the activity of the sustained workload run and has not
-been estimated yet.
+the 32 register-file macros is counted at 1.5 mW, 48 mW in all. The block's
+total power has not been recorded in a run yet. In slice-signoff-2 one lane
+slice takes 73.8 mW at the typical corner with the sustained workload's
+activity, 60.0 mW of it in its eight macros. That figure is an estimate,
+because it rests on the macro's typical-only Liberty view.
 
 Because the block uses every metal layer up to M9, with M8 and M9 for its
 own supply, chip-level signals must not be routed across it.
@@ -135,9 +145,10 @@ sensor. Its centre lies a quarter of the die width from the east edge and a
 third of the height from the north edge, where the GPU's sensor grid expects
 it. Inside it the block places no cells and routes nothing on M1 to M6, supply
 rails included. Only block signals on M7 and the M8/M9 supply mesh cross it.
-The chip places the sensor there. With the planned outline of about
-282 x 330 um it spans about 201.5 to 221.5 um in x and 205 to 235 um in y from
-the south-west corner, and the LEF view gives the final coordinates.
+The chip places the sensor there. On the built outline of 328.75 x 332.64 um
+it spans 236.56 to 256.56 um in x and 207.87 to 237.87 um in y from the
+south-west corner. Its centre is at 0.67 of the height, 1.1 um north of two
+thirds, and the LEF view gives the final coordinates.
 
 Hand-off views
 ==============
