@@ -317,7 +317,7 @@ module cabrera_exu (
   exu_operand_queue u_operand_queue (
     .clk          (clk),
     .rst_n        (core_ready),
-    .share_valid  (share_valid[0]),
+    .share_valid  (share_valid),
     .share_pass   (share_pass[0]),
     .share_kind   (share_kind[0]),
     .share_reg    (share_reg[0]),
@@ -339,7 +339,7 @@ module cabrera_exu (
   logic unused_slice_fields;
 
   assign unused_slice_fields = ^{report_valid[3:1], report_bank[3:1], report_reg[3:1], report_warp[3:1],
-                                 report_pass, share_valid[3:1], share_pass[3:1], share_kind[3:1],
+                                 report_pass, share_pass[3:1], share_kind[3:1],
                                  share_reg[3:1], share_warp[3:1]};
 
   // Registers

@@ -50,12 +50,14 @@ module exu_scheduler (
 
   import exu_pkg::*;
 
-  localparam logic [2:0] OPERAND_BEATS = 3'd4;
+  localparam logic [3:0] QUEUE_BEATS = 4'd8;
+  localparam logic [3:0] STORE_BEATS = 4'd4;
+  localparam logic [3:0] LOAD_BEATS  = 4'd2;
 
   logic       staged_valid;
   logic [2:0] staged_warp;
   logic       first_command;
-  logic [2:0] operand_free;
+  logic [3:0] operand_free;
 
   // Source use and read schedule per head
   logic [7:0]      is_load;
@@ -90,9 +92,9 @@ module exu_scheduler (
       writes_dst[w] = !is_store[w];
 
       if (is_store[w]) begin
-        has_room[w] = operand_free == OPERAND_BEATS;
+        has_room[w] = operand_free >= STORE_BEATS;
       end else if (is_load[w]) begin
-        has_room[w] = operand_free >= 3'd2;
+        has_room[w] = operand_free >= LOAD_BEATS;
       end else begin
         has_room[w] = 1'b1;
       end
@@ -235,27 +237,27 @@ module exu_scheduler (
   end
 
   // Operand queue room, counting beats of ops picked but not yet popped
-  logic [2:0] reserved_beats;
+  logic [3:0] reserved_beats;
 
   always_comb begin
-    reserved_beats = 3'd0;
+    reserved_beats = 4'd0;
     if (pick && picked_load) begin
-      reserved_beats = 3'd2;
+      reserved_beats = LOAD_BEATS;
     end
     if (pick && picked_store) begin
-      reserved_beats = OPERAND_BEATS;
+      reserved_beats = STORE_BEATS;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      operand_free <= OPERAND_BEATS;
+      operand_free <= QUEUE_BEATS;
     end else begin
-      operand_free <= operand_free - reserved_beats + 3'(operand_pop);
+      operand_free <= operand_free - reserved_beats + 4'(operand_pop);
     end
   end
 
-  assign operand_queue_idle = operand_free == OPERAND_BEATS;
+  assign operand_queue_idle = operand_free == QUEUE_BEATS;
 
   // Sequencer state for the commands after the first
   logic       active;
