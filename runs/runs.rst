@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run that decided something, in the order it was made. Slack is the worst setup slack at SS
+and the worst hold slack at FF in func, in ps. Placed runs time ideal clocks with estimated
+parasitics, so their hold column says little. Routed runs give the sign-off command's own figures
+where a sign-off run was made, and the flow's final timing otherwise (marked "flow"). Area is the
+standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `slice-place-1 <slice_place_1.rst>`_
+     - 2509c1d
+     - exu_slice
+     - global placement
+     - +47.9
+     - 0
+     - -4.7
+     - n/a
+     - n/a
+     - 3,746
+   * - shuffle-place-1
+     - 2509c1d
+     - exu_shuffle
+     - global placement
+     - +70.2
+     - 0
+     - -5.0
+     - n/a
+     - n/a
+     - 2,520
+   * - `top-place-1 <top_place_1.rst>`_
+     - 00fcaea
+     - cabrera_exu
+     - detailed route failed
+     - -86.2 placed, -202.8 global route
+     - -18.0 ns placed
+     - +5.4
+     - none over full capacity
+     - 1,316 pins without access
+     - 3,672
+   * - `slice-signoff-1 <slice_signoff_1.rst>`_
+     - 18b0c1f
+     - exu_slice
+     - GDS, whole sign-off
+     - +30 (flow)
+     - 0
+     - +7 (flow)
+     - 0
+     - 0
+     - 4,084
+   * - `top-place-2 <top_place_2.rst>`_
+     - 87c88ac
+     - cabrera_exu
+     - global placement
+     - -2.8
+     - 
+     - 
+     - n/a
+     - n/a
+     - 
+   * - `slice-signoff-2 <slice_signoff_2.rst>`_
+     - cb40750
+     - exu_slice
+     - GDS, whole sign-off
+     - +7.2
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 4,084
+   * - shuffle-signoff-2
+     - cb40750
+     - exu_shuffle
+     - GDS, whole sign-off
+     - +16.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,978
