@@ -678,6 +678,56 @@ package exu_tb_tests_pkg;
       drain();
     endtask
 
+    // Independent loads or stores from every warp, lsu_op_ready high and prompt returns; the
+    // operand port's 2 beats a load and 4 a store bound the interval
+    task measure_memory_interval(string name, bit [3:0] opcode, int beats, real limit);
+      longint unsigned start_ops;
+      longint unsigned start_cycle;
+      longint unsigned start_beats;
+      longint unsigned full_cycles;
+      int              per_warp;
+      int              warm_up;
+      int              total;
+      real             interval;
+      real             beat_rate;
+      per_warp = 60;
+      warm_up = 80;
+      total = per_warp * 8;
+
+      // Destinations and data registers r3 to r31, addresses through r1 and r2
+      start_ops = ops_accepted;
+      for (int i = 0; i < per_warp; i++)
+        for (int w = 0; w < 8; w++)
+          if (opcode == OP_LD)
+            push_op(make_op(w, OP_LD, 3 + i % 29, 1 + i % 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
+          else
+            push_op(make_op(w, OP_ST, 0, 1 + i % 2, 3 + i % 29, 0, 1'b0, 32'h0, FULL_MASK));
+      wait_ops(start_ops + warm_up);
+      start_cycle = cycle;
+      start_beats = beats_checked;
+      full_cycles = 0;
+      while (ops_accepted < start_ops + total - warm_up) begin
+        @(clock_rise);
+        if (issue_ready_seen == 8'h00)
+          full_cycles++;
+      end
+      interval = 1.0 * (cycle - start_cycle) / (total - 2 * warm_up);
+      beat_rate = 1.0 * (beats_checked - start_beats) / (cycle - start_cycle);
+      $display("%s window: %0d ops in %0d cycles, %0.3f operand beats per cycle", name, total - 2 * warm_up,
+               cycle - start_cycle, beat_rate);
+      $display("%s window: every instruction buffer full in %0d cycles", name, full_cycles);
+      $display("FIGURE %s_interval_cycles %0.3f", name, interval);
+      if (interval > limit)
+        fail($sformatf("%s_interval_cycles %0.3f, limit %0.1f, for independent %ss with lsu_op_ready high",
+                       name, interval, limit, name));
+
+      // Faster than the port allows means the window missed ops
+      if (interval < beats * 0.97)
+        fail($sformatf("%s_interval_cycles %0.3f is below the operand port's %0d beats an op", name,
+                       interval, beats));
+      drain();
+    endtask
+
     // Loads and stores under random and long backpressure, and ready low at each store beat
     task test_memory();
       longint unsigned stalls_before;
@@ -750,6 +800,15 @@ package exu_tb_tests_pkg;
       for (int position = 0; position < 4; position++)
         if (store_holds[position] == 0)
           fail($sformatf("ready was never held low at store beat %0d", position));
+
+      // Memory ops near the operand port's rate
+      lsu_ready_mode = READY_ALWAYS;
+      return_delay_min = 1;
+      return_delay_max = 3;
+      measure_memory_interval("load", OP_LD, 2, 2.5);
+      measure_memory_interval("store", OP_ST, 4, 4.5);
+      return_delay_min = 2;
+      return_delay_max = 60;
       lsu_ready_mode = READY_RANDOM;
       lsu_ready_percent = 80;
     endtask
