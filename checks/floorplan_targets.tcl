@@ -195,7 +195,7 @@ if {$level eq "cabrera_exu"} {
 
   # Keep-out: size and place, no cell inside, a hard placement blockage and routing blockages on M1 to M6
   set x [expr {[$die xMin] + 0.75 * [$die dx]}]
-  set y [expr {[$die yMin] + 0.67 * [$die dy]}]
+  set y [expr {[$die yMin] + 2.0 / 3.0 * [$die dy]}]
   set half_width [expr {round(10.0 * $dbu)}]
   set half_height [expr {round(15.0 * $dbu)}]
   set found 0

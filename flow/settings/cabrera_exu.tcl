@@ -31,8 +31,10 @@ set utilization 0.0
 set macro_halo 1.08
 
 # Sensor keep-out, centre as shares of width and height from the south-west corner
+# The GPU's sensor grid puts the centre a quarter of the width from the east edge and a third of
+# the height from the north edge, exactly.
 set keepout_size {20.0 30.0}
-set keepout_centre {0.75 0.67}
+set keepout_centre [list 0.75 [expr {2.0 / 3.0}]]
 set keepout_layers {M1 M2 M3 M4 M5 M6}
 
 # Taps
