@@ -218,3 +218,17 @@ bench-shuffle-latency:
 	  || { grep -m 3 "BENCH FAIL" $(CHECKS_OUT)/shuffle_latency.log; exit 1; }
 	@grep "shuffle rows timed" $(CHECKS_OUT)/shuffle_latency.log
 	@tail -1 $(CHECKS_OUT)/shuffle_latency.log | grep -qx "BENCH PASS"
+
+# Every level from its sources to GDS, the sign-off command at every level (partitions first,
+# since the top's levels check reads their runs) and the project's own checks. It goes on past a
+# failure so that every report is written, and fails at the end if anything failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) gds-exu_slice abstract-exu_slice gds-exu_shuffle abstract-exu_shuffle || status=1; \
+	$(MAKE) gds-cabrera_exu || status=1; \
+	for level in exu_slice exu_shuffle cabrera_exu; do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
