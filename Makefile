@@ -69,7 +69,7 @@ endef
 .PHONY: all partitions handoff ci-flow eqcheck-slice clean FORCE
 all: $(foreach level,$(PARTITIONS),timing-$(level)) floorplan-cabrera_exu
 partitions: $(foreach level,$(PARTITIONS),timing-$(level))
-handoff: $(foreach level,$(PARTITIONS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1) cts-$(1) global-$(1) route-$(1) eco-$(1) final-$(1)
