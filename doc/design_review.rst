@@ -166,3 +166,51 @@ Cabrera-EXU specification and interface specification state the fixes.
        margins. As built the die is 328.75 x 332.64 um (aspect 1.01) and the
        corridor 15.63 um tall.
      - The top's floorplan report and first global route (top-place-1)
+
+Review of the later changes
+===========================
+
+Four changes to the plan's architecture came out of the first layouts: the load-return beat goes
+from the pins straight to the slices, the operand queue became a head register with storage slots
+behind it, the slice writes a shuffle row only when it is marked valid, and the slices' pins moved
+to M5 with the top's handshake pins in the channel between slices 1 and 2. A reviewer with no part
+in them worked concrete cases through the changes, with the requirements, the plan and the
+specification, and found three faults. The credits under every beat on one bank, the queue's order
+under random ``lsu_op_ready``, the shuffle row's valid and the mirrored pins on the top's tracks
+were found sound.
+
+.. list-table:: Findings on the later changes
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13
+     - The keep-out stood at 0.67 H, which on a 332.64 um die puts its centre 1.1 um north of a
+       third of the height from the north edge, where the GPU's sensor grid places it. A strip of
+       20 x 1.1 um of the sensor's area was open to cells and wires. At exactly two thirds of that
+       die the corridor under the keep-out is 14.52 um, short of 15 um.
+     - High
+     - The centre is at exactly two thirds of the height, and the height follows from the
+       corridor rule (at least 333.36 um).
+     - The floorplan target check, which now holds the centre at two thirds
+   * - R14
+     - With four beats of room, counted from a memory op's pick until its beats are popped (about
+       9 cycles for a load and 11 for a store), independent loads issued every 4.5 cycles and
+       stores every 11, against 2 and 4 on the operand port.
+     - Medium
+     - The queue holds eight beats. Loads then issue every 2.25 cycles and stores every 5.5.
+       Stores at the port's 4 cycles would need about 11 beats, some 1,600 more flops in the south
+       strip, which we did not spend.
+     - The memory run, which measures both intervals (``load_interval_cycles`` 2.25,
+       ``store_interval_cycles`` 5.5) and fails on the four-beat queue
+   * - R15
+     - Slice 0's valid enabled every entry of all four shares of the operand queue, so its net ran
+       across the die although each slice sends an identical valid, and slice 0's load-return
+       inputs from the middle channel had 17 ps less than their budget.
+     - Low
+     - Each share's entries load on their own slice's valid.
+     - The top's placed and routed timing
