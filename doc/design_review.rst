@@ -53,7 +53,7 @@ since seed 3 was added later).
      - High
      - An output queue in the top's south strip, popped directly by
        ``lsu_op_ready``. Memory ops issue only when it has room for all their
-       beats. It is built as a head register with three storage slots behind
+       beats. It is built as a head register with seven storage slots behind
        it, so ``lsu_op_ready`` loads only the head.
      - The memory run, which passes
    * - R4
@@ -163,8 +163,8 @@ Cabrera-EXU specification and interface specification state the fixes.
        partitions' 2.16 um margins shorten it further.
      - Low
      - Die height derived from the corridor rule with the south strip and the
-       margins. As built the die is 328.75 x 332.64 um (aspect 1.01) and the
-       corridor 15.63 um tall.
+       margins. As built the die is 328.75 x 334.80 um (aspect 1.02) and the
+       corridor 15.96 um tall.
      - The top's floorplan report and first global route (top-place-1)
 
 Review of the later changes

@@ -192,7 +192,7 @@ has arrived.
 Operand port
 ============
 
-Every LD and ST sends its operands out through a queue of four beats. The
+Every LD and ST sends its operands out through a queue of eight beats. The
 head of the queue drives the ``lsu_op_*`` pins from flops, and a beat leaves
 at a rising edge where ``lsu_op_valid`` and ``lsu_op_ready`` are both high.
 While ``lsu_op_ready`` is low the beat on the pins stays unchanged. The LSU

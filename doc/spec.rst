@@ -273,8 +273,9 @@ T+2    Slice's ``lsu_op`` port register loads straight from the bank outputs
 T+3    Top's operand queue takes the beat (the four slices' shares)
 =====  ==================================================================
 
-The queue holds 4 beats: a head register that drives the pins, and three
-storage slots behind it. A new beat goes straight into the head when the
+The queue holds 8 beats: a head register that drives the pins, and seven
+storage slots behind it. Each slice's share of an entry sits below that slice
+and loads on that slice's own ``lsu_op_valid``. A new beat goes straight into the head when the
 head is free and no older beat waits, and into a slot otherwise. A beat leaves
 at an edge where ``lsu_op_valid`` and ``lsu_op_ready`` are both high, and the
 head then loads the oldest stored beat. ``lsu_op_ready`` therefore loads only
@@ -282,6 +283,12 @@ the head's 539 flops, not every entry. The lanes never stall, so the
 scheduler issues a memory op only when the queue has room for all of its
 beats, counting beats in flight. A load issued at edge ``I`` can offer its
 first beat on the pins in the cycle after ``I+5``.
+
+Room is held from a memory op's pick until its beats are popped, about 9 cycles
+for a load and 11 for a store with ``lsu_op_ready`` high. Eight beats of room
+therefore give one independent load every 2.25 cycles and one store every 5.5
+cycles, against 2 and 4 on the port itself (the memory run measures both).
+Stores at the port's rate would need about 11 beats.
 
 Scoreboard
 ==========
@@ -372,7 +379,7 @@ Top
 
 The sensor keep-out decides the top's shape. The GPU's sensor grid puts its
 centre a quarter of the width from the east edge and a third of the height
-from the north edge, which is ``(0.75 W, 0.67 H)`` from the south-west
+from the north edge, which is ``(0.75 W, 2H/3)`` from the south-west
 corner. With the slices in a 2 x 2 around a central shuffle unit, a tall slice
 in the north-east corner would cover that point unless the slices were
 narrower than ``W/4 - 11`` um, and the die would have to grow by about a fifth
@@ -466,11 +473,11 @@ row and the two margins, 4 x 71.28 + 3 x 11.664 + 2 x 2.16 + 2 x 2.16 =
 328.75 um. Its height follows from the keep-out. The south strip is 10.8 um
 tall, so the slices' north edge is at 2.16 + 10.8 + 179.28 = 192.24 um. The
 keep-out's south edge must lie at least 15 um above it, and its centre 15 um
-above that at 0.67 H, so ``H >= (192.24 + 15 + 15) / 0.67 = 331.70`` um. The
-core height is rounded up to the row-pair grid, which gives 332.64 um and an
-aspect of 332.64 / 328.75 = 1.01. The keep-out spans 236.56 to 256.56 um in x
-and 207.87 to 237.87 um in y, so the corridor is 15.63 um tall. Note that its
-centre, at 0.67 H, lies 1.1 um north of two thirds of the height.
+above that at two thirds of the height, so ``H >= (192.24 + 15 + 15) x 1.5 =
+333.36`` um. The core height is rounded up to the row-pair grid, which gives a
+die of 334.80 um and an aspect of 334.80 / 328.75 = 1.02. The keep-out spans
+236.56 to 256.56 um in x and 208.20 to 238.20 um in y, so the corridor is
+15.96 um tall.
 
 The height does not depend on the slices' width, so the aspect stays within
 1.0 to 1.3 for slice cores from 49 to 67.9 um wide, that is for slice cell
@@ -478,7 +485,8 @@ areas from about 2,100 to 3,750 um2. The built slice is near the top of that
 range. A wider slice would need a die as tall as it is wide, and the outline
 script raises the height to the width in that case, which only widens the
 corridor. In top-place-1 the top was built on the slice of that time, 71.71 um
-wide with its pins on M3 and M5, so its die was 330.48 x 332.64 um.
+wide with its pins on M3 and M5 and the keep-out at 0.67 H, so its die was
+330.48 x 332.64 um.
 
 .. list-table:: Outlines as built (partitions from slice-signoff-2 and shuffle-signoff-2)
    :header-rows: 1
@@ -499,9 +507,9 @@ wide with its pins on M3 and M5, so its die was 330.48 x 332.64 um.
      - 49.9% at floorplan, 56.0% routed
      - 2,652 um2 at 50%, square
    * - Top
-     - 324.43 x 328.32
-     - 328.75 x 332.64
-     - 56.9% at floorplan, partitions included
+     - 324.43 x 330.48
+     - 328.75 x 334.80
+     - 57.8% at floorplan, partitions included
      - four slices, three channels and two end channels wide, height from
        the keep-out and corridor
 
