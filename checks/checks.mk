@@ -232,3 +232,9 @@ signoff:
 	done; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# The README's layout picture of the routed top, at 1 um a pixel
+doc/images/cabrera_exu.png: $(BUILD)/cabrera_exu/6_final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call level_env,cabrera_exu) STAGE=6_final RESOLUTION=1.0 PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/cabrera_exu/logs/readme_picture.log 2>&1
