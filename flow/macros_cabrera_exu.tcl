@@ -101,6 +101,32 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
   }
   lappend pin_groups [list bottom [expr {$left / $die_width}] [expr {$right / $die_width}] $names]
 }
+# Operand queue shares
+# Each slice's share of the queue (132 bits of eight beats) stands in the strip below that slice,
+# so its beats never cross the die. The head's bits go to the port band later, as port registers.
+set share_bits 132
+set queue_slots 7
+set queue_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_operand_queue\.slot_share\[(\d+)\]} $name -> bit]} {
+    dict lappend queue_cells [expr {$bit / ($queue_slots * $share_bits)}] $inst
+  } elseif {[regexp {^u_operand_queue\.head_share\[(\d+)\]} $name -> bit]} {
+    dict lappend queue_cells [expr {$bit / $share_bits}] $inst
+  }
+}
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  lassign [lindex $slice_places $slice] left right
+  set region [odb::dbRegion_create $block operand_share_$slice]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($slice_bottom * $dbu)}]
+  foreach inst [dict get $queue_cells $slice] {
+    $region addInst $inst
+  }
+  puts "operand queue: [llength [dict get $queue_cells $slice]] flops of share $slice below its slice"
+}
+
 # The handshake and the fields that every slice shares sit in the channel between slices 1 and 2,
 # so the far slices are no further from them than the near ones.
 set south_control {ld_ret_valid ld_ret_ready ld_ret_pass ld_ret_reg* ld_ret_warp*

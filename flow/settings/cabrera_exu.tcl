@@ -24,7 +24,9 @@ foreach partition {exu_slice exu_shuffle} {
 set slice_count 4
 set channel 11.664
 set edge_channel 2.16
-set south_strip 10.8
+# The south strip holds the operand queue, eight beats of 132 bits under each slice, at about half
+# its area.
+set south_strip 15.12
 set corridor 15.0
 set aspect_range {1.0 1.3}
 set utilization 0.0
