@@ -207,3 +207,30 @@ sources.VSS = [
   ["M9", 256.88, 312.04], ["M9", 256.88, 318.04], ["M9", 256.88, 324.04], ["M9", 263.36, 312.04], ["M9", 263.36, 318.04], ["M9", 263.36, 324.04], ["M9", 269.84, 312.04], ["M9", 269.84, 318.04], ["M9", 269.84, 324.04],
   ["M9", 302.24, 312.04], ["M9", 302.24, 318.04], ["M9", 302.24, 324.04], ["M9", 308.72, 312.04], ["M9", 308.72, 318.04], ["M9", 308.72, 324.04], ["M9", 315.2, 312.04], ["M9", 315.2, 318.04], ["M9", 315.2, 324.04],
 ]
+
+# Inputs that the base revision does not read
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words decoded on address bits 11:2, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["issue_op[28]", "issue_op[29]", "issue_op[30]", "issue_op[31]"]
+reason = "bits 31:28 of the decoded op are reserved and ignored"
+
+# Each reset pin is asynchronous and enters its own clock domain through a two-flop synchronizer
+# wrapper; every other flop resets synchronously from that synchronizer's output.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset pin, synchronized to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage1"]
+modes = ["func"]
+reason = "AXI4-Lite reset pin, synchronized to axi_clk"
