@@ -163,7 +163,7 @@ Cabrera-EXU specification and interface specification state the fixes.
        partitions' 2.16 um margins shorten it further.
      - Low
      - Die height derived from the corridor rule with the south strip and the
-       margins. As built the die is 328.75 x 334.80 um (aspect 1.02) and the
+       margins. As built the die is 328.75 x 341.28 um (aspect 1.04) and the
        corridor 15.96 um tall.
      - The top's floorplan report and first global route (top-place-1)
 

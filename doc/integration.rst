@@ -145,8 +145,8 @@ sensor. Its centre lies a quarter of the die width from the east edge and a
 third of the height from the north edge, where the GPU's sensor grid expects
 it. Inside it the block places no cells and routes nothing on M1 to M6, supply
 rails included. Only block signals on M7 and the M8/M9 supply mesh cross it.
-The chip places the sensor there. On the built outline of 328.75 x 334.80 um
-it spans 236.56 to 256.56 um in x and 208.20 to 238.20 um in y from the
+The chip places the sensor there. On the built outline of 328.75 x 341.28 um
+it spans 236.56 to 256.56 um in x and 212.52 to 242.52 um in y from the
 south-west corner, and the LEF view gives the final coordinates.
 
 Hand-off views

@@ -470,14 +470,15 @@ about 73 um, 73.01 x 73.44 um on the placement grid.
 The top's width is four slice outlines, three channels of 11.664 um (27
 placement steps, under the 12 um limit), a 2.16 um channel at each end of the
 row and the two margins, 4 x 71.28 + 3 x 11.664 + 2 x 2.16 + 2 x 2.16 =
-328.75 um. Its height follows from the keep-out. The south strip is 10.8 um
-tall, so the slices' north edge is at 2.16 + 10.8 + 179.28 = 192.24 um. The
-keep-out's south edge must lie at least 15 um above it, and its centre 15 um
-above that at two thirds of the height, so ``H >= (192.24 + 15 + 15) x 1.5 =
-333.36`` um. The core height is rounded up to the row-pair grid, which gives a
-die of 334.80 um and an aspect of 334.80 / 328.75 = 1.02. The keep-out spans
-236.56 to 256.56 um in x and 208.20 to 238.20 um in y, so the corridor is
-15.96 um tall.
+328.75 um. Its height follows from the keep-out. The south strip holds the
+eight-beat operand queue, each slice's share in a region below its slice, and
+is 15.12 um tall, so the slices' north edge is at 2.16 + 15.12 + 179.28 =
+196.56 um. The keep-out's south edge must lie at least 15 um above it, and its
+centre 15 um above that at two thirds of the height, so ``H >= (196.56 + 15 +
+15) x 1.5 = 339.84`` um. The core height is rounded up to the row-pair grid,
+which gives a die of 341.28 um and an aspect of 341.28 / 328.75 = 1.04. The
+keep-out spans 236.56 to 256.56 um in x and 212.52 to 242.52 um in y, so the
+corridor is 15.96 um tall.
 
 The height does not depend on the slices' width, so the aspect stays within
 1.0 to 1.3 for slice cores from 49 to 67.9 um wide, that is for slice cell
@@ -507,9 +508,9 @@ wide with its pins on M3 and M5 and the keep-out at 0.67 H, so its die was
      - 49.9% at floorplan, 56.0% routed
      - 2,652 um2 at 50%, square
    * - Top
-     - 324.43 x 330.48
-     - 328.75 x 334.80
-     - 57.8% at floorplan, partitions included
+     - 324.43 x 336.96
+     - 328.75 x 341.28
+     - partitions included
      - four slices, three channels and two end channels wide, height from
        the keep-out and corridor
 
