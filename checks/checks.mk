@@ -221,17 +221,20 @@ bench-shuffle-latency:
 
 # Every level from its sources to GDS, the sign-off command at every level (partitions first,
 # since the top's levels check reads their runs) and the project's own checks. It goes on past a
-# failure so that every report is written, and fails at the end if anything failed.
+# failure so that every report is written, and fails at the end if anything failed. Each step is a
+# line of its own, so that make -n runs none of the sign-off command's runs.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) gds-exu_slice abstract-exu_slice gds-exu_shuffle abstract-exu_shuffle || status=1; \
-	$(MAKE) gds-cabrera_exu || status=1; \
-	for level in exu_slice exu_shuffle cabrera_exu; do \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	@mkdir -p $(BUILD)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) gds-exu_slice abstract-exu_slice gds-exu_shuffle abstract-exu_shuffle gds-cabrera_exu || touch $(SIGNOFF_FAILED)
+	signoff run signoff/exu_slice.toml || touch $(SIGNOFF_FAILED)
+	signoff run signoff/exu_shuffle.toml || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cabrera_exu.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
 
 # The README's layout picture of the routed top, at 1 um a pixel
 doc/images/cabrera_exu.png: $(BUILD)/cabrera_exu/6_final.def flow/picture.tcl
