@@ -200,7 +200,7 @@ ir_budget = RUNS=$(1) REPORT=$(2) tclsh checks/ir_budget.tcl
 
 .PHONY: ir-budget fault-ir-budget
 ir-budget:
-	@$(call ir_budget,$(SIGNOFF_OUT),$(CHECKS_OUT)/ir_budget.rpt)
+	@$(call ir_budget,$(BUILD)/signoff,$(CHECKS_OUT)/ir_budget.rpt)
 
 # The case within the shares must pass and the case over them must fail.
 fault-ir-budget:
