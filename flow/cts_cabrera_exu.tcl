@@ -1,5 +1,8 @@
 # Top clock tree: partitions tapped ahead by their insertion delay, AXI clock matched to the core clock
 
+# Slew aim of the repair after the tree
+set_max_transition $repair_max_slew [current_design]
+
 # Partitions stay on the clock net
 # The tree builder reads each partition's insertion delay from its timing view and taps its clock pin
 # that much ahead of the registers, so the partitions' port registers and the spine flops are

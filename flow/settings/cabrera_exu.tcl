@@ -67,6 +67,9 @@ set partition_clock_delay {u_slice2 1 u_slice3 1}
 set setup_margin 5
 set hold_margin 5
 set noise_repair 0
+# Repair aims 40 ps under the kit's 320 ps limit on slew. Long nets in the corridor came out of
+# extraction up to 10 ps over the limit where repair had estimated them just under it.
+set repair_max_slew 280
 
 # Timing ECO on extracted wires
 set eco_hold_margin 2
