@@ -66,3 +66,4 @@ name = "turned_macro"
 build = "sh tests/faults/turn_macro.sh"
 command = "make check-targets-exu_slice"
 says = "FAIL macros/orientation"
+needs = ["build/exu_slice/2_floorplan.def", "build/exu_slice/3_place.def"]
