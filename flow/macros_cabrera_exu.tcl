@@ -85,7 +85,8 @@ puts [format "keep-out at (%.2f %.2f) to (%.2f %.2f), %.1f um above the slices" 
 
 # West pins along the control band, above the slices
 set die_height [expr {$die_top - $die_bottom}]
-lappend pin_groups [list left [expr {$slice_top / $die_height}] 1.0 $west_ports]
+# They stop a margin short of the north-west corner, where a pin would read as on the north edge.
+lappend pin_groups [list left [expr {$slice_top / $die_height}] [expr {1.0 - $margin / $die_height}] $west_ports]
 
 # Each slice's share of the south data and mask ports lies below that slice.
 # A mirrored slice keeps its share in bit order from west to east all the same.
