@@ -61,15 +61,15 @@ standard-cell area without macros.
      - 0
      - 4,084
    * - `top-place-2 <top_place_2.rst>`_
-     - 87c88ac
+     - 87c88ac to 685bfbf
      - cabrera_exu
-     - global placement
-     - -2.8
-     - 
-     - 
-     - n/a
-     - n/a
-     - 
+     - GDS, timing and drop checks
+     - +6.4
+     - 0
+     - +6.1
+     - none over full capacity
+     - 0
+     - 3,198
    * - `slice-signoff-2 <slice_signoff_2.rst>`_
      - cb40750
      - exu_slice
@@ -90,3 +90,13 @@ standard-cell area without macros.
      - 0
      - 0
      - 2,978
+   * - top-final-1
+     - 6ecebd2
+     - cabrera_exu
+     - GDS, whole sign-off (see the README)
+     - +11.6 (flow)
+     - 0
+     - +5.7 (flow)
+     - none over full capacity
+     - 0
+     - 4,467 at floorplan
