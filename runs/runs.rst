@@ -100,3 +100,13 @@ standard-cell area without macros.
      - none over full capacity
      - 0
      - 4,467 at floorplan
+   * - top-final-2
+     - 39e738d
+     - cabrera_exu
+     - GDS, west pins clear of the north-west corner
+     - +16.5 (flow)
+     - 0
+     - +4.5 (flow)
+     - none over full capacity
+     - 0
+     - 4,467 at floorplan
