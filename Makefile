@@ -188,6 +188,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/gds.py
 
 # Abstract: LEF, and one Liberty view per corner, each from a session with that corner alone
 $(BUILD)/$(1)/$(1).abstract.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/$(1).abstract.sdc \
