@@ -114,7 +114,7 @@ Code  Name   Reads         Dst    Result for each active thread
 10    MOV    a             yes    ``imm`` when ``use_imm`` is set, else a
 11    DOT4   a, b, c       yes    c + sum over i of sext(a byte i) * sext(b byte i)
 12    DOT4U  a, b, c       yes    c + sum over i of zext(a byte i) * zext(b byte i)
-13    SHFL   a             yes    Register a of the source thread (see Shuffle)
+13    SHFL   a (b in IDX)  yes    Register a of the source thread (see Shuffle)
 14    LD     a             later  Load from the address in a, written by the load return
 15    ST     a, b          no     Store b at the address in a
 ====  =====  ============  =====  =================================================================
@@ -132,19 +132,26 @@ SHFL takes its parameters from ``imm``: the lane value ``v = imm[4:0]``, the
 width code ``imm[10:8]`` and the mode ``imm[13:12]``. The width ``W`` is
 ``2^code`` for codes 0 to 5 and 32 for codes 6 and 7, so the warp is split
 into segments of ``W`` threads. For a destination thread ``L`` let
-``seg = L AND NOT (W-1)`` and ``pos = L AND (W-1)``. The source thread is then:
+``seg = L AND NOT (W-1)`` and ``pos = L AND (W-1)``. In IDX mode each thread
+names its own source: ``i(L)`` is bits 4:0 of register b of thread ``L``, and
+``v`` is not used. The other modes do not read register b. The source thread
+is then:
 
 ====  =====  ============================================================
 Mode  Name   Source thread of destination ``L``
 ====  =====  ============================================================
-0     IDX    ``seg OR (v AND (W-1))``
+0     IDX    ``seg OR (i(L) AND (W-1))``
 1     UP     ``L - v`` if ``pos >= v``, else ``L``
 2     DOWN   ``L + v`` if ``pos + v < W``, else ``L``
 3     BFLY   ``L XOR v`` if ``v AND NOT (W-1)`` is 0, else ``L``
 ====  =====  ============================================================
 
 For example, DOWN with ``v = 1`` and code 2 (``W = 4``) gives thread 3 its own
-value and thread 2 the value of thread 3. BFLY with ``v = 16`` and ``W = 32``
+value and thread 2 the value of thread 3. IDX with code 6 and register b of
+thread ``L`` holding ``31 - L`` reverses the warp, and with every b holding 5 it
+broadcasts thread 5. With code 3 (``W = 8``) and b holding 13 in every thread,
+each thread takes thread 5 of its own segment, so thread 9 takes thread 13
+and thread 21 its own value. BFLY with ``v = 16`` and ``W = 32``
 exchanges the two halves of the warp, while the same ``v`` with ``W = 8``
 leaves every thread with its own value.
 
@@ -432,6 +439,7 @@ op_slice            in   2              Slice number, tied by the top
 shf_src_valid       out  1      636 ps  A source row for the shuffle, loaded at ``T+2``
 shf_src_pass        out  1      636 ps  Half of that row
 shf_src_data        out  128    636 ps  Register a of the slice's four threads of that half
+shf_src_index       out  20     636 ps  Bits 4:0 of register b of those threads, thread ``j`` at ``5j+4:5j``
 shf_dst_valid       in   1      636 ps  A shuffled row for this slice
 shf_dst_pass        in   1      636 ps  Half of that row
 shf_dst_data        in   128    636 ps  Results for the slice's four threads of that half
@@ -487,6 +495,7 @@ op_imm              in   14     636 ps  ``imm[13:0]`` of the op
 shf_srcN_valid      in   1      636 ps  Source row from slice ``N``
 shf_srcN_pass       in   1      636 ps  Half of that row
 shf_srcN_data       in   128    636 ps  Register a of threads ``8N+4p`` to ``8N+4p+3``
+shf_srcN_index      in   20     636 ps  Source index ``i(L)`` of those threads, thread ``8N+4p+j`` at ``5j+4:5j``
 shf_dstN_valid      out  1      636 ps  Result row for slice ``N``
 shf_dstN_pass       out  1      636 ps  Half of that row
 shf_dstN_data       out  128    636 ps  Results for threads ``8N+4p`` to ``8N+4p+3``
@@ -497,4 +506,6 @@ scan_out            out  6              Scan chain outputs
 
 The unit sets ``shf_dstN_valid`` for a row only when all eight source rows of
 its shuffle, both passes from all four slices, arrived with the pass that the
-commands expect. It does not read the reserved bits 7:5 and 11 of ``op_imm``.
+commands expect. It reads ``shf_srcN_index`` only in IDX mode, where the
+slices load it from register b, and it does not read the reserved bits 7:5
+and 11 of ``op_imm``, nor bits 4:0 in IDX mode.

@@ -93,6 +93,8 @@ specification. All arithmetic wraps at 32 bits.
 A shuffle reads source register ``a`` of every thread of the warp, inactive
 ones included, and writes each active thread with the value of the source
 thread that its mode (index, up, down or butterfly) and segment width select.
+In index mode every thread names its own source in bits 4:0 of its register
+``b``, so any permutation or broadcast within a segment takes one shuffle.
 A load sends its addresses to the LSU on the operand port, and its destination
 is written later by the load return. A store sends two address beats and two
 data beats. Neither a load nor a store writes a register through the
@@ -114,7 +116,12 @@ order a, b, c, and the last command of each pass is marked (``op_last``). An
 op therefore occupies ``2k`` cycles, and the next op starts in the cycle after
 its last command. A store is an exception and always takes four commands,
 each reading one source: a for pass 0 and pass 1, then b for pass 0 and
-pass 1.
+pass 1. An index shuffle whose a and b are different registers in one bank
+group is the other exception. It also takes four commands, b for pass 0 and
+pass 1 and then a for pass 0 and pass 1, and only the last two are marked, so
+the shuffle unit sees its two passes on consecutive cycles as always. Each
+slice holds the index rows of the first two commands until the data rows
+follow.
 
 ============================  ===============  ==========  =================
 Op                            ``r mod 4``      ``k``       Issue interval
@@ -123,7 +130,10 @@ DOT4 r9 = r3 + dot4(r1, r2)   1, 2, 3          1           2 cycles
 DOT4 r9 = r3 + dot4(r1, r5)   1, 1, 3          2           4 cycles
 ADD r4 = r8 + r12             0, 0             2           4 cycles
 ADD r4 = r8 + imm             0                1           2 cycles
-SHFL, LD                      one source       1           2 cycles
+SHFL r4 = r1, UP/DOWN/BFLY    1                1           2 cycles
+SHFL r4 = r1[r2], IDX         1, 2             1           2 cycles
+SHFL r4 = r1[r5], IDX         1, 1             fixed       4 cycles
+LD                            one source       1           2 cycles
 ST                            two sources      fixed       4 cycles
 ============================  ===============  ==========  =================
 
@@ -202,7 +212,14 @@ The bank-to-north-edge path must therefore close in one cycle, and placed
 timing checks it.
 
 The crossbar takes any of the 32 source threads for each of the 16
-destinations of a pass (threads ``8s+4p+j`` of all four slices). A later
+destinations of a pass (threads ``8s+4p+j`` of all four slices). In index mode
+each slice sends bits 4:0 of register b of its four threads beside the row
+(``shf_src_index``, 20 bits). The shuffle unit registers them with the pass's
+rows and forms that pass's 16 crossbar selects from them at the next edge,
+which is where the other modes form theirs from the immediate, so the index
+costs no cycle. An index shuffle with a conflict between a and b reads its
+index rows two cycles ahead of its data rows and is not held to the 8-cycle
+bound, which the requirements set for shuffles without bank conflicts. A later
 shuffle loads its first pass at ``T0+5`` when it starts two cycles after this
 one, which is before this shuffle has formed its second pass. The source stage
 therefore holds two sets of 32 sources, used in turn, and a shuffle can start

@@ -1,7 +1,8 @@
 // Warp shuffle unit. Every SHFL command on op_ (one per pass) runs down a short
 // pipeline: at stage 3 its pass rows from the four slices land in one of two source
 // sets, at stage 4 the source thread of each of its 16 destinations is registered, and
-// at stage 5 the 32:1 crossbar fills the destination registers of that pass. We
+// at stage 5 the 32:1 crossbar fills the destination registers of that pass. An index
+// shuffle's per-thread source indices come with the rows and are used at stage 4. We
 // alternate the two sets per shuffle, so a shuffle can start every 2 cycles while the
 // previous one still forms its second pass.
 module exu_shuffle (
@@ -19,15 +20,19 @@ module exu_shuffle (
   input  logic         shf_src0_valid,
   input  logic         shf_src0_pass,
   input  logic [127:0] shf_src0_data,
+  input  logic [19:0]  shf_src0_index,
   input  logic         shf_src1_valid,
   input  logic         shf_src1_pass,
   input  logic [127:0] shf_src1_data,
+  input  logic [19:0]  shf_src1_index,
   input  logic         shf_src2_valid,
   input  logic         shf_src2_pass,
   input  logic [127:0] shf_src2_data,
+  input  logic [19:0]  shf_src2_index,
   input  logic         shf_src3_valid,
   input  logic         shf_src3_pass,
   input  logic [127:0] shf_src3_data,
+  input  logic [19:0]  shf_src3_index,
 
   // Destination rows to the slices
   output logic         shf_dst0_valid,
@@ -202,6 +207,25 @@ module exu_shuffle (
     end
   end
 
+  // Index shuffle source indices of the pass in stage 3, slot 4s+j from slice s, row position j
+  logic [19:0] index_row [4];
+  logic [4:0]  lane_index_q [16];
+
+  assign index_row[0] = shf_src0_index;
+  assign index_row[1] = shf_src1_index;
+  assign index_row[2] = shf_src2_index;
+  assign index_row[3] = shf_src3_index;
+
+  always_ff @(posedge gated_clk) begin
+    if (|source_load_q) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int position = 0; position < 4; position++) begin
+          lane_index_q[4 * slice + position] <= index_row[slice][5 * position +: 5];
+        end
+      end
+    end
+  end
+
   // Width mask
   logic [4:0] width_mask;
 
@@ -227,6 +251,7 @@ module exu_shuffle (
       .mode        (stage_command[3].mode),
       .width_mask  (width_mask),
       .offset      (stage_command[3].offset),
+      .lane_index  (lane_index_q[slot]),
       .source      (source_index[slot])
     );
   end

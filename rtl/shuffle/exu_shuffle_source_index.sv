@@ -4,6 +4,7 @@ module exu_shuffle_source_index (
   input  logic [1:0] mode,
   input  logic [4:0] width_mask,
   input  logic [4:0] offset,
+  input  logic [4:0] lane_index,
   output logic [4:0] source
 );
 
@@ -30,7 +31,7 @@ module exu_shuffle_source_index (
 
   always_comb begin
     case (mode)
-      SHFL_IDX:  source = segment | (offset & width_mask);
+      SHFL_IDX:  source = segment | (lane_index & width_mask);
       SHFL_UP:   source = up_in_segment ? destination - offset : destination;
       SHFL_DOWN: source = down_in_segment ? destination + offset : destination;
       SHFL_BFLY: source = butterfly_in_segment ? destination ^ offset : destination;

@@ -2,7 +2,7 @@
 // A command from the spine reads up to one row from each of the four banks, and the
 // rows gather in one of two operand collectors. After a pass's last command the lanes
 // execute it, and the result is written to its bank seven edges after the command.
-// Shuffle and load-store operands leave straight from the bank outputs, shuffle results
+// Shuffle sources and indices and load-store operands leave straight from the bank outputs, shuffle results
 // come back into a write register, and load returns wait in per-bank queues.
 module exu_slice (
   input  logic         clk,
@@ -28,6 +28,7 @@ module exu_slice (
   output logic         shf_src_valid,
   output logic         shf_src_pass,
   output logic [127:0] shf_src_data,
+  output logic [19:0]  shf_src_index,
   input  logic         shf_dst_valid,
   input  logic         shf_dst_pass,
   input  logic [127:0] shf_dst_data,
@@ -143,6 +144,8 @@ module exu_slice (
   logic [3:0][127:0] bank_rows;
   logic [127:0]      selected_a;
   logic [127:0]      selected_b;
+  logic [19:0]       selected_index;
+  logic [1:0][19:0]  held_index;
   logic [1:0][127:0] collected_a;
   logic [1:0][127:0] collected_b;
   logic [1:0][127:0] collected_c;
@@ -400,21 +403,35 @@ module exu_slice (
     .collected_c       (collected_c)
   );
 
+  // Index shuffle source indices, bits 4:0 of each thread of row b
+  for (genvar position = 0; position < 4; position++) begin : g_index
+    assign selected_index[5 * position +: 5] = selected_b[32 * position +: 5];
+  end
+
+  // An index shuffle whose a and b share a bank reads b of both passes ahead of a, in commands
+  // that are not marked last, so each half's index waits here for its data row.
+  always_ff @(posedge core_clk) begin
+    if (rd_valid && rd_shuffle && !rd_last && rd_read_b)
+      held_index[rd_half] <= selected_index;
+  end
+
   // Shuffle source port register
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
       shf_src_valid <= 1'b0;
       shf_src_pass  <= 1'b0;
     end else begin
-      shf_src_valid <= rd_valid & rd_shuffle;
-      if (rd_valid && rd_shuffle)
+      shf_src_valid <= rd_valid & rd_shuffle & rd_last;
+      if (rd_valid && rd_shuffle && rd_last)
         shf_src_pass <= rd_half;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (rd_valid && rd_shuffle)
-      shf_src_data <= selected_a;
+    if (rd_valid && rd_shuffle && rd_last) begin
+      shf_src_data  <= selected_a;
+      shf_src_index <= rd_read_b ? selected_index : held_index[rd_half];
+    end
   end
 
   // Operand port register

@@ -398,6 +398,7 @@ module cabrera_exu (
   logic [3:0]        shf_src_valid;
   logic [3:0]        shf_src_pass;
   logic [3:0][127:0] shf_src_data;
+  logic [3:0][19:0]  shf_src_index;
   logic [3:0]        shf_dst_valid;
   logic [3:0]        shf_dst_pass;
   logic [3:0][127:0] shf_dst_data;
@@ -422,6 +423,7 @@ module cabrera_exu (
     .shf_src_valid     (shf_src_valid[0]),
     .shf_src_pass      (shf_src_pass[0]),
     .shf_src_data      (shf_src_data[0]),
+    .shf_src_index     (shf_src_index[0]),
     .shf_dst_valid     (shf_dst_valid[0]),
     .shf_dst_pass      (shf_dst_pass[0]),
     .shf_dst_data      (shf_dst_data[0]),
@@ -468,6 +470,7 @@ module cabrera_exu (
     .shf_src_valid     (shf_src_valid[1]),
     .shf_src_pass      (shf_src_pass[1]),
     .shf_src_data      (shf_src_data[1]),
+    .shf_src_index     (shf_src_index[1]),
     .shf_dst_valid     (shf_dst_valid[1]),
     .shf_dst_pass      (shf_dst_pass[1]),
     .shf_dst_data      (shf_dst_data[1]),
@@ -514,6 +517,7 @@ module cabrera_exu (
     .shf_src_valid     (shf_src_valid[2]),
     .shf_src_pass      (shf_src_pass[2]),
     .shf_src_data      (shf_src_data[2]),
+    .shf_src_index     (shf_src_index[2]),
     .shf_dst_valid     (shf_dst_valid[2]),
     .shf_dst_pass      (shf_dst_pass[2]),
     .shf_dst_data      (shf_dst_data[2]),
@@ -560,6 +564,7 @@ module cabrera_exu (
     .shf_src_valid     (shf_src_valid[3]),
     .shf_src_pass      (shf_src_pass[3]),
     .shf_src_data      (shf_src_data[3]),
+    .shf_src_index     (shf_src_index[3]),
     .shf_dst_valid     (shf_dst_valid[3]),
     .shf_dst_pass      (shf_dst_pass[3]),
     .shf_dst_data      (shf_dst_data[3]),
@@ -597,15 +602,19 @@ module cabrera_exu (
     .shf_src0_valid (shf_src_valid[0]),
     .shf_src0_pass  (shf_src_pass[0]),
     .shf_src0_data  (shf_src_data[0]),
+    .shf_src0_index (shf_src_index[0]),
     .shf_src1_valid (shf_src_valid[1]),
     .shf_src1_pass  (shf_src_pass[1]),
     .shf_src1_data  (shf_src_data[1]),
+    .shf_src1_index (shf_src_index[1]),
     .shf_src2_valid (shf_src_valid[2]),
     .shf_src2_pass  (shf_src_pass[2]),
     .shf_src2_data  (shf_src_data[2]),
+    .shf_src2_index (shf_src_index[2]),
     .shf_src3_valid (shf_src_valid[3]),
     .shf_src3_pass  (shf_src_pass[3]),
     .shf_src3_data  (shf_src_data[3]),
+    .shf_src3_index (shf_src_index[3]),
     .shf_dst0_valid (shf_dst_valid[0]),
     .shf_dst0_pass  (shf_dst_pass[0]),
     .shf_dst0_data  (shf_dst_data[0]),

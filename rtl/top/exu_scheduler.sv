@@ -62,6 +62,7 @@ module exu_scheduler (
   // Source use and read schedule per head
   logic [7:0]      is_load;
   logic [7:0]      is_store;
+  logic [7:0]      is_index_split;
   logic [7:0]      reads_a;
   logic [7:0]      reads_b;
   logic [7:0]      reads_c;
@@ -76,6 +77,7 @@ module exu_scheduler (
       logic       is_alu;
       logic       is_dot;
       logic       is_mov;
+      logic       is_index;
       logic [4:0] src_a;
       logic [4:0] src_b;
       logic [4:0] src_c;
@@ -85,9 +87,10 @@ module exu_scheduler (
       is_mov      = head_opcode[w] == OP_MOV;
       is_load[w]  = head_opcode[w] == OP_LD;
       is_store[w] = head_opcode[w] == OP_ST;
+      is_index    = head_opcode[w] == OP_SHFL && head_imm[w][13:12] == SHFL_IDX;
 
       reads_a[w]    = !(is_mov && head_use_imm[w]);
-      reads_b[w]    = (is_alu && !head_use_imm[w]) || is_dot || is_store[w];
+      reads_b[w]    = (is_alu && !head_use_imm[w]) || is_dot || is_store[w] || is_index;
       reads_c[w]    = is_dot;
       writes_dst[w] = !is_store[w];
 
@@ -104,6 +107,10 @@ module exu_scheduler (
       src_b     = head_src_b[w];
       src_c     = head_src_c[w];
       slot_b[w] = src_b != src_a && src_b[1:0] == src_a[1:0];
+
+      // An index shuffle needs its two passes on consecutive commands, so with a conflict it
+      // reads b of both passes first and then a of both, like a store.
+      is_index_split[w] = is_index && slot_b[w];
 
       if (src_c == src_a) begin
         slot_c[w] = 2'd0;
@@ -174,6 +181,7 @@ module exu_scheduler (
   // Picked op
   logic       picked_load;
   logic       picked_store;
+  logic       picked_index_split;
   logic       picked_reads_a;
   logic       picked_reads_b;
   logic       picked_reads_c;
@@ -192,6 +200,7 @@ module exu_scheduler (
 
   assign picked_load    = (grant & is_load) != '0;
   assign picked_store   = (grant & is_store) != '0;
+  assign picked_index_split = (grant & is_index_split) != '0;
   assign picked_reads_a = (grant & reads_a) != '0;
   assign picked_reads_b = (grant & reads_b & ~is_store) != '0;
   assign picked_reads_c = (grant & reads_c) != '0;
@@ -201,6 +210,7 @@ module exu_scheduler (
 
   // Staged warp and its read schedule
   logic       staged_store;
+  logic       staged_index_split;
   logic       staged_reads_a;
   logic       staged_reads_b;
   logic       staged_reads_c;
@@ -227,6 +237,7 @@ module exu_scheduler (
   always_ff @(posedge clk) begin
     if (pick) begin
       staged_store     <= picked_store;
+      staged_index_split <= picked_index_split;
       staged_reads_a   <= picked_reads_a;
       staged_reads_b   <= picked_reads_b;
       staged_reads_c   <= picked_reads_c;
@@ -262,6 +273,7 @@ module exu_scheduler (
   // Sequencer state for the commands after the first
   logic       active;
   logic       active_store;
+  logic       active_index_split;
   logic       active_pass;
   logic [1:0] active_step;
   logic       active_reads_a;
@@ -288,8 +300,8 @@ module exu_scheduler (
     if (first_command) begin
       next_pass     = 1'b0;
       next_last     = staged_store || staged_last_slot == 2'd0;
-      next_read[0]  = staged_reads_a || staged_store;
-      next_read[1]  = staged_reads_b && !staged_slot_b;
+      next_read[0]  = (staged_reads_a || staged_store) && !staged_index_split;
+      next_read[1]  = (staged_reads_b && !staged_slot_b) || staged_index_split;
       next_read[2]  = staged_reads_c && staged_slot_c == 2'd0;
       final_command = 1'b0;
     end else if (active_store) begin
@@ -298,6 +310,14 @@ module exu_scheduler (
       next_last     = 1'b1;
       next_read[0]  = !active_step[1];
       next_read[1]  = active_step[1];
+      next_read[2]  = 1'b0;
+      final_command = active_step == 2'd3;
+    end else if (active_index_split) begin
+      // Index shuffle: index pass 0, index pass 1, data pass 0, data pass 1
+      next_pass     = active_step[0];
+      next_last     = active_step[1];
+      next_read[0]  = active_step[1];
+      next_read[1]  = !active_step[1];
       next_read[2]  = 1'b0;
       final_command = active_step == 2'd3;
     end else begin
@@ -323,6 +343,7 @@ module exu_scheduler (
   always_ff @(posedge clk) begin
     if (first_command) begin
       active_store     <= staged_store;
+      active_index_split <= staged_index_split;
       active_reads_a   <= staged_reads_a;
       active_reads_b   <= staged_reads_b;
       active_reads_c   <= staged_reads_c;
@@ -337,7 +358,7 @@ module exu_scheduler (
         active_step <= 2'd0;
       end
     end else if (active) begin
-      if (active_store || !next_last) begin
+      if (active_store || active_index_split || !next_last) begin
         active_step <= active_step + 2'd1;
       end else begin
         active_pass <= 1'b1;
