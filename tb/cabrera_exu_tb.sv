@@ -116,6 +116,7 @@ module cabrera_exu_tb;
 
   exu_tb_lsu u_lsu (
     .clk          (clk),
+    .rst_n        (rst_n),
     .lsu_op_valid (lsu_op_valid),
     .lsu_op_ready (lsu_op_ready),
     .lsu_op_data  (lsu_op_data),
@@ -218,6 +219,7 @@ module cabrera_exu_tb;
       last_accept_cycle[w] = 0;
       return_warp_delay[w] = 0;
     end
+    return_pass_delay = '{0, 0};
     for (int position = 0; position < 4; position++)
       store_holds[position] = 0;
     $display("test %s seed %0d", test_name, seed);

@@ -33,8 +33,8 @@ package exu_ref_pkg;
     thread_of = 8 * (position / 4) + 4 * pass + position % 4;
   endfunction
 
-  // Source thread of a shuffle for destination thread L
-  function automatic int shuffle_source(int lane, bit [13:0] parameters);
+  // Source thread of a shuffle for destination thread L, whose register b holds index
+  function automatic int shuffle_source(int lane, bit [13:0] parameters, bit [31:0] index);
     int value;
     int width;
     int segment;
@@ -44,7 +44,7 @@ package exu_ref_pkg;
     segment = lane & ~(width - 1);
     position = lane & (width - 1);
     case (parameters[13:12])
-      SHFL_IDX:  shuffle_source = segment | (value & (width - 1));
+      SHFL_IDX:  shuffle_source = segment | (index[4:0] & (width - 1));
       SHFL_UP:   shuffle_source = (position >= value) ? lane - value : lane;
       SHFL_DOWN: shuffle_source = (position + value < width) ? lane + value : lane;
       default:   shuffle_source = ((value & ~(width - 1)) == 0) ? lane ^ value : lane;
@@ -113,6 +113,7 @@ package exu_ref_pkg;
     bit [7:0]  warp_enable;
     longint unsigned ops_since_clear;
     int unsigned undefined_reads;
+    int unsigned index_shuffles;
 
     function new();
       reset_core();
@@ -199,13 +200,19 @@ package exu_ref_pkg;
 
       case (opcode)
 
-        // Warp shuffle
+        // Warp shuffle; in IDX mode each thread names its source in its own register b
         OP_SHFL: begin
           note_reads(warp, src_a);
+          if (imm[13:12] == SHFL_IDX) begin
+            note_reads(warp, src_b);
+            index_shuffles++;
+          end
           for (int lane = 0; lane < 32; lane++) begin
-            source = shuffle_source(lane, imm[13:0]);
+            source = shuffle_source(lane, imm[13:0], registers[warp][src_b][lane]);
             result[lane] = registers[warp][src_a][source];
             result_defined[lane] = defined[warp][src_a][source];
+            if (imm[13:12] == SHFL_IDX)
+              result_defined[lane] &= defined[warp][src_b][lane];
           end
           for (int lane = 0; lane < 32; lane++) begin
             if (mask[lane]) begin

@@ -5,6 +5,7 @@ bind exu_slice exu_shuffle_latency_check u_shuffle_latency_check (
   .op_valid      (op_valid),
   .op_opcode     (op_opcode),
   .op_pass       (op_pass),
+  .op_read       (op_read),
   .shf_dst_valid (shf_dst_valid),
   .shf_dst_pass  (shf_dst_pass)
 );

@@ -1,10 +1,12 @@
-// Shuffle latency at a slice's ports: from the pass 0 command to the write register of each pass
+// Shuffle latency at a slice's ports: from the pass 0 command that reads register a to the write
+// register of each pass
 module exu_shuffle_latency_check (
   input logic       clk,
   input logic       rst_n,
   input logic       op_valid,
   input logic [3:0] op_opcode,
   input logic [1:0] op_pass,
+  input logic [2:0] op_read,
   input logic       shf_dst_valid,
   input logic       shf_dst_pass
 );
@@ -84,9 +86,15 @@ module exu_shuffle_latency_check (
         pass0_seen = 1'b0;
       end
 
-      // Pass 0 command of a shuffle
-      if (op_valid === 1'b1 && op_opcode === OP_SHFL && op_pass === PASS_LOW)
-        started.push_back(edge_count);
+      // Pass 0 command of a shuffle. An IDX shuffle whose b shares a's bank group reads b in two
+      // commands of its own ahead of a; the bound holds only for shuffles without bank conflicts, so
+      // those index reads start no clock, and the shuffle is timed from its read of a like any other.
+      if (op_valid === 1'b1 && op_opcode === OP_SHFL && op_pass === PASS_LOW) begin
+        if (op_read[0] === 1'b1)
+          started.push_back(edge_count);
+        else
+          shuffle_index_reads_ahead++;
+      end
     end
   end
 

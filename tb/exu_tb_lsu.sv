@@ -1,6 +1,7 @@
 // Load-store unit model: checks every operand beat, performs stores and answers loads
 module exu_tb_lsu (
   input  logic         clk,
+  input  logic         rst_n,
 
   // Operand port
   input  logic         lsu_op_valid,
@@ -39,6 +40,10 @@ module exu_tb_lsu (
   load_return_t    active;
   bit              active_valid = 1'b0;
   bit [31:0]       store_address [8][2][16];
+  bit              sequence_open = 1'b0;
+  bit [1:0]        sequence_kind;
+  bit              sequence_pass;
+  bit [2:0]        sequence_warp;
   int unsigned     stall_left = 0;
   int unsigned     store_position_target = 0;
   bit              store_held = 1'b0;
@@ -68,6 +73,31 @@ module exu_tb_lsu (
     describe = $sformatf("kind %0d reg %0d warp %0d pass %0d mask %04h", kind, number, warp, pass,
                          mask);
   endfunction
+
+  // The beats of one op leave together and in order: a load's two, a store's four
+  task automatic check_sequence();
+    string next_beat;
+    if (sequence_open) begin
+      if (lsu_op_warp !== sequence_warp || lsu_op_kind !== sequence_kind || lsu_op_pass !== sequence_pass) begin
+        next_beat = $sformatf("kind %0d warp %0d pass %0d", sequence_kind, sequence_warp, sequence_pass);
+        fail($sformatf("operand beat %s where the op on the port still owes %s",
+                       describe(lsu_op_kind, lsu_op_reg, lsu_op_warp, lsu_op_pass, lsu_op_mask), next_beat));
+      end
+    end else if (lsu_op_pass !== 1'b0 || lsu_op_kind === LSU_STORE_DATA) begin
+      fail($sformatf("operand beat %s starts no op", describe(lsu_op_kind, lsu_op_reg, lsu_op_warp,
+                                                              lsu_op_pass, lsu_op_mask)));
+    end
+
+    sequence_warp = lsu_op_warp;
+    sequence_open = 1'b1;
+    case ({lsu_op_kind, lsu_op_pass})
+      {LSU_LOAD_ADDR, 1'b0}:  {sequence_kind, sequence_pass} = {LSU_LOAD_ADDR, 1'b1};
+      {LSU_STORE_ADDR, 1'b0}: {sequence_kind, sequence_pass} = {LSU_STORE_ADDR, 1'b1};
+      {LSU_STORE_ADDR, 1'b1}: {sequence_kind, sequence_pass} = {LSU_STORE_DATA, 1'b0};
+      {LSU_STORE_DATA, 1'b0}: {sequence_kind, sequence_pass} = {LSU_STORE_DATA, 1'b1};
+      default:                sequence_open = 1'b0;
+    endcase
+  endtask
 
   // Compare a beat with the model's next beat of its warp
   task automatic check_beat();
@@ -117,6 +147,7 @@ module exu_tb_lsu (
     warp = lsu_op_warp;
     case (lsu_op_kind)
       LSU_LOAD_ADDR: begin
+        // Every address beat is answered, with an empty beat where its half has no active thread
         response.register_number = lsu_op_reg;
         response.warp = warp;
         response.pass = lsu_op_pass;
@@ -128,7 +159,9 @@ module exu_tb_lsu (
           else
             response.data[32*position +: 32] = random32();
         end
-        if (return_warp_delay[warp] != 0)
+        if (return_pass_delay[lsu_op_pass] != 0)
+          delay = return_pass_delay[lsu_op_pass];
+        else if (return_warp_delay[warp] != 0)
           delay = return_warp_delay[warp];
         else if (return_long_percent != 0 && chance(return_long_percent))
           delay = random_range(return_long_min, return_long_max);
@@ -158,7 +191,10 @@ module exu_tb_lsu (
   always @(posedge clk) begin
     if (lsu_op_valid === 1'b1 && lsu_op_ready === 1'b1) begin
       check_beat();
+      check_sequence();
       take_beat();
+      if (lsu_beat_budget > 0)
+        lsu_beat_budget--;
       last_progress = cycle;
       last_beat_cycle = cycle;
     end
@@ -170,6 +206,7 @@ module exu_tb_lsu (
       if (active_valid) begin
         active_valid = 1'b0;
         loads_pending--;
+        return_taken_cycle[active.warp][active.register_number][active.pass] = cycle;
       end
       last_progress = cycle;
     end
@@ -177,7 +214,7 @@ module exu_tb_lsu (
 
   // Operand-port ready
   always @(negedge clk) begin
-    if (lsu_hold) begin
+    if (lsu_hold || lsu_beat_budget == 0) begin
       lsu_op_ready = 1'b0;
     end else if (ports_closed) begin
 
@@ -234,10 +271,8 @@ module exu_tb_lsu (
     int preferred_count;
     int pick;
     int chosen;
-    if (lsu_flush) begin
+    if (rst_n === 1'b0)
       flush();
-      lsu_flush = 1'b0;
-    end
     if (lsu_hold || ports_closed) begin
       ld_ret_valid = 1'b0;
     end else if (!active_valid) begin
@@ -283,12 +318,20 @@ module exu_tb_lsu (
     end
   end
 
-  // Core reset drops every load in flight
+  // The LSU is reset with the core, as the interface specification's Resets section requires:
+  // load returns still owed and the beats of a store cut short are dropped.
   function automatic void flush();
+    if (returns.size() != 0 || active_valid || sequence_open) begin
+      lsu_discards++;
+      $display("load-store unit reset with the core: %0d load returns dropped%s", returns.size() + active_valid,
+               sequence_open ? ", and an op cut short on the operand port" : "");
+    end
     returns.delete();
     active_valid = 1'b0;
     loads_pending = 0;
     stall_left = 0;
+    sequence_open = 1'b0;
+    store_held = 1'b0;
   endfunction
 
 endmodule

@@ -308,7 +308,6 @@ package exu_tb_tests_pkg;
       model.memory = lsu_memory;
       for (int w = 0; w < 8; w++)
         issue_queue[w].delete();
-      lsu_flush = 1'b1;
 
       // Register accesses during the reset
       scratch_before = model.scratch;
@@ -392,6 +391,81 @@ package exu_tb_tests_pkg;
       write_check(REG_SCRATCH, 32'h600D_F00D, 4'hF);
       read_check(REG_SCRATCH, data);
       read_check(REG_WARP_ENABLE, data);
+    endtask
+
+    // Core reset between two programs of warp 0: queued ops are dropped, and the load-store unit
+    // model drops its own state while rst_n is low
+    task pulse_core_reset();
+      issue_hold = 1'b1;
+      lsu_hold = 1'b1;
+      wait_fall();
+      core_reset_n = 1'b0;
+      core_reset = 1'b1;
+      ports_closed = 1'b1;
+      wait_cycles(4);
+      check_ports_closed = 1'b1;
+      model.reset_core();
+      model.memory = lsu_memory;
+      for (int w = 0; w < 8; w++)
+        issue_queue[w].delete();
+      wait_cycles(20);
+      issue_hold = 1'b0;
+      release_core_reset();
+      lsu_hold = 1'b0;
+    endtask
+
+    // A fresh address register for warp 0, a load of r5 from it, an add on r5 and a store of the sum
+    task reload_after_reset(bit [31:0] base);
+      set_thread_ramp(0, 1, base, 32'h4);
+      push_op(make_op(0, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+      push_op(make_op(0, OP_ADD, 6, 5, 0, 0, 1'b1, 32'h0000_0011, FULL_MASK));
+      push_op(make_op(0, OP_ST, 0, 1, 6, 0, 1'b0, 32'h0, FULL_MASK));
+      drain();
+    endtask
+
+    // Load returns still owed and a store cut short at a core reset. The LSU is reset with the core
+    // (interface specification, Resets), so its model drops both, and the program after the reset
+    // must see its own load of r5.
+    task reset_with_memory_ops_outstanding();
+      longint unsigned discards;
+      drain();
+      lsu_ready_mode = READY_ALWAYS;
+      return_long_percent = 0;
+      return_gap_percent = 0;
+
+      // Long miss on r5
+      discards = lsu_discards;
+      return_warp_delay[0] = 400;
+      push_op(make_op(0, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+      push_op(make_op(0, OP_ADD, 6, 5, 0, 0, 1'b1, 32'h1, FULL_MASK));
+      while (loads_pending < 2)
+        @(clock_rise);
+      wait_cycles(20);
+      pulse_core_reset();
+      if (lsu_discards != discards + 1)
+        fail("no load return was owed at the core reset");
+
+      // The dropped returns would have come while the new load of r5 is still owed
+      return_warp_delay[0] = 600;
+      reload_after_reset(32'h3000_0000);
+      return_warp_delay[0] = 0;
+
+      // Store stopped after its two address beats
+      discards = lsu_discards;
+      lsu_beat_budget = 2;
+      push_op(make_op(0, OP_ST, 0, 1, 6, 0, 1'b0, 32'h0, FULL_MASK));
+      while (lsu_beat_budget != 0)
+        @(clock_rise);
+      wait_cycles(20);
+      pulse_core_reset();
+      lsu_beat_budget = -1;
+      if (lsu_discards != discards + 1)
+        fail("no store was cut short by the core reset");
+      reload_after_reset(32'h3100_0000);
+
+      // Every register defined again for the final dump
+      init_all();
+      drain();
     endtask
 
     // -------------------------------------------------------------------------------------
@@ -568,35 +642,146 @@ package exu_tb_tests_pkg;
       issue_stray_percent = 0;
     endtask
 
-    // Every shuffle mode and width, back to back, then reductions and scans across passes
-    task test_shuffle();
-      int              count;
-      int              values [10];
+    // Index register outside the data register's bank group, or the data register itself
+    function int index_register(int data);
+      if (chance(15))
+        return data;
+      do
+        index_register = random_range(3, 15);
+      while (index_register % 4 == data % 4);
+    endfunction
+
+    function void shuffle_example(string what, int lane, bit [31:0] imm, bit [31:0] index, int expected);
+      int source;
+      source = shuffle_source(lane, imm[13:0], index);
+      if (source != expected)
+        fail($sformatf("model: %s gives thread %0d the source %0d, expected %0d", what, lane, source, expected));
+    endfunction
+
+    // The worked examples of the interface specification's Shuffle section
+    function void check_shuffle_examples();
+      for (int lane = 0; lane < 32; lane++) begin
+        shuffle_example("IDX code 6 with b = 31 - L", lane, shuffle_imm(SHFL_IDX, 6, 9), 31 - lane, 31 - lane);
+        shuffle_example("IDX code 6 with b = 5", lane, shuffle_imm(SHFL_IDX, 6, 9), 32'hFFFF_FFE5, 5);
+        shuffle_example("IDX code 3 with b = 13", lane, shuffle_imm(SHFL_IDX, 3, 0), 13, (lane & ~7) | 5);
+        shuffle_example("BFLY 16 code 5", lane, shuffle_imm(SHFL_BFLY, 5, 16), 3, lane ^ 16);
+        shuffle_example("BFLY 16 code 3", lane, shuffle_imm(SHFL_BFLY, 3, 16), 3, lane);
+      end
+      shuffle_example("IDX code 3 with b = 13", 9, shuffle_imm(SHFL_IDX, 3, 0), 13, 13);
+      shuffle_example("IDX code 3 with b = 13", 21, shuffle_imm(SHFL_IDX, 3, 0), 13, 21);
+      shuffle_example("DOWN 1 code 2", 3, shuffle_imm(SHFL_DOWN, 2, 1), 0, 3);
+      shuffle_example("DOWN 1 code 2", 2, shuffle_imm(SHFL_DOWN, 2, 1), 0, 3);
+    endfunction
+
+    // Back-to-back shuffle interval
+    task check_shuffle_interval(string name, longint unsigned start_ops, int total);
       longint unsigned start_cycle;
-      longint unsigned start_ops;
-      longint unsigned total;
       real             interval;
-      values = '{0, 1, 2, 3, 4, 7, 8, 15, 16, 31};
-      init_all();
-      drain();
-      count = 0;
-      for (int mode = 0; mode < 4; mode++)
-        for (int width_code = 0; width_code < 8; width_code++)
-          for (int v = 0; v < 10; v++) begin
-            push_op(make_op(count % 8, OP_SHFL, 16 + (count / 8) % 16, 3 + count % 13, 0, 0, chance(50),
-                            shuffle_imm(mode, width_code, values[v]),
-                            chance(75) ? FULL_MASK : divergent_mask()));
-            count++;
-          end
-      total = count;
-      start_ops = ops_accepted;
       wait_ops(start_ops + 40);
       start_cycle = cycle;
       wait_ops(start_ops + total - 40);
       interval = 1.0 * (cycle - start_cycle) / (total - 80);
-      $display("FIGURE shuffle_interval_cycles %0.3f", interval);
+      $display("FIGURE %s_interval_cycles %0.3f", name, interval);
       if (interval > 2.05)
-        fail($sformatf("back-to-back shuffles every %0.3f cycles, expected 2", interval));
+        fail($sformatf("back-to-back %s every %0.3f cycles, expected 2", name, interval));
+    endtask
+
+    // Every shuffle mode and width, back to back, IDX with per-thread indices, then reductions and
+    // scans across passes
+    task test_shuffle();
+      int              count;
+      int              data;
+      int              values [10];
+      int              index_registers [7];
+      longint unsigned start_ops;
+      bit [31:0]       mask;
+      check_shuffle_examples();
+      values = '{0, 1, 2, 3, 4, 7, 8, 15, 16, 31};
+      init_all();
+      drain();
+
+      // All modes and widths
+      count = 0;
+      start_ops = ops_accepted;
+      for (int mode = 0; mode < 4; mode++)
+        for (int width_code = 0; width_code < 8; width_code++)
+          for (int v = 0; v < 10; v++) begin
+            data = 3 + count % 13;
+            push_op(make_op(count % 8, OP_SHFL, 16 + (count / 8) % 16, data, index_register(data), 0,
+                            chance(50), shuffle_imm(mode, width_code, values[v]),
+                            chance(75) ? FULL_MASK : divergent_mask()));
+            count++;
+          end
+      check_shuffle_interval("shuffle", start_ops, count);
+      drain();
+
+      // IDX alone, with the random contents of r3 to r15 as indices
+      count = 0;
+      start_ops = ops_accepted;
+      for (int i = 0; i < 24; i++)
+        for (int w = 0; w < 8; w++) begin
+          data = random_range(3, 15);
+          push_op(make_op(w, OP_SHFL, 16 + i % 16, data, index_register(data), 0, 1'b0,
+                          shuffle_imm(SHFL_IDX, random_range(0, 7), random_range(0, 31)),
+                          chance(75) ? FULL_MASK : divergent_mask()));
+          count++;
+        end
+      check_shuffle_interval("shuffle_idx", start_ops, count);
+      drain();
+
+      // Data in r23 names its thread in its low byte. Indices: r24 reverses, r25 holds 5 and r26
+      // 13 (bits 7:5 set in all three), r27 and r28 are random permutations, and r10 and r19 hold
+      // the random words loaded at start. r27 and r19 share a's bank group.
+      index_registers = '{24, 25, 26, 28, 10, 27, 19};
+      for (int w = 0; w < 8; w++) begin
+        set_thread_ramp(w, 23, 32'h5A00_0000 | (w << 16), 32'h0000_0101);
+        set_thread_ramp(w, 24, 32'hABCD_E0FF, 32'hFFFF_FFFF);
+        push_op(make_op(w, OP_MOV, 25, 0, 0, 0, 1'b1, 32'h5A5A_5AE5, FULL_MASK));
+        push_op(make_op(w, OP_MOV, 26, 0, 0, 0, 1'b1, 32'h0000_00ED, FULL_MASK));
+        set_thread_ramp(w, 27, random32(), random32() | 32'h1);
+        set_thread_ramp(w, 28, random32(), random32() | 32'h1);
+      end
+
+      // Every index register at every width, each result stored
+      for (int width_code = 0; width_code < 8; width_code++)
+        for (int i = 0; i < 7; i++)
+          for (int w = 0; w < 8; w++) begin
+            mask = ((width_code + i + w) % 3 == 0) ? FULL_MASK : divergent_mask();
+            push_op(make_op(w, OP_SHFL, 30, 23, index_registers[i], 0, 1'b0,
+                            shuffle_imm(SHFL_IDX, width_code, random_range(0, 31)), mask));
+            push_op(make_op(w, OP_ST, 0, 1, 30, 0, 1'b0, 32'h0, FULL_MASK));
+          end
+      drain();
+
+      // Index register still owed by a load, or written by the op just before
+      return_delay_min = 60;
+      return_delay_max = 160;
+      for (int w = 0; w < 8; w++) begin
+        push_op(make_op(w, OP_LD, 28, 2, 0, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_SHFL, 30, 23, 28, 0, 1'b0, shuffle_imm(SHFL_IDX, 6, 0), FULL_MASK));
+        push_op(make_op(w, OP_ST, 0, 1, 30, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_ADD, 26, 26, 0, 0, 1'b1, 32'h7, random_mask(4)));
+        push_op(make_op(w, OP_SHFL, 31, 23, 26, 0, 1'b0, shuffle_imm(SHFL_IDX, 7, 3), FULL_MASK));
+        push_op(make_op(w, OP_ST, 0, 1, 31, 0, 1'b0, 32'h0, FULL_MASK));
+      end
+      drain();
+      return_delay_min = 2;
+      return_delay_max = 12;
+
+      // IDX with a and b in one bank group between other shuffles, and with b as its destination
+      for (int i = 0; i < 3; i++)
+        for (int w = 0; w < 8; w++) begin
+          push_op(make_op(w, OP_SHFL, 29, 23, 19 - 8 * i, 0, 1'b0,
+                          shuffle_imm(SHFL_IDX, random_range(0, 7), random_range(0, 31)), any_mask()));
+          push_op(make_op(w, OP_SHFL, 30, 4, 0, 0, 1'b0, shuffle_imm(random_range(1, 3), 5, 1 + i),
+                          FULL_MASK));
+          push_op(make_op(w, OP_SHFL, 31, 7, 11, 0, 1'b0, shuffle_imm(SHFL_IDX, 5, 0), divergent_mask()));
+        end
+      for (int w = 0; w < 8; w++) begin
+        push_op(make_op(w, OP_ST, 0, 1, 29, 0, 1'b0, 32'h0, FULL_MASK));
+        push_op(make_op(w, OP_SHFL, 27, 23, 27, 0, 1'b0, shuffle_imm(SHFL_IDX, 5, 0), FULL_MASK));
+        push_op(make_op(w, OP_ST, 0, 1, 27, 0, 1'b0, 32'h0, FULL_MASK));
+      end
       drain();
 
       for (int w = 0; w < 8; w++) begin
@@ -618,16 +803,21 @@ package exu_tb_tests_pkg;
           push_op(make_op(w, OP_SHFL, 22, 5, 0, 0, 1'b0, shuffle_imm(SHFL_DOWN, 3, v), FULL_MASK));
           push_op(make_op(w, OP_MAX, 5, 5, 22, 0, 1'b0, 32'h0, FULL_MASK));
         end
-        push_op(make_op(w, OP_SHFL, 6, 5, 0, 0, 1'b0, shuffle_imm(SHFL_IDX, 2, w), FULL_MASK));
+        push_op(make_op(w, OP_MOV, 7, 0, 0, 0, 1'b1, 32'h0000_0FE0 | w, FULL_MASK));
+        push_op(make_op(w, OP_SHFL, 6, 5, 7, 0, 1'b0, shuffle_imm(SHFL_IDX, 2, 0), FULL_MASK));
       end
       drain();
+      $display("IDX shuffles executed: %0d, pass 0 index reads ahead of a at the slice ports: %0d",
+               model.index_shuffles, shuffle_index_reads_ahead);
       if (shuffle_checker_bound && shuffle_rows_checked == 0)
         fail("shuffle latency checker saw no shuffle");
+      if (shuffle_checker_bound && shuffle_index_reads_ahead == 0)
+        fail("shuffle latency checker saw no IDX shuffle read its b ahead of a");
     endtask
 
     // Conflict degree k must cost 2k cycles an op
     task measure_interval(string name, real expected_interval, bit [3:0] opcode, int src_a, int src_b,
-                          int src_c, bit [31:0] mask);
+                          int src_c, bit [31:0] mask, bit [31:0] imm = 32'h0);
       longint unsigned start_ops;
       longint unsigned start_cycle;
       int              per_warp;
@@ -636,7 +826,7 @@ package exu_tb_tests_pkg;
       start_ops = ops_accepted;
       for (int i = 0; i < per_warp; i++)
         for (int w = 0; w < 8; w++)
-          push_op(make_op(w, opcode, 16 + i % 16, src_a, src_b, src_c, 1'b0, 32'h0, mask));
+          push_op(make_op(w, opcode, 16 + i % 16, src_a, src_b, src_c, 1'b0, imm, mask));
       wait_ops(start_ops + 40);
       start_cycle = cycle;
       wait_ops(start_ops + per_warp * 8 - 40);
@@ -658,6 +848,13 @@ package exu_tb_tests_pkg;
       measure_interval("add_k2", 4, OP_ADD, 6, 14, 0, FULL_MASK);
       measure_interval("add_same_source", 2, OP_ADD, 9, 9, 0, FULL_MASK);
       measure_interval("dotu_k2_ac", 4, OP_DOT4U, 5, 6, 13, FULL_MASK);
+
+      // IDX reads b as well, in extra commands only when a and b share a bank group; the other
+      // modes leave b unread
+      measure_interval("shfl_idx_k1", 2, OP_SHFL, 5, 10, 0, FULL_MASK, shuffle_imm(SHFL_IDX, 5, 0));
+      measure_interval("shfl_idx_same_ab", 2, OP_SHFL, 7, 7, 0, FULL_MASK, shuffle_imm(SHFL_IDX, 4, 0));
+      measure_interval("shfl_idx_conflict", 4, OP_SHFL, 5, 9, 0, FULL_MASK, shuffle_imm(SHFL_IDX, 5, 0));
+      measure_interval("shfl_down_b_unread", 2, OP_SHFL, 5, 9, 0, FULL_MASK, shuffle_imm(SHFL_DOWN, 5, 3));
 
       // Divergent warps whose threads fit four lanes a slice: only two sources an odd distance apart
       // may go in one compacted pass
@@ -726,6 +923,31 @@ package exu_tb_tests_pkg;
         fail($sformatf("%s_interval_cycles %0.3f is below the operand port's %0d beats an op", name,
                        interval, beats));
       drain();
+    endtask
+
+    // Halves of a load of r5 in warp 0 returned out of order, the late one 300 cycles after the
+    // other, with a dependent add and a store of the sum right behind the load
+    task load_halves_out_of_order(bit [31:0] mask, bit late_pass);
+      longint unsigned start;
+      longint unsigned early;
+      longint unsigned late;
+      push_op(make_op(0, OP_MOV, 5, 0, 0, 0, 1'b1, 32'hDEAD_0005, FULL_MASK));
+      drain();
+      start = cycle;
+      return_pass_delay[late_pass] = 300;
+      return_pass_delay[!late_pass] = 2;
+      push_op(make_op(0, OP_LD, 5, 1, 0, 0, 1'b0, 32'h0, mask));
+      push_op(make_op(0, OP_ADD, 6, 5, 0, 0, 1'b1, 32'h0000_0100, FULL_MASK));
+      push_op(make_op(0, OP_ST, 0, 2, 6, 0, 1'b0, 32'h0, FULL_MASK));
+      drain();
+      return_pass_delay = '{0, 0};
+      early = return_taken_cycle[0][5][!late_pass];
+      late = return_taken_cycle[0][5][late_pass];
+      $display("load of r5 with mask %08h: pass %0d returned %0d cycles after pass %0d", mask, late_pass,
+               late - early, !late_pass);
+      if (early <= start || late < early + 250)
+        fail($sformatf("load of r5 with mask %08h: halves returned at cycles %0d and %0d, pass %0d meant to be late",
+                       mask, return_taken_cycle[0][5][0], return_taken_cycle[0][5][1], late_pass));
     endtask
 
     // Loads and stores under random and long backpressure, and ready low at each store beat
@@ -814,6 +1036,13 @@ package exu_tb_tests_pkg;
       return_delay_max = 60;
       lsu_ready_mode = READY_RANDOM;
       lsu_ready_percent = 80;
+
+      // Pass 1 first with every thread active, then with threads 4 to 7 of each slice inactive, whose
+      // empty pass 1 beat comes first and then last
+      load_halves_out_of_order(FULL_MASK, 1'b0);
+      load_halves_out_of_order(32'h0F0F_0F0F, 1'b0);
+      load_halves_out_of_order(32'h0F0F_0F0F, 1'b1);
+      load_halves_out_of_order(FULL_MASK, 1'b1);
     endtask
 
     // Write after write and load after load to one register, under long load returns
@@ -1058,6 +1287,7 @@ package exu_tb_tests_pkg;
         for (int w = 0; w < 8; w++)
           push_op(random_op(w, 1'b0));
       drain();
+      reset_with_memory_ops_outstanding();
     endtask
 
     // One warp waits on a long load while the other seven keep issuing
