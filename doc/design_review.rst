@@ -214,3 +214,52 @@ were found sound.
      - Low
      - Each share's entries load on their own slice's valid.
      - The top's placed and routed timing
+
+Second review of the plan
+=========================
+
+A second reviewer read the requirements and the plan, without running anything, and sent three
+cases. We wrote a directed test for each and ran it on the design as it stood. Two held already,
+because the specification had settled them. The third was a real fault and changed the partition
+ports.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R16
+     - Warp 0 loads r5 with every thread active. Pass 1 hits in the L1 and returns first, pass 0
+       misses. A single pending bit that clears on pass 1 lets a dependent add read a stale r5 in
+       16 threads. With threads 4 to 7 of every slice inactive, a scoreboard that waits for both
+       halves hangs if the LSU sends no beat for the empty half.
+     - High
+     - Already handled. The interface specification requires exactly two beats per load, one per
+       half, in either order and also for a half with no active thread, and the scoreboard clears
+       the destination only when slice 0 has reported both halves written.
+     - The memory run, with a pass-1 beat returned long before its pass-0 beat under a
+       dependent add, and with empty pass-1 beats for mask 0x0F0F0F0F
+   * - R17
+     - Warp 0's load to r5 misses and ``rst_n`` pulses. An LSU that keeps its beats returns them
+       after the reset, where they match a new load to r5 of warp 0 and write the old data.
+       A reset in the middle of a store leaves the LSU with half a store.
+     - Medium
+     - Already handled. The interface specification requires the LSU to be reset with the core,
+       so that it discards outstanding returns and partial operand sequences.
+     - The resets run, with returns held past a core reset and a reset between a store's
+       operand beats, under an LSU model that discards them as required
+   * - R18
+     - An index shuffle lets each thread name its own source, which takes 5 index bits per
+       thread. The op's immediate and the 128-bit ``shf_src_`` row carry none, so the plan's
+       shuffle unit could only apply one index to the whole warp, which is a broadcast.
+     - High
+     - In index mode each thread's source comes from bits 4:0 of its register b, read with
+       register a. The slices send them on a new 20-bit ``shf_src_index`` port beside the row,
+       and the shuffle unit forms each pass's crossbar selects from them at the stage where the
+       other modes form theirs, so the latency is unchanged. An index shuffle with a and b in one
+       bank group reads b of both passes first.
+     - The shuffle run, with random per-thread indices at every width, and the random runs
