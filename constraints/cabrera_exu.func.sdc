@@ -61,8 +61,9 @@ set_max_delay -ignore_clock_latency 1818 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
 # Scan data
-# Scan inputs only reach scan pins, which scan_en holds off. The tester samples no scan output in
-# this mode, so the outside keeps 100 ps and the chain ends' wires to the west pins get the rest.
+# Scan inputs only reach scan pins, which scan_en holds off, and the tester neither drives scan
+# inputs nor samples scan outputs in this mode. The outside therefore keeps 100 ps at each end, and
+# the chain ends' wires between the west pins and the partitions across the die get the rest.
 # Chain 57 is the AXI clock domain's own.
 set core_scan_in {}
 set core_scan_out {}
@@ -72,11 +73,11 @@ for {set chain 0} {$chain < 57} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max 450 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 450 [get_ports {scan_in[57]}]
+set_input_delay {*}$axi -max 100 [get_ports {scan_in[57]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[57]}]
 set_output_delay {*}$axi -max 100 [get_ports {scan_out[57]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[57]}]

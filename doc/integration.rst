@@ -77,12 +77,12 @@ Ports                             Clock     Input delay   Output delay
 ``lsu_op_*``                      clk       410 ps        410 ps
 ``axil_*``                        axi_clk   800 ps        800 ps
 ``scan_in``, ``scan_out``         shift     3 ns          3 ns
-``scan_in``, ``scan_out``         clk       450 ps        100 ps
+``scan_in``, ``scan_out``         clk       100 ps        100 ps
 ================================  ========  ============  =============
 
-In functional mode no tester samples the scan outputs, so they keep only 100
-ps outside, and chain 57 is timed against ``axi_clk`` instead of ``clk``. The
-two resets are asynchronous and carry no budget. ``scan_en`` is held at 0 in
+In functional mode no tester drives the scan inputs or samples the scan
+outputs, so they keep only 100 ps outside, and chain 57 is timed against
+``axi_clk`` instead of ``clk``. The two resets are asynchronous and carry no budget. ``scan_en`` is held at 0 in
 functional mode and at 1 in shift mode, and is not timed in either. Every
 ready output comes from a flop and every ready input lands in one, so no path
 runs combinationally from an input pin to an output pin.

@@ -379,8 +379,8 @@ Scan
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns, and the scan
 pins have 3 ns of the cycle outside the block. In functional mode
-``scan_en`` is 0, the scan inputs keep a 450 ps budget and the scan outputs
-100 ps, because no tester samples them there. Chain 57 is timed against
+``scan_en`` is 0, the scan inputs and outputs keep a 100 ps budget, because
+no tester drives or samples them there. Chain 57 is timed against
 ``axi_clk`` and the others against ``clk``. Each chain stays inside one level
 and one clock domain, and each ends on its own pair of top-level pins.
 

@@ -610,9 +610,9 @@ the issue port, 450 ps on the load-return port, 410 ps on the operand port and
 timed in both modes. In shift mode a scan pin has 3 ns of the 10 ns cycle
 outside the block, and a partition's scan port 4 ns outside the partition,
 which leaves the top's wires from its pins to the partitions the rest. In
-functional mode no tester samples the scan outputs, so they keep only 100 ps
-outside, and the long wires from the chain ends to the west pins get the rest
-of the cycle. The scan inputs keep 450 ps in functional mode.
+functional mode no tester drives the scan inputs or samples the scan outputs,
+so both keep only 100 ps outside, and the long wires between the west pins and
+the partitions get the rest of the cycle.
 
 The top's clock tree is balanced against the insertion delay that each
 partition's timing view reports, so the port registers of the partitions and
