@@ -423,14 +423,15 @@ The keep-out is 20 x 30 um and carries a hard placement blockage and routing
 blockages on M1 to M6, supply rails included. The top routes signals on M1 to
 M7, and only M7 crosses the keep-out and the partitions.
 
-Slice 3 trades 130 wires each way with the shuffle unit, and these must pass
+Slice 3 sends 150 wires to the shuffle unit and takes 130 back, and these must pass
 below or above the keep-out. We leave a corridor at least 15 um tall between
 the slices' north edge and the keep-out's south edge, which sets the die's
 height. A 15 um corridor crosses 416 M2, 312 M4 and 234 M6 tracks, about 960
 in all and about 870 once the M2 rails and M6 straps are taken out. Slice 3's
-260 exchange wires use 30% of that, and with the ``op_`` buses of slices 2 and
-3 (99 wires each) the total is about 460. In top-place-1 all 260 of slice 3's
-exchange wires took the corridor and none the way above the keep-out. After
+280 exchange wires use 32% of that, and with the ``op_`` buses of slices 2 and
+3 (99 wires each) the total is about 480. In top-place-1, before the index
+shuffle added 20 wires a slice, all 260 of slice 3's exchange wires took the
+corridor and none the way above the keep-out. After
 the clock tree the corridor's horizontal layers were at 79% (M2), 101% (M4)
 and 65% (M6) of their tracks.
 
@@ -456,7 +457,7 @@ per macro input, and the macro halos are 1.08 um.
 Shuffle unit
 ------------
 
-The shuffle unit is a square at 50% utilization with no macros. Its 1,040
+The shuffle unit is a square at 50% utilization with no macros. Its 1,120
 exchange pins are on its south edge, slices 0 and 1 in the west half and
 slices 2 and 3 in the east half, with ``op_``, clock, reset and scan pins on
 the north edge. It stands above slices 1 and 2, centred on the channel
@@ -542,7 +543,7 @@ states it.
 Exchange pins and tracks
 ------------------------
 
-A slice's north edge carries 384 pins: 260 exchange wires on its east 55%
+A slice's north edge carries 404 pins: 280 exchange wires on its east 55%
 and 124 others (``op_`` inputs, clock, reset and scan) on its west 45%. Its
 south edge carries 298 (142 load-return inputs, 12 report outputs and 144
 operand outputs). These pins are on M5 alone, whose 0.048 um pitch gives
@@ -560,7 +561,7 @@ slices 2 and 3 move east by the remainder of ``2 x 0.012 - 71.28`` modulo
 0.048 um, which is 24 nm, and their M5 pins land on the top's M5 tracks.
 
 The shuffle unit is not mirrored and keeps its pins on M3 and M5. Its south
-edge carries its 1,040 exchange pins over 77.3 um, against about 2,150 M3 and
+edge carries its 1,120 exchange pins over 77.3 um, against about 2,150 M3 and
 1,610 M5 tracks, so even with pins on every second track it is under 60%
 full.
 
