@@ -10,7 +10,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement
-set place_density 0.62
+# Every exchange pin is on the south edge, so at a target density of 0.62 the placer packed the
+# crossbar into the south three quarters of the core and left 5,050 violations after detailed
+# routing once the index port added 80 pins. Near the core's 50% the cells spread over all of it.
+set place_density 0.55
 
 # Layers
 set signal_layers M2-M6
