@@ -11,7 +11,8 @@ BUILD := build
 LEVELS := exu_slice exu_shuffle cabrera_exu
 PARTITIONS := exu_slice exu_shuffle
 
-# Kit
+# Kit, read in place from the installed OpenROAD flow scripts
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
