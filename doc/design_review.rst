@@ -11,8 +11,7 @@ the table states.
 
 The last column names the test or run that covers each finding and what it
 showed where it has been run. The testbench results are those of the sign-off
-bench in slice-signoff-2, in which every run passed (random with seeds 1 and 2,
-since seed 3 was added later).
+bench in signoff-3, in which every run passed.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -163,7 +162,7 @@ Cabrera-EXU specification and interface specification state the fixes.
        partitions' 2.16 um margins shorten it further.
      - Low
      - Die height derived from the corridor rule with the south strip and the
-       margins. As built the die is 328.75 x 341.28 um (aspect 1.04) and the
+       margins. As built the die is 332.21 x 341.28 um (aspect 1.03) and the
        corridor 15.96 um tall.
      - The top's floorplan report and first global route (top-place-1)
 
@@ -241,8 +240,9 @@ ports.
      - Already handled. The interface specification requires exactly two beats per load, one per
        half, in either order and also for a half with no active thread, and the scoreboard clears
        the destination only when slice 0 has reported both halves written.
-     - The memory run, with a pass-1 beat returned long before its pass-0 beat under a
-       dependent add, and with empty pass-1 beats for mask 0x0F0F0F0F
+     - The memory run, with a pass-1 beat returned about 300 cycles before its pass-0 beat
+       under a dependent add, and with empty pass-1 beats for mask 0x0F0F0F0F, which passes.
+       A scoreboard that clears on the first half fails it
    * - R17
      - Warp 0's load to r5 misses and ``rst_n`` pulses. An LSU that keeps its beats returns them
        after the reset, where they match a new load to r5 of warp 0 and write the old data.
@@ -251,7 +251,8 @@ ports.
      - Already handled. The interface specification requires the LSU to be reset with the core,
        so that it discards outstanding returns and partial operand sequences.
      - The resets run, with returns held past a core reset and a reset between a store's
-       operand beats, under an LSU model that discards them as required
+       operand beats, under an LSU model that discards them as required, which passes. An LSU
+       model that keeps them fails it
    * - R18
      - An index shuffle lets each thread name its own source, which takes 5 index bits per
        thread. The op's immediate and the 128-bit ``shf_src_`` row carry none, so the plan's
@@ -262,4 +263,6 @@ ports.
        and the shuffle unit forms each pass's crossbar selects from them at the stage where the
        other modes form theirs, so the latency is unchanged. An index shuffle with a and b in one
        bank group reads b of both passes first.
-     - The shuffle run, with random per-thread indices at every width, and the random runs
+     - The shuffle run, with random per-thread indices, reversal and broadcast at every width,
+       and the random runs, which pass. The conflicts run measures an index shuffle every 2
+       cycles, or every 4 with a and b in one bank group

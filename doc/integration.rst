@@ -129,10 +129,11 @@ is held to 2.5% per rail from those pins down to the cells, shared as 1.5% in
 the top and 1.0% in each partition. The chip's own drop up to the pins is
 outside that share and must be budgeted by the chip. For the grid, each of
 the 32 register-file macros is counted at 1.5 mW, 48 mW in all. The block's
-total power has not been recorded in a run yet. In slice-signoff-2 one lane
-slice takes 73.8 mW at the typical corner with the sustained workload's
-activity, 60.0 mW of it in its eight macros. That figure is an estimate,
-because it rests on the macro's typical-only Liberty view.
+power in signoff-3 is 323.6 mW at the typical corner with the sustained
+workload's activity, of which each lane slice takes 75.6 mW (60.3 mW of it in
+its eight macros) and the shuffle unit 5.4 mW from the shuffle run. These
+figures are estimates, because they rest on the macro's typical-only Liberty
+view and leave glitch power out.
 
 Because the block uses every metal layer up to M9, with M8 and M9 for its
 own supply, chip-level signals must not be routed across it.
@@ -145,8 +146,8 @@ sensor. Its centre lies a quarter of the die width from the east edge and a
 third of the height from the north edge, where the GPU's sensor grid expects
 it. Inside it the block places no cells and routes nothing on M1 to M6, supply
 rails included. Only block signals on M7 and the M8/M9 supply mesh cross it.
-The chip places the sensor there. On the built outline of 328.75 x 341.28 um
-it spans 236.56 to 256.56 um in x and 212.52 to 242.52 um in y from the
+The chip places the sensor there. On the built outline of 332.21 x 341.28 um
+it spans 239.16 to 259.16 um in x and 212.52 to 242.52 um in y from the
 south-west corner, and the LEF view gives the final coordinates.
 
 Hand-off views

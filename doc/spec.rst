@@ -23,9 +23,9 @@ Lane slice  ``exu_slice``    ``u_slice0`` to ``u_slice3``  21,000               
 Shuffle     ``exu_shuffle``  ``u_shuffle``                 22,000                None
 ==========  ===============  ============================  ====================  ==========================
 
-The cell counts are the first estimates. In slice-signoff-2 and
-shuffle-signoff-2 the lane slice synthesized to 23,527 cells and the shuffle
-unit to 17,138.
+The cell counts are the first estimates. In signoff-3 the lane slice
+synthesized to 24,038 cells, the shuffle unit to 17,349 and the top's own
+logic to 27,424.
 
 The ports, the operation encoding, the register map and the reset behaviour
 seen at the pins are given in the Cabrera-EXU interface specification. This
@@ -334,7 +334,7 @@ Throughput
 A conflict-free DOT4 takes 2 cycles for 32 threads of 4 products, which is 64
 int8 multiply-accumulates per cycle. The top-level testbench measures this
 with a sustained workload of independent dot products from all 8 warps, and
-measured 64 per cycle in the sign-off bench of slice-signoff-2.
+measured 64 per cycle in the sign-off bench of signoff-3.
 
 Clocks, resets and modes
 ========================
@@ -469,45 +469,45 @@ Sizes
 Each partition's floorplan script computes its outline from the synthesized
 cell area, with every flop counted at the size of its scan twin, and each
 level has a 2.16 um margin between its core and its outline. The slices came
-out wider than planned. In slice-signoff-2 the slice synthesized to 23,527
-cells, which count as 3,699 um2 at the floorplan, against the 21,000 cells and
+out wider than planned. In signoff-3 the slice synthesized to 24,038 cells,
+which count as 3,752 um2 at the floorplan, against the 21,000 cells and
 2,700 um2 of the first estimate.
 
 The slice's height is set by its macro columns: four macros of 33.6 um, three
 gaps of 6.48 um between them and 10.8 um at each end for the port registers,
 which is 175.44 um, or 174.96 um on the 2.16 um grid of row pairs. With its
 eight macros of 2,247 um2 at 51% utilization, the core is
-(3,699 + 2,247) / 0.51 / 174.96 = 66.6 um wide, and the tap cells and the
-0.432 um placement step make it 66.96 um. The centre column between the two
-macro columns and their halos is then about 48 um wide, against 37 um in the
+(3,752 + 2,247) / 0.51 / 174.96 = 67.2 um wide, and the tap cells and the
+0.432 um placement step make it 67.82 um. The centre column between the two
+macro columns and their halos is then about 49 um wide, against 37 um in the
 first estimate.
 
-The shuffle unit's cells count as 2,652 um2, so at 50% its core is a square of
-about 73 um, 73.01 x 73.44 um on the placement grid.
+The shuffle unit's cells count as 2,695 um2, so at 50% its core is a square of
+about 73.4 um, 73.87 x 73.44 um on the placement grid.
 
 The top's width is four slice outlines, three channels of 11.664 um (27
 placement steps, under the 12 um limit), a 2.16 um channel at each end of the
-row and the two margins, 4 x 71.28 + 3 x 11.664 + 2 x 2.16 + 2 x 2.16 =
-328.75 um. Its height follows from the keep-out. The south strip holds the
+row and the two margins, 4 x 72.14 + 3 x 11.664 + 2 x 2.16 + 2 x 2.16 =
+332.21 um. Its height follows from the keep-out. The south strip holds the
 eight-beat operand queue, each slice's share in a region below its slice, and
 is 15.12 um tall, so the slices' north edge is at 2.16 + 15.12 + 179.28 =
 196.56 um. The keep-out's south edge must lie at least 15 um above it, and its
 centre 15 um above that at two thirds of the height, so ``H >= (196.56 + 15 +
 15) x 1.5 = 339.84`` um. The core height is rounded up to the row-pair grid,
-which gives a die of 341.28 um and an aspect of 341.28 / 328.75 = 1.04. The
-keep-out spans 236.56 to 256.56 um in x and 212.52 to 242.52 um in y, so the
+which gives a die of 341.28 um and an aspect of 341.28 / 332.21 = 1.03. The
+keep-out spans 239.16 to 259.16 um in x and 212.52 to 242.52 um in y, so the
 corridor is 15.96 um tall.
 
 The height does not depend on the slices' width, so the aspect stays within
 1.0 to 1.3 for slice cores from 49 to 67.9 um wide, that is for slice cell
-areas from about 2,100 to 3,750 um2. The built slice is near the top of that
-range. A wider slice would need a die as tall as it is wide, and the outline
+areas from about 2,100 to 3,750 um2. The built slice, at 67.82 um, is at the
+top of that range. A wider slice would need a die as tall as it is wide, and the outline
 script raises the height to the width in that case, which only widens the
 corridor. In top-place-1 the top was built on the slice of that time, 71.71 um
 wide with its pins on M3 and M5 and the keep-out at 0.67 H, so its die was
 330.48 x 332.64 um.
 
-.. list-table:: Outlines as built (partitions from slice-signoff-2 and shuffle-signoff-2)
+.. list-table:: Outlines as built (signoff-3)
    :header-rows: 1
 
    * - Level
@@ -516,18 +516,18 @@ wide with its pins on M3 and M5 and the keep-out at 0.67 H, so its die was
      - Utilization
      - Basis
    * - Lane slice
-     - 66.96 x 174.96
-     - 71.28 x 179.28
-     - 51.2% at floorplan, 54.5% routed
-     - (3,699 + 2,247) um2 at 51%, height from the macro columns
+     - 67.82 x 174.96
+     - 72.14 x 179.28
+     - 51.0% at floorplan, 54.3% routed
+     - (3,752 + 2,247) um2 at 51%, height from the macro columns
    * - Shuffle unit
-     - 73.01 x 73.44
-     - 77.33 x 77.76
-     - 49.9% at floorplan, 56.0% routed
-     - 2,652 um2 at 50%, square
+     - 73.87 x 73.44
+     - 78.19 x 77.76
+     - 50.1% at floorplan, 56.9% routed
+     - 2,695 um2 at 50%, square
    * - Top
-     - 324.43 x 336.96
-     - 328.75 x 341.28
+     - 327.89 x 336.96
+     - 332.21 x 341.28
      - partitions included
      - four slices, three channels and two end channels wide, height from
        the keep-out and corridor
@@ -547,7 +547,7 @@ A slice's north edge carries 404 pins: 280 exchange wires on its east 55%
 and 124 others (``op_`` inputs, clock, reset and scan) on its west 45%. Its
 south edge carries 298 (142 load-return inputs, 12 report outputs and 144
 operand outputs). These pins are on M5 alone, whose 0.048 um pitch gives
-about 1,485 tracks along the slice's 71.28 um. The exchange pins take about a
+about 1,500 tracks along the slice's 72.14 um. The exchange pins take about a
 third of the tracks of their part of the edge, and the south pins a fifth of
 the edge.
 
@@ -557,8 +557,8 @@ slice's pins on the top's tracks on both M3 (offset 0.009 um, pitch 0.036 um)
 and M5 (offset 0.012 um, pitch 0.048 um), because the two layers need shifts
 that differ modulo their common step of 0.012 um. In top-place-1 the router
 found no access point for 1,316 pins of the mirrored slices. With M5 alone,
-slices 2 and 3 move east by the remainder of ``2 x 0.012 - 71.28`` modulo
-0.048 um, which is 24 nm, and their M5 pins land on the top's M5 tracks.
+slices 2 and 3 move east by the remainder of ``2 x 0.012 - W`` modulo
+0.048 um for a slice ``W`` um wide (24 nm at 71.28 um), and their M5 pins land on the top's M5 tracks.
 
 The shuffle unit is not mirrored and keeps its pins on M3 and M5. Its south
 edge carries its 1,120 exchange pins over 77.3 um, against about 2,150 M3 and

@@ -110,3 +110,43 @@ standard-cell area without macros.
      - none over full capacity
      - 0
      - 4,467 at floorplan
+   * - `slice-signoff-3 <signoff_3.rst>`_
+     - 2be6572
+     - exu_slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,150
+   * - `shuffle-signoff-3 <signoff_3.rst>`_
+     - fbc0803
+     - exu_shuffle
+     - detailed route failed (5,050 violations), GDS regardless
+     - n/a
+     - n/a
+     - n/a
+     - 8 edges over adjusted capacity
+     - 5,050
+     - 3,044
+   * - `shuffle-signoff-3 <signoff_3.rst>`_
+     - 1ab4edb
+     - exu_shuffle
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `top-signoff-3 <signoff_3.rst>`_
+     - f0c6142
+     - cabrera_exu
+     - GDS, whole sign-off, every check met, stale pending rows
+     - +5.9
+     - 0
+     - +8.8
+     - none over full capacity
+     - 0
+     - 5,486
