@@ -118,4 +118,7 @@ and the shuffle unit's 6 alone, and all 58 from the top's pins with the partitio
 under it), no control output unknown after reset, 0% SLVT at every
 level, the floorplan targets of every level, flat timing of the whole hierarchy (+5.0 ps setup at
 SS and +8.6 ps hold at FF in func, +6196 ps and +8.6 ps in shift) and the IR drop end to end.
-With the pending list emptied, a second whole run of the top was started.
+``make checks-faults`` then planted each check's fault in a copy (a crossed and a broken chain, an
+unknown credit and clock gate after reset, an SLVT swap, a wire over the keep-out, a squeezed
+clock and drops over their shares), and every one failed its check. With the pending list
+emptied, a second whole run of the top was started.
