@@ -150,3 +150,13 @@ standard-cell area without macros.
      - none over full capacity
      - 0
      - 5,486
+   * - `top-signoff-3 <signoff_3.rst>`_
+     - e4874d0
+     - cabrera_exu
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +5.9
+     - 0
+     - +8.8
+     - none over full capacity
+     - 0
+     - 5,486

@@ -121,4 +121,9 @@ SS and +8.6 ps hold at FF in func, +6196 ps and +8.6 ps in shift) and the IR dro
 ``make checks-faults`` then planted each check's fault in a copy (a crossed and a broken chain, an
 unknown credit and clock gate after reset, an SLVT swap, a wire over the keep-out, a squeezed
 clock and drops over their shares), and every one failed its check. With the pending list
-emptied, a second whole run of the top was started.
+emptied, the second whole run of the top (commit e4874d0, same layout) gave the same figures and
+passed::
+
+  SIGNOFF PASS cabrera_exu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 111 minutes, again most of it in the layout checks.
