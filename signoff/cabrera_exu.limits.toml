@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic is 10,000 cells; this is a ceiling.
-cells = 20000
+# Planned size of the top's own logic, as corrected at RTL freeze from its synthesis (27,424 cells
+# against a first estimate of 10,000, most of it the eight-beat operand queue and the spine).
+cells = 28000
 
 [limits]
 # 2.5% per rail end to end, of which the top takes 1.5% and each partition 1.0%.
@@ -66,3 +67,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 64
+
+# Die outline frozen at RTL freeze: 332.21 x 341.28 um.
+[[goal]]
+figure = "die_area_um2"
+max = 113377

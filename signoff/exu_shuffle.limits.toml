@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: 78.19 x 77.76 um, square, at 50% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 6081

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: 72.14 x 179.28 um, tall, at 51% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 12934
