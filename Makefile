@@ -67,7 +67,7 @@ BLOCK_LEFS="$(foreach b,$(BLOCKS_$(1)),$(abspath $(BUILD)/$(b)/$(b).lef))" \
 BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_$(1))"
 endef
 
-.PHONY: all partitions handoff ci-flow eqcheck-slice clean FORCE
+.PHONY: all partitions handoff ci-flow equivalence-slice clean FORCE
 all: $(foreach level,$(PARTITIONS),timing-$(level)) floorplan-cabrera_exu
 partitions: $(foreach level,$(PARTITIONS),timing-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
@@ -233,13 +233,14 @@ ci-flow: timing-exu_slice
 	@grep -H -A3 "^worst setup slack\|^total negative slack" $(BUILD)/exu_slice/reports/3_place_timing.rpt
 
 # Equivalence of the placed lane slice with its RTL
-eqcheck-slice: $(BUILD)/exu_slice/3_place.v
-	$(call level_env,exu_slice) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_JOB) > $(BUILD)/exu_slice/logs/eqcheck.log 2>&1
+equivalence-slice: $(BUILD)/exu_slice/3_place.v
+	$(call level_env,exu_slice) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_JOB) > $(BUILD)/exu_slice/logs/equivalence.log 2>&1
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 include checks/checks.mk
+include tools/units.mk
 
 # Top level only: congestion around the sensor keep-out after global route
 .PHONY: congestion-cabrera_exu

@@ -9,7 +9,7 @@ LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-function ci-early ci-targets targets-%
-ci: ci-lock ci-function bench-shuffle-latency ci-flow eqcheck-slice ci-early ci-targets
+ci: ci-lock ci-function bench-shuffle-latency ci-flow equivalence-slice ci-early ci-targets
 
 ci-lock:
 	signoff lock
@@ -77,7 +77,7 @@ endef
 # any of them failed.
 CHECK_TARGETS := scan-shift reset-x vt-share targets-final flat-timing ir-budget
 FAULT_TARGETS := fault-scan-crossed fault-scan-broken fault-reset-credit fault-reset-gate fault-vt-share \
-  fault-keepout-wire fault-flat-timing fault-ir-budget
+  fault-keepout-wire fault-outline fault-flat-timing fault-ir-budget
 .PHONY: checks checks-faults
 checks:
 	@failed=""; \
@@ -162,7 +162,7 @@ latest_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_pl
 final_targets = LEVEL=$(1) STAGE=final DEF=$(2) LEFS="$(FINAL_LEFS)" openroad -no_splash -exit checks/floorplan_targets.tcl
 
 FINAL_TARGETS := $(addprefix targets-final-,$(LEVELS))
-.PHONY: targets-final $(FINAL_TARGETS) fault-keepout-wire
+.PHONY: targets-final $(FINAL_TARGETS) fault-keepout-wire fault-outline
 targets-final: $(FINAL_TARGETS)
 $(FINAL_TARGETS): targets-final-%:
 	$(call quiet,$(call final_targets,$*,$(BUILD)/$*/6_final.def),$(BUILD)/$*/reports/targets_final.log)
@@ -171,6 +171,11 @@ fault-keepout-wire:
 	$(call fault_copy,keepout_wire,$(call latest_def,cabrera_exu),cabrera_exu.def)
 	@sh tests/faults/keepout_wire.sh $(FAULTS_OUT)/keepout_wire/cabrera_exu.def
 	$(call expect_failure,keepout_wire,$(call final_targets,cabrera_exu,$(FAULTS_OUT)/keepout_wire/cabrera_exu.def),^FAIL keepout/wires +1 nets)
+
+fault-outline:
+	$(call fault_copy,outline,$(call latest_def,exu_shuffle),exu_shuffle.def)
+	@sh tests/faults/grow_outline.sh $(FAULTS_OUT)/outline/exu_shuffle.def
+	$(call expect_failure,outline,$(call final_targets,exu_shuffle,$(FAULTS_OUT)/outline/exu_shuffle.def),^FAIL outline/frozen_die)
 
 # Flat timing of the routed hierarchy in each mode
 # ASAP7 has one set of wire values, so the flow's extraction serves both corners. A sign-off run's
@@ -221,20 +226,37 @@ bench-shuffle-latency:
 
 # Every level from its sources to GDS, the sign-off command at every level (partitions first,
 # since the top's levels check reads their runs) and the project's own checks. It goes on past a
-# failure so that every report is written, and fails at the end if anything failed. Each step is a
-# line of its own, so that make -n runs none of the sign-off command's runs.
+# failure so that every report is written, and fails at the end if anything failed. The top's
+# layout and the partitions' sign-off runs go side by side, since neither reads the other. Each
+# step is a line of its own, so that make -n runs none of the sign-off command's runs, and prints
+# its start time for the run record.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+signoff_step = date -u +"%F %T UTC make signoff: $(1)"
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) gds-exu_slice abstract-exu_slice gds-exu_shuffle abstract-exu_shuffle gds-cabrera_exu || touch $(SIGNOFF_FAILED)
-	signoff run signoff/exu_slice.toml || touch $(SIGNOFF_FAILED)
-	signoff run signoff/exu_shuffle.toml || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,layout of the partitions)
+	$(MAKE) -j2 gds-exu_slice abstract-exu_slice gds-exu_shuffle abstract-exu_shuffle || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,layout of the top beside sign-off of the partitions)
+	$(MAKE) -j3 signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle
+	@tail -n 3 $(BUILD)/signoff_top_layout.log $(BUILD)/signoff_exu_slice.log $(BUILD)/signoff_exu_shuffle.log
+	@$(call signoff_step,sign-off of the top)
 	signoff run signoff/cabrera_exu.toml || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,project checks)
 	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,end)
 	@test ! -e $(SIGNOFF_FAILED)
+
+.PHONY: signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle
+signoff-layout-cabrera_exu:
+	$(MAKE) gds-cabrera_exu > $(BUILD)/signoff_top_layout.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,top layout done)
+
+signoff-run-exu_slice signoff-run-exu_shuffle: signoff-run-%:
+	signoff run signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,$* sign-off done)
 
 # The README's layout picture of the routed top, at 1 um a pixel
 doc/images/cabrera_exu.png: $(BUILD)/cabrera_exu/6_final.def flow/picture.tcl

@@ -34,6 +34,18 @@ array set chain_count {exu_slice 10 exu_shuffle 6 cabrera_exu 12}
 set chain_limit 600
 set utilization_tolerance 1.0
 
+# Outlines frozen at RTL freeze: die and core corners in um
+array set frozen_die {
+  exu_slice {0 0 72.144 179.28}
+  exu_shuffle {0 0 78.192 77.76}
+  cabrera_exu {0 0 332.208 341.28}
+}
+array set frozen_core {
+  exu_slice {2.16 2.16 69.984 177.12}
+  exu_shuffle {2.16 2.16 76.032 75.6}
+  cabrera_exu {2.16 2.16 330.048 339.12}
+}
+
 # Outline
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
@@ -42,6 +54,21 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_height / $die_width}]
+proc corners {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+proc same_box {actual expected} {
+  foreach a $actual e $expected {
+    if {abs($a - $e) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set die_corners [corners $die]
+set core_corners [corners $core]
+check outline/frozen_die [same_box $die_corners $frozen_die($level)] "die {$die_corners} against {$frozen_die($level)} um"
+check outline/frozen_core [same_box $core_corners $frozen_core($level)] "core {$core_corners} against {$frozen_core($level)} um"
 switch $level {
   exu_slice {
     check outline/tall [expr {$aspect > 1.5}] [format "%.2f x %.2f um, H/W %.2f" $die_width $die_height $aspect]

@@ -29,8 +29,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core size
-# Taps stand one per row every second tap distance, and two end caps close each row.
+# Outline
+# Die and core are frozen figures of the settings, so a new netlist keeps the outline, the pins and
+# the macros. The top's own script checks that its partitions and the keep-out still fit.
 set tap_master [$db findMaster $tap_cell]
 set tap_width [um [$tap_master getWidth]]
 set row_height 0.27
@@ -38,35 +39,16 @@ set site_width 0.054
 set grid_x 0.432
 set grid_y 2.16
 
-# The margin is a whole number of rows, sites and M4/M5 tracks, so macros and pins stay on the grids.
-set margin 2.16
+set die $die_outline
+set core $core_outline
+set margin [lindex $core 0]
+set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
+set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
+set width [expr {[lindex $core 2] - [lindex $core 0]}]
+set height [expr {[lindex $core 3] - [lindex $core 1]}]
 if {[file exists flow/outline_$level.tcl]} {
   source flow/outline_$level.tcl
-} elseif {[info exists macro_rows]} {
-  # Tall outline: the height holds the macro columns, and the width gives the utilization.
-  set macro_master [$db findMaster $macro_name]
-  set height [expr {$macro_rows * [um [$macro_master getHeight]] + ($macro_rows - 1) * $macro_gap + 2 * $macro_edge_margin}]
-  set width [expr {($cell_area + $macro_area) / ($utilization * $height)}]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set tap_share [expr {$tap_width * (0.5 / $tap_distance + 2.0 / $width)}]
-    set width [expr {($cell_area + $macro_area) / (($utilization - $tap_share) * $height)}]
-  }
-} else {
-  # Outline of a given aspect (height over width)
-  set area [expr {($cell_area + $macro_area) / $utilization}]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set width [expr {sqrt($area / $aspect)}]
-    set tap_share [expr {$tap_width * (0.5 / $tap_distance + 2.0 / $width)}]
-    set area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-  }
-  set width [expr {sqrt($area / $aspect)}]
-  set height [expr {$width * $aspect}]
 }
-set width [expr {round($width / $grid_x) * $grid_x}]
-set height [expr {round($height / $grid_y) * $grid_y}]
-
-set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set die [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

@@ -18,7 +18,13 @@ foreach partition {exu_slice exu_shuffle} {
   }
 }
 
-# Outline
+# Outline, frozen at RTL freeze
+# Die and core corners in um. The width is four slices, three channels and two edge channels, and
+# the height puts the keep-out's bottom a corridor above the slices' top.
+set die_outline {0 0 332.208 341.28}
+set core_outline {2.16 2.16 330.048 339.12}
+
+# Partition row
 # The channel is a whole number of placement steps (0.432 um), so every slice lands on the grid
 # with no channel over the specification's 12 um.
 set slice_count 4
@@ -29,7 +35,6 @@ set edge_channel 2.16
 set south_strip 15.12
 set corridor 15.0
 set aspect_range {1.0 1.3}
-set utilization 0.0
 set macro_halo 1.08
 
 # Sensor keep-out, centre as shares of width and height from the south-west corner

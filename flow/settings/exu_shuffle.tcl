@@ -1,8 +1,9 @@
 # Shuffle unit layout settings
 
-# Outline
-set utilization 0.50
-set aspect 1.0
+# Outline, frozen at RTL freeze
+# Die and core corners in um, square within a row pitch, at 50% utilization at freeze
+set die_outline {0 0 78.192 77.76}
+set core_outline {2.16 2.16 76.032 75.6}
 set macro_halo 1.08
 
 # Taps

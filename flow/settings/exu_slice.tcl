@@ -1,7 +1,11 @@
 # Lane slice layout settings
 
-# Outline
-set utilization 0.51
+# Outline, frozen at RTL freeze
+# Die and core corners in um. The core stands 2.16 um inside the die on every side, and its width is
+# a whole number of 0.432 um placement steps, so macros and pins stay on the grids. The core held
+# 51% utilization at freeze.
+set die_outline {0 0 72.144 179.28}
+set core_outline {2.16 2.16 69.984 177.12}
 set macro_name fakeregfile_128x64
 set macro_rows 4
 set macro_gap 6.48
