@@ -258,8 +258,15 @@ signoff-run-exu_slice signoff-run-exu_shuffle: signoff-run-%:
 	signoff run signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,$* sign-off done)
 
-# The README's layout picture of the routed top, at 1 um a pixel
-doc/images/cabrera_exu.png: $(BUILD)/cabrera_exu/6_final.def flow/picture.tcl
+# The README's layout pictures of each routed level, the top at 1 um a pixel and the partitions at
+# 0.25 um
+PICTURE_RESOLUTION_cabrera_exu := 1.0
+PICTURE_RESOLUTION_exu_slice := 0.25
+PICTURE_RESOLUTION_exu_shuffle := 0.25
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+doc/images/%.png: $(BUILD)/%/6_final.def flow/picture.tcl
 	@mkdir -p $(@D)
-	$(call level_env,cabrera_exu) STAGE=6_final RESOLUTION=1.0 PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/cabrera_exu/logs/readme_picture.log 2>&1
+	$(call level_env,$*) STAGE=6_final RESOLUTION=$(PICTURE_RESOLUTION_$*) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/readme_picture.log 2>&1

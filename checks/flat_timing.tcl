@@ -128,4 +128,23 @@ foreach {check corner} {max slow min fast max fast min slow} {
   with_output_to_variable path {report_checks -path_delay $check -corner $corner -format full_clock_expanded -digits 1}
   puts $report $path
 }
+
+# Ten worst setup paths at SS, each with the level it starts and ends in
+proc level_of {pin} {
+  if {[regexp {^(u_slice\d|u_shuffle)/} $pin -> instance]} {
+    return $instance
+  }
+  return top
+}
+puts $report "Ten worst setup paths at slow (slack ps, whether the path crosses a partition port)"
+set worst_paths {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1] {
+  lappend worst_paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+foreach path [lrange [lsort -real -index 0 $worst_paths] 0 9] {
+  lassign $path slack start end
+  set crossing [expr {[level_of $start] eq [level_of $end] ? "inside" : "crosses"}]
+  puts $report [format "%8.1f  %-8s %s -> %s" $slack $crossing $start $end]
+}
 finish
