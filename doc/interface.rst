@@ -509,3 +509,92 @@ its shuffle, both passes from all four slices, arrived with the pass that the
 commands expect. It reads ``shf_srcN_index`` only in IDX mode, where the
 slices load it from register b, and it does not read the reserved bits 7:5
 and 11 of ``op_imm``, nor bits 4:0 in IDX mode.
+
+Final revision
+==============
+
+The final revision runs some divergent ops in a single pass, which the
+Cabrera-EXU specification calls a compacted pass. Every port keeps
+its protocol, and every result is the same as in the base revision. What
+differs is how soon ops start, the value of ID, and the pass code on the
+slices' ``op_pass`` port.
+
+Ops that run in one pass
+------------------------
+
+An op runs in one pass when all of these hold:
+
+* its opcode is 0 to 10 (the ALU operations and MOV),
+* for every slice ``s``, at most two of mask bits ``8s``, ``8s+1``, ``8s+4``
+  and ``8s+5`` are set, and at most two of bits ``8s+2``, ``8s+3``, ``8s+6``
+  and ``8s+7``,
+* it reads at most two distinct registers, and if it reads two, their numbers
+  differ in bit 0.
+
+Such an op takes one cycle of the issue path instead of two. ADD r4 = r5 + r8
+with mask 0x0F0F0F0F runs in one pass, while the same op with mask
+0x33333333, or with sources r4 and r6, runs in two. DOT4, DOT4U, SHFL, LD and
+ST always run as in the base revision.
+
+Issue order
+-----------
+
+In both revisions the ops of one warp take effect in transfer order, and the
+relative order of ops of different warps is free. The final revision changes
+only the timing and the interleaving of the starts.
+
+==========================  ==================================  ==============================================
+Seen at                     Base revision                       Final revision
+==========================  ==================================  ==============================================
+ID                          0xCAB0E001                          0xCAB0E002
+Op starts (ISSUE_COUNT)     At most one every 2 cycles          At most one per cycle, while the ops run in
+                                                                one pass
+Starts of one warp          At least 2 cycles apart             At least 2 cycles apart
+Order of starts             Round robin over ready warps        Round robin, and a start can come one cycle
+                                                                late (see below)
+``issue_ready``             As in Issue port                    Same rule
+Operand port                Beats in issue order                Unchanged, because LD and ST never run in one
+                                                                pass
+Load return                 As in Load return                   Unchanged
+==========================  ==================================  ==============================================
+
+A start is one cycle late when the two commands before it and the op's first
+command would all write one register bank, which can only follow ops that run
+in one pass. The op has already been chosen, so no warp is passed over. The
+first op after a core reset is never late.
+
+A memory op of one warp can reach the operand port sooner after another
+warp's ops than in the base revision, but its beats, their order and their
+contents are unchanged. Software tells the revisions apart by the value of
+ID alone. There is no control to turn the one-pass issue off.
+
+Added cases where requests meet
+-------------------------------
+
+The cases of Where requests meet hold in the final revision too, and these
+are added:
+
+==============================================================  ===========================================================
+Case                                                            Outcome
+==============================================================  ===========================================================
+One-pass op's two bank writes and a load-return entry for       The pipeline writes go ahead and the entry waits in its
+either bank at one edge                                         bank's queue
+One-pass op writes and shuffle or lane writes on one bank       Cannot happen, because both halves of a one-pass op are
+                                                                written 7 edges after its single command, one command per
+                                                                cycle
+Start that would give a bank its third pipeline write at        The start is one cycle late, and the order is unchanged
+consecutive edges
+One-pass op that reads or writes a register with a load         Held back until both halves of the load are written, as in
+pending                                                         the base revision
+==============================================================  ===========================================================
+
+Slice ports
+-----------
+
+A one-pass op reaches each slice as a single command with ``op_pass`` = 2 and
+``op_last`` = 1. ``op_read`` sets bit 0 and bit 1 as the op reads a and b,
+and never bit 2. The slice reads ``op_pass[1]`` and uses all eight bits of
+its threads in ``op_mask``. The ``shf_src_``, ``shf_dst_``, ``ld_ret_`` and
+``lsu_op_`` ports never carry a one-pass command and behave as in the base
+revision. The shuffle unit's ports are unchanged, and its ``op_pass`` is
+still 0 or 1.

@@ -25,7 +25,63 @@ Shuffle     ``exu_shuffle``  ``u_shuffle``                 22,000               
 
 The cell counts are the first estimates. In signoff-3 the lane slice
 synthesized to 24,038 cells, the shuffle unit to 17,349 and the top's own
-logic to 27,424.
+logic to 27,424. These are now the planned sizes, and the top's ceiling in
+the locked limits is 28,000 own cells.
+
+Size by unit
+------------
+
+The table below gives each unit's own cells, from a synthesis of the signed-off
+RTL that keeps every module's boundary (``make unit-cells``, with the same
+libraries, constraints and options as the flow's synthesis). Keeping the
+boundaries stops some optimization across them, so the level totals come out
+within 3% of the flat netlists' counts above. Flops are counted as cells, and
+a macro or clock gate is one cell.
+
+=============  =====================================  =========  =====  ===========
+Level          Unit                                   Instances  Flops  Own cells
+=============  =====================================  =========  =====  ===========
+Top            Operand queue (8 beats of 540 bits)    1          4,322  15,374
+Top            Instruction buffers (8 warps x 2)      1                 5,346
+Top            Scoreboard                             1                 3,119
+Top            Scheduler and command sequencer        1                 2,539
+Top            Spine to the slices                    4                 4 x 197
+Top            Spine to the shuffle unit              1                 45
+Top            AXI4-Lite registers                    1                 357
+Top            Core-domain registers                  1                 351
+Top            Load-return control                    1                 107
+Top            Reset sequencer and synchronizers      1 + 2             29 + 8
+Top            Top glue                               1                 40
+Top            Total                                                    28,103
+Lane slice     Load-return queues (one per bank)      4                 4 x 2,161
+Lane slice     Lanes (control, ALU, dot product)      4                 4 x 2,063
+Lane slice     Operand collectors (both)              1                 3,110
+Lane slice     Ports, exchange registers, control     1                 3,522
+Lane slice     Banks (macros and their wrappers)      4                 4 x 12
+Lane slice     Clock gates                            5                 5
+Lane slice     Total                                                    23,584
+Shuffle unit   Source stage (two sets of 32 x 32)     1          2,048
+Shuffle unit   Crossbar, destination registers        1          787    17,088
+Shuffle unit   Index selects                          16                16 x 64
+Shuffle unit   Clock gate                             1                 1
+Shuffle unit   Total                                                    18,109
+=============  =====================================  =========  =====  ===========
+
+Against the first estimates, the top is 18,000 cells over, and the operand
+queue explains most of it. The estimate predates that queue, which the design
+review added so that no operand beat is lost when ``lsu_op_ready`` falls, and
+its eight beats of 540 bits are 4,322 flops with their write and read
+multiplexers. The instruction buffers hold two 96-bit ops for each warp, and
+the scoreboard keeps a pending bit and its clear logic for each of 256
+registers. The lane slice is 2,600 cells over because each bank has a
+load-return queue that holds rows until the bank's write port is free. The
+shuffle unit is 4,000 cells under. Its crossbar selects 32-bit words with
+multiplexers that the synthesis maps to wide AND-OR cells, fewer than the
+estimate allowed.
+
+Layout adds taps, clock buffers, hold buffers and repair buffers. The block
+places about 172,000 cells (4 x 28,036 in the slices, 20,591 in the shuffle
+unit and 39,634 in the top, in signoff-3), against 141,000 at synthesis.
 
 The ports, the operation encoding, the register map and the reset behaviour
 seen at the pins are given in the Cabrera-EXU interface specification. This
@@ -630,48 +686,283 @@ netlist and parasitics.
 Final revision
 ==============
 
-The final RTL drop adds divergent-warp compaction. It follows the lane-pair
-folding and lane shifting of the reference slides "Origami: Folding Warps for
-Energy Efficient GPUs" (the slides on folding granularity and on lane
-shifting). Threads move in pairs, because a lane pair is what one macro of a
-bank delivers and pair moves keep the wiring short. A warp has four thread
-pairs in each slice, positions 0-1 and 2-3 of each half. When, in every slice,
-at most two of these pairs hold an active thread, the active pairs are shifted
-toward the low lane pairs and the warp runs in one pass (``op_pass`` = 2). The
-results shift back before the bank write. For example, a slice with active
-threads ``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` runs pair 0 of half 0 on lanes
-0-1 and pair 0 of half 1 on lanes 2-3. A slice with threads ``8s`` and
-``8s+2`` active already uses both lane pairs in half 0, so if any thread of
-its half 1 is active the warp keeps two passes. The shifter sits in each slice
-between the collectors and the lanes.
+The final revision adds divergent-warp compaction. When a warp's active
+threads are few enough, the warp runs an operation in one pass instead of
+two, so a two-source ALU operation on it takes one cycle instead of two. The
+change lies in each slice's path from the collectors to the lanes and back to
+the write port, and in the top's scheduler. It needs no new pin, and the
+outlines, pin positions, macro placement, keep-out and power grid stay as they
+were frozen at base sign-off. The new issue order awaits the GPU software
+team's approval, so both revisions are delivered. What software can see of the
+difference is given in the interface specification.
 
-A compacted pass reads both halves of each source in one cycle, so it needs
-four different banks. Two sources whose register numbers differ by an odd
-amount give exactly that, because their halves land in banks ``x``, ``x+2``,
-``x+1`` and ``x+3`` (mod 4). Sources r0 and r2, for instance, would need banks
-0, 2, 2 and 0. Compaction therefore applies only to ops with at most two
-sources an odd distance apart, and the scheduler decides before issue.
-Three-source dot products always keep two passes. For the ops that do compact,
-the issue interval halves to one cycle, and the testbench is to show this on
-two-source ops without bank conflicts. That result has not been measured yet,
-because the final revision is not built.
+Lane shifting
+-------------
 
-With compacted ops starting every cycle, a bank pair can take a pipeline write
-at every edge, so a bank's write port is no longer free once in any three
-edges, and queued load returns can wait for as long as such a stream lasts.
-The final revision's scheduler must therefore start no two compacted ops in a
-row that write a bank whose load-return queue is not empty, which it can see
-from its credits.
+We follow the warp folding of the reference slides "Origami: Folding Warps
+for Energy Efficient GPUs" (the slides on folding granularity and on lane
+shifting). The slides split eight lanes into two groups of four. Contiguous
+halves (lanes 0-3 and 4-7) are simple but need long wires and add delay, so
+they choose interleaved lane pairs, lanes 0, 1, 4 and 5 in one group and 2, 3,
+6 and 7 in the other. Lane shifting then moves the active threads of each
+group toward the group's low lanes, so that a sparse warp needs fewer lanes.
 
-The base revision is built so that compaction needs no new pin and no
-floorplan change. The ``op_`` bus already carries the 32-bit active mask and a
-pass code for a compacted pass, and the bank mapping already puts the halves
-of a register two banks apart. The base revision issues no compacted pass, so
-its slices do not read ``op_pass[1]``. Outlines, pin positions, macro
-placement, keep-out and power grid are frozen at base sign-off. Compaction
-adds about 8% of the block's logic, about 9,300 cells, nearly all in the
-slices' collector-to-lane path. At about 2,300 cells a slice, the slice's
-utilization as the floorplan counts it rises from 51% to about 54%. The final
-revision is a patch applied to a copy of the frozen design, built with the
-same scripts and signed off with its own configuration, and a project script
-checks that its outlines, pins and macros match the base.
+Our slice already has this interleaved grouping in its floorplan. Number the
+slice's threads 0 to 7 (thread ``i`` is warp thread ``8s+i``). Lanes 0-1 sit
+beside the macro-0 column, which holds row positions 0 and 1 of both halves,
+that is threads 0, 1, 4 and 5. Lanes 2-3 sit beside the macro-1 column with
+threads 2, 3, 6 and 7. We call these the low and the high lane group. In a
+compacted pass the first active thread of the low group, in thread order, runs
+on lane 0 and the second on lane 1, and the high group's run on lanes 2 and 3
+in the same way. A slice fits when each of its groups has at most two active
+threads. A thread never leaves its own macro column, so the shifter has no
+wire across the centre column.
+
+Take a slice whose mask is 0x5A (bit ``i`` for thread ``i``), so threads 1,
+3, 4 and 6 are active. The low group has threads 1 and 4 active and the high
+group threads 3 and 6, and the slice fits:
+
+====  ======  ============  ====
+Lane  Thread  Row position  Half
+====  ======  ============  ====
+0     1       1             0
+1     4       0             1
+2     3       3             0
+3     6       2             1
+====  ======  ============  ====
+
+Mask 0x33 has only four threads too, but all of them (0, 1, 4 and 5) are in
+the low group, so it does not fit, and neither does 0x23 (threads 0, 1 and 5).
+Masks 0x0F and 0xF0 fit, as do 0x55, 0x99 and a slice with no active thread.
+Of the 256 masks of a slice, 121 fit. Moving whole thread pairs between the
+lane pairs instead would fit 67 and carry pairs across the centre column.
+Packing any four threads onto any lanes would fit 163 but needs a five-way
+select per lane across the column.
+
+Every slice takes the same command, so a warp runs compacted only when all
+four slices fit.
+
+Which operations compact
+------------------------
+
+The scheduler compacts an operation when all of these hold:
+
+* it is an ALU operation or MOV (opcodes 0 to 10),
+* its mask fits in every slice,
+* it reads at most two distinct registers, and if it reads two, their
+  numbers differ by an odd amount (bit 0 differs).
+
+A compacted pass reads both halves of every source in one cycle. The halves
+of register ``r`` of warp ``w`` lie in banks ``(r + w) mod 4`` and
+``(r + w + 2) mod 4``, so two sources cover the four banks exactly when
+``r + w`` differs in parity between them. For warp 3, r6 and r7 take banks 1,
+3, 2 and 0, while r4 and r6 would need banks 3, 1, 1 and 3. An operation with
+one source register (the immediate forms included, and a repeated register
+such as ``r5 + r5``) reads two banks, and MOV of an immediate reads none, so
+these compact whenever the mask fits.
+
+Dot products, shuffles, loads and stores never compact and issue exactly as
+in the base revision. A dot product has three sources, which would need six
+rows from four banks in one cycle. We keep DOT4 and DOT4U out even when c
+repeats a or b, so that the multiplier inputs stay as they are. A shuffle
+moves whole passes through the shuffle unit, and loads and stores send one
+half per beat on the operand port. Compacting them would change the exchange
+with the shuffle unit and the beats that the LSU sees, and for memory ops the
+port, not the lanes, sets the rate.
+
+The decision is made from the head of each warp's buffer, from its opcode,
+``use_imm``, source fields and mask, in the same block that computes the
+read schedule. For slice ``s`` the mask test is that at most two of bits
+``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` are set, and at most two of bits
+``8s+2``, ``8s+3``, ``8s+6`` and ``8s+7``. This is eight tests of four bits a
+warp. The result is stored with the staged op, so it adds nothing to the pick.
+
+Compacted pass in the slice
+---------------------------
+
+A compacted op is a single command with ``op_pass`` = 2 and ``op_last`` set.
+``op_read`` marks a and b as the op reads them and never c. The command runs
+through the stages of the Pipeline table at the same edges as a one-command
+pass, and both halves are written at ``T+7``.
+
+At RD the slice reads a's half-0 row from bank ``x``, its half-1 row from
+``x+2``, and b's from ``y`` and ``y+2``. Both halves of a register share one
+row number, so the read rows are formed as before and only the bank hits
+change. At OC the collector captures a's half 0 into its a register, a's half
+1 into its c register (a compacted op has no c), b's half 0 into its b
+register, and b's half 1 into a fourth register added for this. A repeated
+register (``a = b``) fills b and the fourth register from the same banks as a.
+
+The lane's operand select was one-hot over the two collectors and the
+immediate. It now covers the words of the lane's own group in both half rows
+of both collectors, which is nine inputs for lanes 0 and 2 and seven for
+lanes 1 and 3, since those never take their group's first thread. The selects
+are formed at RD from the slice's eight mask bits and registered at OC, so the
+path from the collector to the ALU stays one AND-OR level deep. In a two-pass
+op lane ``j`` selects position ``j`` of the pass's row, as before. The dot
+product's inputs do not change.
+
+At the edge into WB the results shift back. Each active thread takes the
+result of its group's first lane if no earlier thread of its group is active,
+and of the second lane otherwise. WB holds two rows, one for the bank of the
+pair whose number has bit 1 clear and one for the bank with bit 1 set, so each
+bank's write port keeps its two inputs (pipeline or load return). Both banks
+are written at the same edge, each with the mask bits of its own half, so an
+inactive thread's register is never touched. A compacted write occupies both
+banks in every slice, also in a slice whose mask is zero, to keep the
+load-return queues in lockstep. The lane clock gates follow the lanes that
+received a thread, not the mask bits of a row.
+
+Issue and write ports
+---------------------
+
+The sequencer sends a compacted op as its first and only command and does
+not enter the state that expands later commands. The scheduler already picks
+in the cycle of the previous op's first command, so the next staged op sends
+its command in the following cycle, and independent compacted ops of
+different warps start one per cycle. Ops of one warp stay at least two cycles
+apart, because a warp's next op reaches the head of its buffer only after the
+previous op's first command. The issue port takes one op per cycle, which
+keeps eight warps supplied.
+
+===================================  ============  =============
+Op, with a mask that fits            Base          Final
+===================================  ============  =============
+ADD r4 = r5 + r8                     2 cycles      1 cycle
+ADD r4 = r5 + imm, MOV r4 = imm      2 cycles      1 cycle
+ADD r4 = r5 + r5                     2 cycles      1 cycle
+SUB r9 = r4 - r6                     2 cycles      2 cycles
+ADD r4 = r8 + r12                    4 cycles      4 cycles
+DOT4, SHFL, LD                       2 cycles      2 cycles
+ST                                   4 cycles      4 cycles
+===================================  ============  =============
+
+An op whose mask does not fit takes its base interval. The scoreboard starts
+its write-back token at a compacted command as it does at a pass-1 last
+command, and the bit clears at ``I+9``. A dependent op's first command then
+comes 11 cycles after a compacted producer's, against 12 in the base
+revision, so a one-cycle interval needs independent ops.
+
+The Load return section shows that in the base revision no bank takes
+pipeline writes at three consecutive edges, so every bank's write port is
+free at least once in any three consecutive edges and queued load returns
+keep moving. A compacted command writes two banks at one edge, and a run of
+them can hit one bank at every edge. Warps 0, 2 and 4 compacting ops into r4
+in consecutive cycles all write banks 0 and 2, for example. The final
+revision keeps the base bound with one rule. The sequencer holds an op's
+first command for one cycle when the commands of the two cycles before it
+both write a bank that this command writes. The commands that write are the last
+command of each pass of a lane op or shuffle (one bank) and a compacted
+command (two banks). Later commands of an op never need the check, because
+the command just before them writes nothing or the other bank of the pair.
+The scheduler keeps the banks written by its last two commands (two 4-bit
+masks, cleared by reset).
+
+The hold applies whether or not load returns are waiting. It then needs no
+view of the credits and gives the same issue order in every run, and the
+testbench can check the bound with one assertion. A stream of base-revision
+ops never triggers it. The held op has already been picked, so the
+round-robin order is unchanged and no warp is passed over. In the example,
+warp 4's op starts one cycle late. Compacted ops that all write one bank pair
+run at two in three cycles, and ops that alternate between the pairs run at
+one per cycle. With one destination register, warps served in turn alternate
+pairs, because the pair follows the parity of ``r + w``.
+
+Changed fields and units
+------------------------
+
+No partition port changes width. The ``op_`` fields below change meaning,
+and the rest are as in the base revision.
+
+==========  ===========================================  ====================================================
+Field       Base revision                                Final revision
+==========  ===========================================  ====================================================
+op_pass     0 or 1, the half, with bit 1 never read      Also 2 (``PASS_COMPACT``) for a compacted command
+                                                         at the slices, while the shuffle unit sees 0 and 1
+op_last     Last command of its pass                     Always 1 on a compacted command
+op_read     Sources this command reads                   In a compacted command a and b as the op reads them,
+                                                         never c
+op_mask     Slice reads the four bits of the pass's      In a compacted command the slice reads all eight bits
+            half                                         of its threads
+==========  ===========================================  ====================================================
+
+Inside the top, ``cmd_pass`` widens to two bits from the scheduler to the
+spine copies and the scoreboard.
+
+.. list-table:: Units that change, with estimated added cells
+   :header-rows: 1
+
+   * - Unit
+     - File
+     - Signals that change
+     - Added cells
+   * - Slice command decode
+     - ``exu_slice.sv``
+     - ``half``, ``pass_threads``, ``capture``, ``read_enable`` and
+       ``read_row`` (``g_read``), ``rd_threads`` (eight bits),
+       ``rd_bank_c``, a new compact flag and the bank of b's half 1
+     - 100
+   * - Collectors
+     - ``exu_collector.sv``
+     - ``capture`` (four bits), a new bank select and register for b's
+       half 1 in each collector
+     - 1,000
+   * - Lane shifter
+     - ``exu_slice.sv``, ``exu_lane.sv``
+     - ``oc_select_a``, ``oc_select_b`` and the lane's collector inputs,
+       one-hot over the lane group's words
+     - 700
+   * - Shift back and write port
+     - ``exu_slice.sv``
+     - ``oc_threads`` (lanes in use), ``lane_enable``, an eight-bit thread
+       mask and compact flag from OC to WB, ``wb_data`` (two rows),
+       ``pipeline_target``, ``pipeline_data``, ``pipeline_threads``,
+       ``write_data``, ``write_threads``
+     - 450
+   * - Scheduler
+     - ``exu_scheduler.sv``
+     - A new per-head compact decision, staged and write-history state,
+       ``first_command`` (hold), ``next_pass``, ``next_last``,
+       ``next_read``, ``cmd_pass``
+     - 300
+   * - Spines, scoreboard, ID
+     - ``exu_spine_slice.sv``, ``exu_spine_shuffle.sv``,
+       ``exu_scoreboard.sv``, ``exu_axil_regs.sv``, ``cabrera_exu.sv``
+     - ``pass`` and ``op_pass``, ``token_start`` (pass 1 or compacted),
+       ``ID_VALUE``
+     - 50
+
+These are estimates. A slice adds about 2,250 cells, which is 9% of its
+24,038, and the top about 350, so the block adds about 9,400 cells. That is 8% of the
+116,000 cells that the requirements estimated for the block, and about 5.5% of
+the 172,000 cells placed in signoff-3. Nearly all of it is in the slices'
+collector-to-lane path. The fourth collector register is costed from the
+three that the collectors have now (3,110 cells in Size by unit). About 400
+flops a slice are new (that register and the second WB row), and the slice
+adds about 350 um2 as the floorplan counts it, which takes its utilization
+from 51% to about 54% in the frozen 72.14 x 179.28 um outline.
+
+Three paths get longer. From RD to OC each bank output feeds four collector
+selects instead of three, inside the budget of about 600 ps for wire and mux.
+From OC to EX1 the lane's select grows from three inputs to at most nine but
+stays one level. From EX3 to WB the shift back adds a two-way select where EX3
+only holds the result. As in the base revision, the first placed timing of the
+final slice must be within 5% of the period before routing.
+
+Build and verification
+----------------------
+
+The final revision is a patch in ``eco/`` that make applies to a copy of the
+frozen RTL and testbench, built with the same scripts and signed off with its
+own configuration, with the same limits and a ``[frozen]`` table. A project
+script checks that its outlines, pins and macros match the base revision. It
+has not been built yet, so every figure in this section is an estimate.
+
+The testbench measures the interval of independent two-source ALU ops with
+sources an odd distance apart (ADD of r5 and r8 with mask 0x0F0F0F0F, and XOR
+of r3 and r14 with mask 0xF0F0F0F0) from all eight warps. It prints
+``conflict_interval_fit_odd_pair``, which must be 2 cycles per op in the base
+revision and 1 in the final revision, within 3%. Ops that do not compact keep
+their base intervals in the same run. Results must match the reference model
+in both revisions, because compaction changes no result, and an assertion
+checks that no bank takes pipeline writes at three consecutive edges.
