@@ -9,7 +9,7 @@ LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-function ci-early ci-targets targets-%
-ci: ci-lock ci-function bench-shuffle-latency ci-flow equivalence-slice ci-early ci-targets
+ci: ci-lock ci-function bench-shuffle-latency bench-bound ci-flow equivalence-slice ci-early ci-targets
 
 ci-lock:
 	signoff lock
@@ -223,6 +223,21 @@ bench-shuffle-latency:
 	  || { grep -m 3 "BENCH FAIL" $(CHECKS_OUT)/shuffle_latency.log; exit 1; }
 	@grep "shuffle rows timed" $(CHECKS_OUT)/shuffle_latency.log
 	@tail -1 $(CHECKS_OUT)/shuffle_latency.log | grep -qx "BENCH PASS"
+
+# Every run of the bench with the checkers that are bound into the partitions: shuffle latency,
+# partition ports and clock gates. The sign-off bench may not reach inside the design, so these
+# runs stand beside it.
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+.PHONY: bench-bound
+bench-bound:
+	@mkdir -p $(CHECKS_OUT)/bench_bound
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(CHECKS_OUT)/bench_bound/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  $(call SIM_RUN,tb/bench.f,cabrera_exu_tb) $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+	  if tail -1 $$log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then echo "PASS bench-bound $$run"; \
+	  else echo "FAIL bench-bound $$run: $$(grep -m1 'BENCH FAIL' $$log)"; failed="$$failed $$run"; fi; \
+	done; test -z "$$failed"
 
 # Every level from its sources to GDS, the sign-off command at every level (partitions first,
 # since the top's levels check reads their runs) and the project's own checks. It goes on past a

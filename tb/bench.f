@@ -32,6 +32,9 @@ tb/exu_tb_issue.sv
 tb/exu_tb_lsu.sv
 tb/exu_tb_axi.sv
 tb/exu_shuffle_latency_check.sv
+tb/exu_port_check.sv
+tb/exu_gate_check.sv
 tb/exu_tb_tests.sv
 tb/cabrera_exu_tb.sv
 tb/exu_shuffle_latency_bind.sv
+tb/exu_partition_bind.sv

@@ -14,6 +14,12 @@ package exu_ref_pkg;
     bit [15:0]  defined;
   } lsu_beat_t;
 
+  // Result of one shuffle for every thread of its warp, active or not
+  typedef struct {
+    bit [31:0] value [32];
+    bit [31:0] defined;
+  } shuffle_result_t;
+
   // AXI4-Lite register offsets and responses
   localparam bit [11:0] REG_ID          = 12'h000;
   localparam bit [11:0] REG_STATUS      = 12'h004;
@@ -108,6 +114,9 @@ package exu_ref_pkg;
     // Operand-port beats still to leave, per warp in issue order
     lsu_beat_t expected [8][$];
 
+    // Shuffle results since the last core reset, per warp in issue order
+    shuffle_result_t shuffle_results [8][$];
+
     // AXI4-Lite registers held by the model
     bit [31:0] scratch;
     bit [7:0]  warp_enable;
@@ -126,6 +135,7 @@ package exu_ref_pkg;
         for (int r = 0; r < 32; r++)
           defined[w][r] = 32'h0;
         expected[w].delete();
+        shuffle_results[w].delete();
       end
       warp_enable = 8'hFF;
       ops_since_clear = 0;
@@ -182,6 +192,7 @@ package exu_ref_pkg;
       bit [31:0] mask;
       bit [31:0] result [32];
       bit [31:0] result_defined;
+      shuffle_result_t shuffled;
       bit [31:0] operand_b;
       bit        operand_b_defined;
       bit [31:0] address;
@@ -214,6 +225,9 @@ package exu_ref_pkg;
             if (imm[13:12] == SHFL_IDX)
               result_defined[lane] &= defined[warp][src_b][lane];
           end
+          shuffled.value = result;
+          shuffled.defined = result_defined;
+          shuffle_results[warp].push_back(shuffled);
           for (int lane = 0; lane < 32; lane++) begin
             if (mask[lane]) begin
               registers[warp][dst][lane] = result[lane];

@@ -62,6 +62,12 @@ package exu_tb_pkg;
   longint unsigned shuffle_rows_checked = 0;
   longint unsigned shuffle_index_reads_ahead = 0;
   bit              shuffle_checker_bound = 1'b0;
+  bit              partition_checkers_bound = 1'b0;
+  longint unsigned reports_checked = 0;
+  longint unsigned result_rows_checked = 0;
+  longint unsigned flag_edges_after_reset = 0;
+  longint unsigned gate_edges_checked = 0;
+  longint unsigned gate_edges_closed = 0;
   bit [7:0]        warps_disabled = 8'h00;
 
   // Port state around resets, kept by the testbench top
@@ -175,6 +181,14 @@ package exu_tb_pkg;
       fail($sformatf("testbench read %0d undefined registers", model.undefined_reads));
     $display("run %s: %0d ops, %0d operand beats checked, %0d shuffle rows timed, %0d cycles", test_name,
              ops_accepted, beats_checked, shuffle_rows_checked, cycle);
+    if (partition_checkers_bound) begin
+      $display("partition ports: %0d load-return reports and %0d shuffle rows checked, %0d edges after reset; clock gates: %0d of %0d edges closed",
+               reports_checked, result_rows_checked, flag_edges_after_reset, gate_edges_closed, gate_edges_checked);
+      if (gate_edges_checked == 0 || gate_edges_closed == 0)
+        fail("clock gate checkers judged no closed edge");
+      if (reports_checked == 0)
+        fail("partition port checkers saw no load-return report");
+    end
     if (failures == 0)
       $display("BENCH PASS");
     else

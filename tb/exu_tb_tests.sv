@@ -686,6 +686,32 @@ package exu_tb_tests_pkg;
         fail($sformatf("back-to-back %s every %0.3f cycles, expected 2", name, interval));
     endtask
 
+    // Address ramp in r1, data ramp in r23 and reversed indices in r24
+    function void shuffle_sources(int warp);
+      set_thread_ramp(warp, 1, region(warp) + 32'h0010_0000, 32'h4);
+      set_thread_ramp(warp, 23, 32'h3C00_0000 | (warp << 16), 32'h0000_0101);
+      set_thread_ramp(warp, 24, 32'h7E5A_00FF, 32'hFFFF_FFFF);
+    endfunction
+
+    // Core reset while shuffles of one mode stream through the shuffle unit. The first shuffle after
+    // the reset, in the same mode, is stored and so checked against the model.
+    task shuffle_across_reset(int mode, int offset);
+      for (int w = 0; w < 8; w++)
+        shuffle_sources(w);
+      drain();
+      for (int i = 0; i < 6; i++)
+        for (int w = 0; w < 8; w++)
+          push_op(make_op(w, OP_SHFL, 16 + i, 23, 24, 0, 1'b0, shuffle_imm(mode, 5, 1 + 2 * i), FULL_MASK));
+      wait_ops(ops_accepted + 16);
+      wait_cycles(offset);
+      pulse_core_reset();
+
+      shuffle_sources(mode);
+      push_op(make_op(mode, OP_SHFL, 30, 23, 24, 0, 1'b0, shuffle_imm(mode, 5, 3), FULL_MASK));
+      push_op(make_op(mode, OP_ST, 0, 1, 30, 0, 1'b0, 32'h0, FULL_MASK));
+      drain();
+    endtask
+
     // Every shuffle mode and width, back to back, IDX with per-thread indices, then reductions and
     // scans across passes
     task test_shuffle();
@@ -807,12 +833,20 @@ package exu_tb_tests_pkg;
         push_op(make_op(w, OP_SHFL, 6, 5, 7, 0, 1'b0, shuffle_imm(SHFL_IDX, 2, 0), FULL_MASK));
       end
       drain();
+
+      // Core resets in the middle of shuffles, one for each mode at its own phase
+      for (int mode = 0; mode < 4; mode++)
+        shuffle_across_reset(mode, mode);
+      init_all();
+      drain();
       $display("IDX shuffles executed: %0d, pass 0 index reads ahead of a at the slice ports: %0d",
                model.index_shuffles, shuffle_index_reads_ahead);
       if (shuffle_checker_bound && shuffle_rows_checked == 0)
         fail("shuffle latency checker saw no shuffle");
       if (shuffle_checker_bound && shuffle_index_reads_ahead == 0)
         fail("shuffle latency checker saw no IDX shuffle read its b ahead of a");
+      if (partition_checkers_bound && result_rows_checked == 0)
+        fail("partition port checkers saw no shuffle row");
     endtask
 
     // Conflict degree k must cost 2k cycles an op
