@@ -265,3 +265,5 @@ $(TOP_STAGES): top-%:
 ifdef TOP_ALONE
 $(TOP_VIEWS): ;
 endif
+
+include eco/final.mk

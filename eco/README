@@ -1,0 +1,63 @@
+Final revision
+==============
+
+The final revision adds divergent-warp compaction to the lane slice (collector-to-lane path) and
+to the top (scheduler). The shuffle unit is unchanged. Its RTL and testbench changes are the
+patches ``rtl.patch`` and ``tb.patch`` here, git-style unified diffs against the repository root.
+The base revision's sources and scripts are never edited for it, so ``make`` still rebuilds the
+base exactly.
+
+How it is built
+---------------
+
+``make final`` copies ``rtl/``, ``tb/``, ``model/``, ``designs/``, ``constraints/`` and
+``design.json`` to ``build/final/src`` and applies the patches there (an absent or empty patch
+leaves the copy as the base). The slice and the top are then synthesized from that copy with the
+base's synthesis script and settings, each into ``build/final/LEVEL``.
+
+Layout starts from the base's floorplan database of the level (``build/LEVEL/2_floorplan.odb``).
+We take the floorplan rather than the final database because it holds every frozen object and
+nothing of the old netlist's placement, clock tree or wires, and no later stage of the base moves
+a frozen object. The start is two sessions of the router:
+
+1. ``flow/eco_frozen.tcl`` strips the base database to its frozen part and writes it as
+   ``2_frozen.def``: outline, rows, tracks, pins, macros, taps and the special nets with their
+   vias. A list beside it (``2_frozen.list``) keeps what the DEF does not carry: the names of
+   taps, supplies and pins, the FIRM and LOCKED placement status, the design's properties, the
+   blockages and obstructions in their base order (placement depends on it), and the regions
+   with their members.
+2. ``flow/eco_start.tcl`` links the new netlist, makes the taps and supply nets under the base's
+   names, reads ``2_frozen.def`` as the floorplan and makes the blockages and obstructions again.
+   It stops if a port has no pin in the base or a macro has no place. The scan swap and the port
+   register bands are then done by the floorplan's own scripts, and the result is written as
+   ``2_floorplan.odb``.
+
+From there the base's stage scripts run unchanged (``place.tcl`` to ``finish.tcl``, extraction,
+final timing, GDS merge and the abstract), with the results in the final build folder. The final
+top reads the final slice's LEF and Liberty views and the base shuffle unit's, as built.
+
+Targets
+-------
+
+==============================  ================================================================
+Target                          Result
+==============================  ================================================================
+``make final``                  both changed levels to final timing, GDS, LEF and Liberty views
+``make final-src``              the patched copy of the sources
+``make final-STAGE-LEVEL``      one stage of a changed level: ``synth``, ``floorplan`` (the ECO
+                                start), ``place``, ``cts``, ``global``, ``route``, ``eco``,
+                                ``timing`` (final timing), ``gds`` or ``abstract``
+``make compare-frozen``         the final revision's frozen floorplan against the base's at every
+                                level, on the final layouts as they stand
+``make faults-frozen``          the comparison on a moved pin and a moved macro, each of which
+                                must fail
+==============================  ================================================================
+
+The comparison (``checks/compare_frozen.tcl``) reads both final DEFs and prints a PASS or FAIL
+line for each kind: outline and rows, pins (name, layer, shape, status), macros (name, place,
+orientation, status), taps, keep-out (blockages and obstructions) and the power grid (every
+strap, rail and via of the special nets). It exits non-zero on any difference.
+
+Sign-off uses ``signoff/exu_slice_final.toml`` and ``signoff/cabrera_exu_final.toml``. Their
+``[frozen]`` tables hold ports, pins, pin order and outline against the base's final DEF. The
+slice must pass a whole run before the final top, whose levels check reads that run.
