@@ -80,7 +80,10 @@ bench in signoff-3, in which every run passed.
      - Medium
      - Compaction only for ops with at most two sources an odd distance apart.
        Others keep two passes, decided before issue.
-     - The final revision's measured result (not yet built)
+     - The compaction cases of the final revision's masks run. ADD of r5 and r8
+       takes 1.000 cycle an op, SUB r9 = r4 - r6 and the dot products 2.000, and
+       every op takes 2.000 on the base RTL. The final revision is not yet
+       synthesized or laid out
    * - R7
      - Shuffle A forms its second pass at RD+5 from its 32 sources while shuffle
        B, started two cycles later, loads its first pass into the same registers
@@ -150,10 +153,14 @@ Cabrera-EXU specification and interface specification state the fixes.
        as long as the stream lasts, and once bank 0's credits are gone
        ``ld_ret_ready`` stays low for every warp.
      - Medium
-     - The final revision's scheduler starts no two compacted ops in a row that
-       write a bank whose load-return queue is not empty.
-     - A final-revision run of compacted ops with load returns to the same
-       banks (not yet built)
+     - The final revision holds an op's first command for one cycle when the
+       commands loaded at the two edges before it both write one of its banks,
+       whether or not load returns wait, so every bank's write port is free at
+       least once in any three edges.
+     - The masks run's load-return case, in which loads of the odd warps
+       return to banks 0 and 2 under the even warps' compacted ops into them,
+       which passes. A checker at every slice's ``op_`` port fails on a bank
+       written at three consecutive edges, and did so with the hold removed
    * - R12
      - The first-cut die of 260 x 315 um puts the keep-out's bottom at 195 um.
        The south strip's operand queue and load-return register are about 2,700
@@ -266,3 +273,130 @@ ports.
      - The shuffle run, with random per-thread indices, reversal and broadcast at every width,
        and the random runs, which pass. The conflicts run measures an index shuffle every 2
        cycles, or every 4 with a and b in one bank group
+
+Review of the final revision's plan
+===================================
+
+A reviewer with no part in the plan of the final revision read it against the
+requirements, the architecture plan and the base specification, and checked
+the mask counts, the write-port rule and the issue interval with small
+scripts. The review found nine faults, and the Final revision sections of the
+specification and the interface specification now state the fixes. It also
+found the lane grouping, the shift back, the collector alternation, the write
+latency, the load-return lockstep and the frozen ports sound.
+
+The runs named below are those of the final revision's testbench in Verilator,
+on the patched RTL and, with ``+revision=base``, on the base RTL. The final
+revision has not yet been synthesized or laid out.
+
+.. list-table:: Findings on the final revision's plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R19
+     - The plan picked "in the cycle of the previous op's first command". Traced
+       by edge, op A is staged at ``I-1`` and sends its only command at ``I``. A
+       pick made in the cycle that starts at ``I`` loads B into the staged
+       register at ``I+1``, so B's command loads at ``I+2``, and compacted ops
+       still start every 2 cycles.
+     - High
+     - The pick is stated by edge. The staged register loads at the edge at which
+       the staged op's first command loads the command register, which for a
+       compacted op is also its last, and never while the staged op is held.
+       Both conditions come from registers, so the pick enable stays short.
+     - The masks run's interval measure, ``compact_issue_interval`` 1.000
+       cycle (2.000 on the base RTL). In the masks run the checker at the
+       slices' ``op_`` ports saw 4,738 compacted commands right after another
+   * - R20
+     - One sentence kept "the banks written by its last two commands", a history
+       that moves only when a command is sent. Warps 0, 2 and 4 compacting into
+       r4 write banks 0 and 2 at ``c`` and ``c+1``, and the third op is held at
+       ``c+2``. No command goes out at ``c+2``, so the history still holds banks
+       0 and 2 twice, and the op is held at every later cycle.
+     - Medium
+     - Two masks hold the banks written at the last two edges and shift at every
+       edge, with an empty mask for an edge without a writing command. The held
+       op starts at the next edge.
+     - The masks run's hold case. With warps 0, 2 and 4 into r4 and a load
+       of warp 6 behind them, the load's first operand beat comes 13 cycles after
+       the enable, against 12 with warp 4's op into r7, so warp 4 starts exactly
+       one cycle late and the load in the cycle after. With warp 0's op in two
+       passes the beat comes at 14 against 13. The base RTL shows no difference,
+       and the watchdog ends the run if an op never starts
+   * - R21
+     - The interval measure named sources and masks but no destination. With
+       ADD r4 = r5 + r8 and XOR r4 = r3 ^ r14 each warp waits 11 cycles for its
+       own r4, which gives 1.375 cycles an op and fails "1 within 3%" on a
+       correct design.
+     - Medium
+     - The measure names the destinations and the order. Each of the eight warps
+       alternates ADD r4 = r5 + r8 (mask 0x0F0F0F0F) and XOR r9 = r3 ^ r14 (mask
+       0xF0F0F0F0), and the window opens after the first 40 ops.
+     - ``FIGURE compact_issue_interval`` 1.000 in the final revision and 2.000 on
+       the base RTL
+   * - R22
+     - The plan verified compaction with the interval run and random stimulus.
+       About 5% of random masks fit and 2.6% of random ops compact, so the hold,
+       the resets and load returns under compacted writes went unexercised.
+     - Medium
+     - Directed compaction cases at the end of the masks run, listed in the
+       specification.
+     - The masks run, which passes with about 5,300 compacted commands: mask
+       edges in every slice, sources, three-source ops, shuffles and loads between
+       compacted ops, the hold, load returns under compacted writes (47 cycles
+       with a beat held back by ``ld_ret_ready``), a core reset and an AXI reset
+       alone in the interval workload, and a compacted op taken at the first edge
+       after the core reset
+   * - R23
+     - The interface gave starts of one warp at least 2 cycles apart, while the
+       base specification had the picked op "held for the sequencer" at the
+       pick, which reads as the buffer popping there. With WARP_ENABLE = 0x01,
+       warp 0's next op would then be at the head one edge later and could start
+       one cycle after the first.
+     - Low
+     - Stated that an op leaves its buffer at the edge of its first command and
+       that the pick never takes the staged warp, as the RTL already did, so
+       starts of one warp stay 2 cycles apart.
+     - The masks run's one-warp case, 2.000 cycles an op
+   * - R24
+     - SUB r9 = r4 - r6 counts as free of bank conflicts in the base (``k`` = 1),
+       but on warp 3 its half rows need banks 3, 1, 1 and 3, so no compacted read
+       can halve it.
+     - Low
+     - The specification defines a conflict of a compacted read (two sources with
+       the same bit 0) and records that pairs at an even distance keep 2 cycles,
+       against the wording of the requirement. The README's targets table does not
+       state it yet.
+     - The masks run's even-pair case and the conflicts run's
+       ``fit_even_pair``, 2.000 cycles in both revisions
+   * - R25
+     - The plan decided compaction at each of the eight buffer heads, about 40
+       cells a head and 320 in all, with 576 cells left under the top's ceiling
+       of 28,000 own cells.
+     - Low
+     - The decision is made once after the instruction buffer's input register
+       and kept as one bit in each of the 16 entries. The top's growth is
+       estimated at about 200 cells.
+     - Synthesis of the final top against its ceiling, not yet run
+   * - R26
+     - The plan's 8% and 5.5% divided synthesized cells by counts of placed
+       cells.
+     - Low
+     - The growth is given against the synthesized base, about 10% for a slice
+       and 7% for the block, with the collectors and the lane shifter 72% of a
+       slice's growth.
+     - Cell counts of the final synthesis, not yet run
+   * - R27
+     - The plan kept the lane's nine-input select one AND-OR level deep, but the
+       widest one-hot AND-OR cell of ASAP7 is AO222, so it takes three AO222 and
+       an OR3. Each macro output bit also feeds ten register inputs instead of
+       eight on the RD to OC path, which the requirements name as the tightest.
+     - Low
+     - The specification states two levels and the budgets of the RD to OC, OC
+       to EX1 and EX3 to WB paths.
+     - The final slice's first placed timing, not yet run

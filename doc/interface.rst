@@ -558,10 +558,16 @@ Operand port                Beats in issue order                Unchanged, becau
 Load return                 As in Load return                   Unchanged
 ==========================  ==================================  ==============================================
 
-A start is one cycle late when the two commands before it and the op's first
-command would all write one register bank, which can only follow ops that run
-in one pass. The op has already been chosen, so no warp is passed over. The
-first op after a core reset is never late.
+A start is one cycle late when the commands loaded at the two edges before
+it and the op's first command would all write one register bank, which can
+only follow ops that run in one pass. The edge that the late start leaves
+empty counts as an edge without a write, so the op starts at the next edge.
+The op has already been chosen, so no warp is passed over. The first op after a
+core reset is never late.
+
+An op leaves its warp's instruction buffer when it starts, and the next op of
+that warp can start two cycles later at the earliest. With only warp 0
+enabled, its independent one-pass ops start every 2 cycles.
 
 A memory op of one warp can reach the operand port sooner after another
 warp's ops than in the base revision, but its beats, their order and their
@@ -582,8 +588,8 @@ either bank at one edge                                         bank's queue
 One-pass op writes and shuffle or lane writes on one bank       Cannot happen, because both halves of a one-pass op are
                                                                 written 7 edges after its single command, one command per
                                                                 cycle
-Start that would give a bank its third pipeline write at        The start is one cycle late, and the order is unchanged
-consecutive edges
+Start that would give a bank its third pipeline write at        The start is one cycle late, at the next edge, and the
+consecutive edges                                               order is unchanged
 One-pass op that reads or writes a register with a load         Held back until both halves of the load are written, as in
 pending                                                         the base revision
 ==============================================================  ===========================================================

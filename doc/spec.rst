@@ -440,6 +440,21 @@ enabled during reset, while a command or pass is in flight and while the
 load-return path is busy. A lane's gate is enabled during reset and while
 one of its threads is active in a pass between EX1 and WB. The shuffle unit
 has one root gate, enabled during reset and while a shuffle is in flight.
+Every gate passes exactly the edges at which a flop behind it must load, and
+closes at the first edge after its enable conditions end. Counted from the
+edge ``T`` at which the partition's ``op_`` port register loads a command, a
+slice's root gate passes ``T+1`` to ``T+7`` for the last command of a lane op
+or shuffle, ``T+1`` to ``T+3`` for a load or store command and ``T+1`` and
+``T+2`` for any other command. For a load-return beat taken at ``A`` it passes
+every edge from ``A+1`` to the one after its ``ld_ret_done`` report. A lane's
+gate passes ``T+3`` to ``T+5`` of the last command of a lane-op pass in which
+one of its threads is active. The shuffle unit's gate passes ``T+1`` to
+``T+5`` of each SHFL command marked last, and the edge that ends each cycle in
+which it drives a result row. Each gate also passes the edge after every cycle
+in which its partition's reset port register is low. With no command, beat or
+reset, a slice's root gate is therefore closed by the eighth edge after its
+last command, a lane's gate by the sixth and the shuffle unit's gate by the
+seventh after its last SHFL command.
 ``scan_en`` is the test enable of every gate. Clock gates, SRAMs and
 synchronizers are instantiated through wrappers (``exu_clock_gate``,
 ``exu_sram_128x64`` and ``exu_sync2``).
@@ -761,6 +776,18 @@ one source register (the immediate forms included, and a repeated register
 such as ``r5 + r5``) reads two banks, and MOV of an immediate reads none, so
 these compact whenever the mask fits.
 
+The requirements ask for the issue interval to be halved on two-source
+operations without bank conflicts. For a two-pass op a conflict is a shared
+value of ``r mod 4`` (the degree ``k`` of Read schedule and issue interval).
+A compacted pass reads four half rows at once, so for it a conflict is two of
+those rows in one bank, which happens exactly when the two source numbers
+have the same bit 0. SUB r9 = r4 - r6 on warp 3 has ``k`` = 1, but its half
+rows need banks 3, 1, 1 and 3, and with the frozen bank mapping no schedule
+reads them in fewer than two cycles. It keeps 2 cycles in both revisions. We
+therefore halve the interval for pairs at an odd distance, a repeated register
+and the immediate forms, and not for pairs at an even distance, which is a
+deviation from the wording of the requirement.
+
 Dot products, shuffles, loads and stores never compact and issue exactly as
 in the base revision. A dot product has three sources, which would need six
 rows from four banks in one cycle. We keep DOT4 and DOT4U out even when c
@@ -770,12 +797,15 @@ half per beat on the operand port. Compacting them would change the exchange
 with the shuffle unit and the beats that the LSU sees, and for memory ops the
 port, not the lanes, sets the rate.
 
-The decision is made from the head of each warp's buffer, from its opcode,
-``use_imm``, source fields and mask, in the same block that computes the
-read schedule. For slice ``s`` the mask test is that at most two of bits
-``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` are set, and at most two of bits
-``8s+2``, ``8s+3``, ``8s+6`` and ``8s+7``. This is eight tests of four bits a
-warp. The result is stored with the staged op, so it adds nothing to the pick.
+The decision is made once for each op, between the instruction buffer's input
+register and its queue, from the op's opcode, ``use_imm``, source fields and
+mask, and is kept as one more bit of the buffer entry. For slice ``s`` the mask
+test is that at most two of bits ``8s``, ``8s+1``, ``8s+4`` and ``8s+5`` are
+set, and at most two of bits ``8s+2``, ``8s+3``, ``8s+6`` and ``8s+7``, which
+makes eight tests of four bits. Made at each of the eight buffer heads instead,
+the decision would take about 320 cells, more than half of the top's margin
+under its ceiling. The scheduler reads the stored bit of each head and keeps it
+with the staged op.
 
 Compacted pass in the slice
 ---------------------------
@@ -797,10 +827,11 @@ The lane's operand select was one-hot over the two collectors and the
 immediate. It now covers the words of the lane's own group in both half rows
 of both collectors, which is nine inputs for lanes 0 and 2 and seven for
 lanes 1 and 3, since those never take their group's first thread. The selects
-are formed at RD from the slice's eight mask bits and registered at OC, so the
-path from the collector to the ALU stays one AND-OR level deep. In a two-pass
-op lane ``j`` selects position ``j`` of the pass's row, as before. The dot
-product's inputs do not change.
+are formed at RD from the slice's eight mask bits and registered at OC. A
+nine-input one-hot select needs two levels of ASAP7 cells (three AO222 and an
+OR3) where the base's three inputs took one AO222, so the path from OC to EX1
+gets one level longer. In a two-pass op lane ``j`` selects position ``j`` of
+the pass's row, as before. The dot product's inputs do not change.
 
 At the edge into WB the results shift back. Each active thread takes the
 result of its group's first lane if no earlier thread of its group is active,
@@ -808,7 +839,8 @@ and of the second lane otherwise. WB holds two rows, one for the bank of the
 pair whose number has bit 1 clear and one for the bank with bit 1 set, so each
 bank's write port keeps its two inputs (pipeline or load return). Both banks
 are written at the same edge, each with the mask bits of its own half, so an
-inactive thread's register is never touched. A compacted write occupies both
+inactive thread's register is never touched. A two-pass op loads both rows with
+its pass's result, and only the bank of its half is written. A compacted write occupies both
 banks in every slice, also in a slice whose mask is zero, to keep the
 load-return queues in lockstep. The lane clock gates follow the lanes that
 received a thread, not the mask bits of a row.
@@ -817,13 +849,24 @@ Issue and write ports
 ---------------------
 
 The sequencer sends a compacted op as its first and only command and does
-not enter the state that expands later commands. The scheduler already picks
-in the cycle of the previous op's first command, so the next staged op sends
-its command in the following cycle, and independent compacted ops of
-different warps start one per cycle. Ops of one warp stay at least two cycles
-apart, because a warp's next op reaches the head of its buffer only after the
-previous op's first command. The issue port takes one op per cycle, which
-keeps eight warps supplied.
+not enter the state that expands later commands. The pick keeps the base
+rule, which we state here by edge. The staged register loads a new op at the
+edge at which the staged op's first command loads the command register, and at
+no other edge. For a compacted op that command is also its last, so an op
+picked at edge ``E`` sends its command at ``E+1``, and independent compacted
+ops of different warps load the command register at consecutive edges. After a
+two-command op the next op waits one cycle in the staged register, as in the
+base revision. The pick at ``E+1`` sees the pending bit that the pick at ``E``
+set, because the scoreboard sets it at the pick edge. The pick enable needs to
+know only whether the staged op has one command and whether it is held, and
+both come from registers (its stored compact flag, its write banks and the two
+history masks below).
+
+An op leaves its warp's buffer at the edge of its first command, not at its
+pick, and the pick never takes the warp of the staged op. Starts of one warp
+are therefore at least 2 cycles apart, and with WARP_ENABLE = 0x01 warp 0
+starts an independent compacted op every 2 cycles. The issue port takes one op
+per cycle, which keeps eight warps supplied.
 
 ===================================  ============  =============
 Op, with a mask that fits            Base          Final
@@ -850,13 +893,20 @@ keep moving. A compacted command writes two banks at one edge, and a run of
 them can hit one bank at every edge. Warps 0, 2 and 4 compacting ops into r4
 in consecutive cycles all write banks 0 and 2, for example. The final
 revision keeps the base bound with one rule. The sequencer holds an op's
-first command for one cycle when the commands of the two cycles before it
-both write a bank that this command writes. The commands that write are the last
-command of each pass of a lane op or shuffle (one bank) and a compacted
-command (two banks). Later commands of an op never need the check, because
-the command just before them writes nothing or the other bank of the pair.
-The scheduler keeps the banks written by its last two commands (two 4-bit
-masks, cleared by reset).
+first command for one cycle when the commands loaded at the two edges before
+it both write a bank that this command writes. The commands that write are
+the last command of each pass of a lane op or shuffle (one bank) and a
+compacted command (two banks). Later commands of an op never need the check,
+because the command just before them writes nothing or the other bank of the
+pair.
+
+The scheduler keeps two 4-bit masks, the banks written by the commands loaded
+at the last two edges. They shift at every edge, and an edge that loads no
+command, or a command that writes nothing, shifts in an empty mask. The held
+cycle therefore clears the condition, and the held op starts at the next
+edge. A history that moved only when a command was sent would keep the same
+two masks while the op waits, and would hold it for ever. A core reset clears
+both masks.
 
 The hold applies whether or not load returns are waiting. It then needs no
 view of the credits and gives the same issue order in every run, and the
@@ -887,7 +937,8 @@ op_mask     Slice reads the four bits of the pass's      In a compacted command 
 ==========  ===========================================  ====================================================
 
 Inside the top, ``cmd_pass`` widens to two bits from the scheduler to the
-spine copies and the scoreboard.
+slices' spine copies and the scoreboard. The shuffle unit's spine copy takes
+bit 0 only.
 
 .. list-table:: Units that change, with estimated added cells
    :header-rows: 1
@@ -898,56 +949,74 @@ spine copies and the scoreboard.
      - Added cells
    * - Slice command decode
      - ``exu_slice.sv``
-     - ``half``, ``pass_threads``, ``capture``, ``read_enable`` and
-       ``read_row`` (``g_read``), ``rd_threads`` (eight bits),
-       ``rd_bank_c``, a new compact flag and the bank of b's half 1
-     - 100
+     - ``compact``, ``slice_threads``, ``capture`` (four bits),
+       ``read_enable`` and ``read_row`` (``g_read``), ``rd_slice_threads``,
+       ``rd_bank_c`` (a's half 1 when compacted), ``rd_bank_d``
+     - 60
    * - Collectors
      - ``exu_collector.sv``
-     - ``capture`` (four bits), a new bank select and register for b's
-       half 1 in each collector
+     - ``capture`` (four bits), a fourth bank select and register
+       (``collected_d``, b's half 1) in each collector
      - 1,000
    * - Lane shifter
      - ``exu_slice.sv``, ``exu_lane.sv``
-     - ``oc_select_a``, ``oc_select_b`` and the lane's collector inputs,
-       one-hot over the lane group's words
+     - ``select_a`` and ``select_b`` of each lane, one-hot over the lane
+       group's words (``words_a``, ``words_b``), ``oc_lanes``
      - 700
    * - Shift back and write port
      - ``exu_slice.sv``
-     - ``oc_threads`` (lanes in use), ``lane_enable``, an eight-bit thread
-       mask and compact flag from OC to WB, ``wb_data`` (two rows),
+     - ``lane_enable`` (lanes in use), thread masks of both halves and a
+       compact flag from OC to WB, ``take_second``, ``wb_data`` (two rows),
        ``pipeline_target``, ``pipeline_data``, ``pipeline_threads``,
        ``write_data``, ``write_threads``
-     - 450
+     - 600
+   * - Instruction buffer
+     - ``exu_issue_buffer.sv``
+     - The compact decision after the input register, one more bit in
+       each of the 16 entries, ``head_compact``
+     - 70
    * - Scheduler
      - ``exu_scheduler.sv``
-     - A new per-head compact decision, staged and write-history state,
-       ``first_command`` (hold), ``next_pass``, ``next_last``,
-       ``next_read``, ``cmd_pass``
-     - 300
+     - Banks of each head's first command, staged compact flag and write
+       banks, the two history masks, ``hold``, ``first_command``,
+       ``next_pass``, ``next_last``, ``next_read``, ``cmd_pass``
+     - 120
    * - Spines, scoreboard, ID
-     - ``exu_spine_slice.sv``, ``exu_spine_shuffle.sv``,
-       ``exu_scoreboard.sv``, ``exu_axil_regs.sv``, ``cabrera_exu.sv``
-     - ``pass`` and ``op_pass``, ``token_start`` (pass 1 or compacted),
-       ``ID_VALUE``
-     - 50
+     - ``exu_spine_slice.sv``, ``exu_scoreboard.sv``,
+       ``exu_axil_regs.sv``, ``cabrera_exu.sv``
+     - ``op_pass`` (now a register for each bit), ``token_start`` (pass 1
+       or compacted), ``ID_VALUE``
+     - 10
 
-These are estimates. A slice adds about 2,250 cells, which is 9% of its
-24,038, and the top about 350, so the block adds about 9,400 cells. That is 8% of the
-116,000 cells that the requirements estimated for the block, and about 5.5% of
-the 172,000 cells placed in signoff-3. Nearly all of it is in the slices'
-collector-to-lane path. The fourth collector register is costed from the
-three that the collectors have now (3,110 cells in Size by unit). About 400
-flops a slice are new (that register and the second WB row), and the slice
-adds about 350 um2 as the floorplan counts it, which takes its utilization
-from 51% to about 54% in the frozen 72.14 x 179.28 um outline.
+These are estimates, counted from the flops and select bits of the RTL
+change. The fourth collector register is costed from the three that the
+collectors have now (3,110 cells in Size by unit). We compare them with the
+synthesized cells of signoff-3, since the placed counts add buffers and taps
+that the RTL does not name. A slice adds about 2,400 cells, which is 10% of
+its 24,038, and the top about 200, so the block adds about 9,800 cells to the
+141,000 synthesized, or 7%. Of a slice's growth, the collectors and the lane
+shifter take 1,700 cells (72%), and the shift back to the write port takes
+most of the rest. About 470 flops a slice are new, mostly the fourth
+collector register and the second WB row, and the slice adds about 360 um2 as
+the floorplan counts it. That takes its utilization from 51% to about 54% in
+the frozen 72.14 x 179.28 um outline. The top's 200 cells leave it about 370
+under its ceiling of 28,000 own cells, so the top's synthesis must be checked
+against that ceiling.
 
-Three paths get longer. From RD to OC each bank output feeds four collector
-selects instead of three, inside the budget of about 600 ps for wire and mux.
-From OC to EX1 the lane's select grows from three inputs to at most nine but
-stays one level. From EX3 to WB the shift back adds a two-way select where EX3
-only holds the result. As in the base revision, the first placed timing of the
-final slice must be within 5% of the period before routing.
+Three paths get longer, and the final slice's first placed timing must show
+each within 5% of the period (45 ps) before routing, as in the base revision.
+
+==========  ==================================================  ====================================================
+Path        Change                                              Budget
+==========  ==================================================  ====================================================
+RD to OC    Each macro output bit feeds four bank selects       909 ps less the macro's 240 ps and 25 ps
+            instead of three, and ten register inputs behind    uncertainty, about 600 ps for wire and selects
+            them instead of eight
+OC to EX1   The lane's operand select grows from three inputs   The whole cycle less uncertainty and setup, shared
+            (one AO222) to nine (three AO222 and an OR3)        with the ALU
+EX3 to WB   The shift back adds a two-way select where EX3      The whole cycle, with a few gates in it
+            only held the result
+==========  ==================================================  ====================================================
 
 Build and verification
 ----------------------
@@ -956,13 +1025,61 @@ The final revision is a patch in ``eco/`` that make applies to a copy of the
 frozen RTL and testbench, built with the same scripts and signed off with its
 own configuration, with the same limits and a ``[frozen]`` table. A project
 script checks that its outlines, pins and macros match the base revision. It
-has not been built yet, so every figure in this section is an estimate.
+has been simulated but not yet synthesized or laid out, so every cell count,
+area and path in this section is an estimate.
 
-The testbench measures the interval of independent two-source ALU ops with
-sources an odd distance apart (ADD of r5 and r8 with mask 0x0F0F0F0F, and XOR
-of r3 and r14 with mask 0xF0F0F0F0) from all eight warps. It prints
-``conflict_interval_fit_odd_pair``, which must be 2 cycles per op in the base
-revision and 1 in the final revision, within 3%. Ops that do not compact keep
-their base intervals in the same run. Results must match the reference model
-in both revisions, because compaction changes no result, and an assertion
-checks that no bank takes pipeline writes at three consecutive edges.
+The testbench's compaction cases run at the end of its masks run, and alone
+with ``+test=compaction``. The first measures the issue interval of
+compactable warps on two-source operations without bank conflicts. All eight
+warps are
+enabled, and each alternates ADD r4 = r5 + r8 with mask 0x0F0F0F0F and
+XOR r9 = r3 ^ r14 with mask 0xF0F0F0F0, 30 ops a warp. The interval is the
+number of cycles per op transferred at the issue port, counted from the 40th op
+to the 16th before the last. The first ops fill the instruction buffers faster
+than ops start, which is why the window opens late. The run prints
+``FIGURE compact_issue_interval``, which must be 2 within 3% in the base
+revision and 1 within 3% in the final revision. The destinations are part of
+the measure. With r4 for both ops each warp waits for its own r4, and the
+interval is about 1.4 cycles.
+
+The final revision's testbench runs on the base RTL as well, with
+``+revision=base``, which expects the base's ID and intervals. The base figure
+comes from that run, since the base testbench stays as it was frozen. Results
+must match the reference model in both revisions, because compaction changes
+no result. A checker at each slice's ``op_`` port works out the bank writes
+from the commands and fails if a bank takes pipeline writes at three
+consecutive edges. It also fails on a compacted command whose op the rule of
+Which operations compact does not allow, or on an op that the rule allows and
+that comes as two passes in the final revision.
+
+The other compaction cases are these, each with its results checked through
+the reference model:
+
+======================================  ========================================================================
+Case                                    Expected in the final revision
+======================================  ========================================================================
+Masks that just fit in one slice        0x5A, 0x3C, 0x66, 0xC3, 0x99 and 0x00 in each slice in turn, the other
+                                        slices at 0x0F, compact (1 cycle)
+Masks that just miss in one slice       0x33, 0x23, 0x13 and 0x8C in each slice in turn make the whole warp take
+                                        two passes (2 cycles)
+Sources                                 ADD of r5 and r8, of r5 and r5, of r5 and an immediate, and MOV of an
+                                        immediate compact, SUB r9 = r4 - r6 does not (2 cycles in both revisions)
+Three sources                           DOT4 with a mask that fits takes 2 cycles, also with c equal to a
+Shuffles and loads between              Compacted ops with shuffles, loads and stores of the same warps between
+compacted ops                           them, results as the model
+Hold                                    Warps 0, 2 and 4 each start one op into r4, and warp 6 a load. Against
+                                        the same stream with warp 4's op into r7, the load's first operand beat
+                                        comes exactly one cycle later, both when warp 0's op is compacted and
+                                        when its full mask takes two passes
+One warp                                With WARP_ENABLE = 0x01, independent compacted ops of warp 0 start every
+                                        2 cycles
+Load returns under compacted writes     Loads of warps 1, 3, 5 and 7 into banks 0 and 2 return while warps 0,
+                                        2, 4 and 6 stream compacted ops into r4, with gaps in the returns at
+                                        random
+Core reset                              Asserted during the interval workload. A compacted op offered before the
+                                        ports open is taken at the first edge with ``issue_ready`` high
+AXI reset                               Asserted alone during the interval workload, which goes on meanwhile
+======================================  ========================================================================
+
+In the base revision every one of these takes its base interval, and the hold
+case shows no difference.

@@ -20,7 +20,7 @@ no standard cell or wire of the base is kept"""
 
 # The drop halves the issue interval of compactable warps on two-source operations without bank
 # conflicts: 1 cycle within 3% (specification, Final revision, Build and verification). The
-# figure comes from the testbench patch, so this goal fails until that patch is in.
+# figure is the testbench's compaction run (FIGURE compact_issue_interval).
 [[goal]]
 figure = "bench_compact_issue_interval"
 min = 0.97
