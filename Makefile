@@ -267,3 +267,4 @@ $(TOP_VIEWS): ;
 endif
 
 include eco/final.mk
+include eco/bench.mk

@@ -9,7 +9,7 @@ LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-function ci-early ci-targets targets-%
-ci: ci-lock ci-function bench-shuffle-latency bench-bound ci-flow equivalence-slice ci-early ci-targets
+ci: ci-lock ci-function bench-shuffle-latency bench-bound ci-final ci-flow equivalence-slice ci-early ci-targets
 
 ci-lock:
 	signoff lock
@@ -18,6 +18,14 @@ ci-function:
 	signoff run signoff/exu_slice.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_exu_slice
 	signoff run signoff/exu_shuffle.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_exu_shuffle
 	signoff run signoff/cabrera_exu.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_cabrera_exu
+
+# The final revision: the patches applied to a copy, its bench in the sign-off command at both
+# changed levels, every run with the bound checkers, and the compacted issue interval
+.PHONY: ci-final
+ci-final: final-src
+	signoff run signoff/exu_slice_final.toml --only design,bench --out $(SIGNOFF_OUT)/ci_exu_slice_final
+	signoff run signoff/cabrera_exu_final.toml --only design,bench --out $(SIGNOFF_OUT)/ci_cabrera_exu_final
+	$(MAKE) final-bench compact-interval
 
 # Constraints and taps before routing: the lane slice on its placed DEF, the others on their netlists
 ci-early: $(BUILD)/exu_slice/3_place.def $(BUILD)/exu_shuffle/1_synth.v $(BUILD)/cabrera_exu/1_synth.v
