@@ -70,7 +70,7 @@ endef
 .PHONY: all partitions handoff ci-flow equivalence-slice clean FORCE
 all: $(foreach level,$(PARTITIONS),timing-$(level)) floorplan-cabrera_exu
 partitions: $(foreach level,$(PARTITIONS),timing-$(level))
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-final
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1) cts-$(1) global-$(1) route-$(1) eco-$(1) final-$(1)
@@ -268,3 +268,4 @@ endif
 
 include eco/final.mk
 include eco/bench.mk
+include eco/handoff.mk
