@@ -36,6 +36,29 @@ From there the base's stage scripts run unchanged (``place.tcl`` to ``finish.tcl
 final timing, GDS merge and the abstract), with the results in the final build folder. The final
 top reads the final slice's LEF and Liberty views and the base shuffle unit's, as built.
 
+The final revision adds three things of its own, all in ``final.mk``, because the port paths have
+less room than in the base. The larger netlist gave the slice a deeper clock tree, each ps of clock
+latency costs the port budgets on-chip variation at both ends, and the top's latency follows the
+slice's insertion delay.
+
+1. From the clock tree on, the slice reads ``eco/settings_exu_slice.tcl``, which sources the base's
+   settings and gives the tree 28 sinks a leaf, so that it keeps the base's eight levels.
+2. The slice's clock tree stage takes ``flow/eco_final_cts.tcl`` as the tree hook, which sources
+   the base's hook (``BASE_CTS_HOOK``). It swaps the clock gates to LVT before the tree and keeps
+   them so, and once the tree stands it changes the chain of buffers at the head of the branch
+   without a clock gate until that branch meets the mean arrival at SS and at FF. The tree is
+   balanced at SS alone, and that branch, which holds the port registers, otherwise came 10 ps
+   late at FF.
+3. At both levels, after the timing ECO, the routed database is written as DEF and extracted, and
+   ``flow/eco_final.tcl`` swaps RVT cells to LVT, one at a time. It takes the RVT buffers of the
+   hold padding in front of input port registers first, until setup at SS reaches 15 ps or hold at
+   FF would fall under 7 ps (the base's hold on the same paths at sign-off), and then any RVT cell
+   on the worst path of an endpoint still under 15 ps, as long as no hold check falls under 7 ps
+   and no endpoint that had 11 ps of hold or more falls under 11 ps, which keeps room for flat
+   timing inside the block.
+   A swap keeps the footprint and pins, so no wire changes, and the result is written back as
+   ``5_3_eco.odb``. The swaps are listed in ``reports/5_4_eco_final.rpt``.
+
 Targets
 -------
 

@@ -62,6 +62,26 @@ $(FINAL)/views/.done: $(FINAL)/views.stamp
 	cp $(FINAL_VIEW_SOURCES) $(@D)/
 	touch $@
 
+# Settings of a level from the clock tree on: the final revision's own where it has them, which
+# source the base's. The stages before the tree read the base's alone.
+final_settings = $(or $(wildcard eco/settings_$(1).tcl),flow/settings/$(1).tcl)
+final_late_env = $(call final_env,$(1)) LEVEL_SETTINGS=$(call final_settings,$(1))
+
+# Clock tree hook of a level: the final revision's own where it has one, which sources the base's
+FINAL_CTS_HOOK_exu_slice := flow/eco_final_cts.tcl
+final_cts_hook = $(or $(FINAL_CTS_HOOK_$(1)),$(CTS_HOOK))
+
+# Threshold swaps on the paths short of setup after the timing ECO, timed on the routed database's
+# own extracted wires. The swaps keep every footprint and wire, so that database is changed in place.
+FINAL_ECO_LEVELS := exu_slice cabrera_exu
+final_eco_scripts = $(if $(filter $(1),$(FINAL_ECO_LEVELS)),flow/eco_final_def.tcl flow/extract.tcl flow/eco_final.tcl)
+define final_eco
+$(call final_late_env,$(1)) $(PNR) flow/eco_final_def.tcl > $(FINAL)/$(1)/logs/5_4_eco_final_def.log 2>&1
+	$(call final_env,$(1)) DEF=$(FINAL)/$(1)/5_3_eco.def SPEF=$(FINAL)/$(1)/5_3_eco.spef \
+	  openroad -no_splash -exit flow/extract.tcl > $(FINAL)/$(1)/logs/5_3_eco_extract.log 2>&1
+	$(call final_late_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/eco_final.tcl > $(FINAL)/$(1)/logs/5_4_eco_final.log 2>&1
+endef
+
 define final_rules
 .PHONY: final-synth-$(1) final-floorplan-$(1) final-place-$(1) final-cts-$(1) final-global-$(1)
 .PHONY: final-route-$(1) final-eco-$(1) final-timing-$(1) final-gds-$(1) final-abstract-$(1)
@@ -116,26 +136,28 @@ $(FINAL)/$(1)/3_place.odb: $(FINAL)/$(1)/3_place.stamp
 	$(call final_env,$(1)) $(PNR) flow/place.tcl > $(FINAL)/$(1)/logs/3_place.log 2>&1
 
 $(FINAL)/$(1)/4_cts.stamp: $(FINAL)/$(1)/3_place.odb $(FINAL_SRC)/constraints/$(1).func.sdc $(FLOW_COMMON) \
-    flow/cts.tcl flow/settings/$(1).tcl $(wildcard flow/cts_$(1).tcl) $(CTS_HOOK) $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
+    flow/cts.tcl flow/settings/$(1).tcl $(wildcard eco/settings_$(1).tcl) $(wildcard flow/cts_$(1).tcl) $(CTS_HOOK) $(call final_cts_hook,$(1)) \
+    $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
 
 $(FINAL)/$(1)/4_cts.odb: $(FINAL)/$(1)/4_cts.stamp
-	$(call final_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/cts.tcl > $(FINAL)/$(1)/logs/4_cts.log 2>&1
+	$(call final_late_env,$(1)) CORNERS="$(REPAIR_CORNERS)" CTS_HOOK=$(call final_cts_hook,$(1)) BASE_CTS_HOOK=$(CTS_HOOK) \
+	  $(PNR) flow/cts.tcl > $(FINAL)/$(1)/logs/4_cts.log 2>&1
 
 $(FINAL)/$(1)/5_1_global.stamp: $(FINAL)/$(1)/4_cts.odb $(FINAL_SRC)/constraints/$(1).func.sdc $(FLOW_COMMON) \
-    flow/global_route.tcl flow/settings/$(1).tcl $(wildcard flow/global_route_$(1).tcl) $$($(1)_FINAL_VIEWS) \
+    flow/global_route.tcl flow/settings/$(1).tcl $(wildcard eco/settings_$(1).tcl) $(wildcard flow/global_route_$(1).tcl) $$($(1)_FINAL_VIEWS) \
     tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
 
 $(FINAL)/$(1)/5_1_global.odb: $(FINAL)/$(1)/5_1_global.stamp
-	$(call final_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/global_route.tcl > $(FINAL)/$(1)/logs/5_1_global.log 2>&1
+	$(call final_late_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/global_route.tcl > $(FINAL)/$(1)/logs/5_1_global.log 2>&1
 
 $(FINAL)/$(1)/5_route.stamp: $(FINAL)/$(1)/5_1_global.odb $(FLOW_COMMON) flow/route.tcl \
-    flow/settings/$(1).tcl tools/tools.mk FORCE
+    flow/settings/$(1).tcl $(wildcard eco/settings_$(1).tcl) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT))
 
 $(FINAL)/$(1)/5_route.odb: $(FINAL)/$(1)/5_route.stamp
-	$(call final_env,$(1)) $(PNR) flow/route.tcl > $(FINAL)/$(1)/logs/5_route.log 2>&1
+	$(call final_late_env,$(1)) $(PNR) flow/route.tcl > $(FINAL)/$(1)/logs/5_route.log 2>&1
 
 $(FINAL)/$(1)/5_route.def: $(FINAL)/$(1)/5_route.odb ;
 
@@ -143,24 +165,26 @@ $(FINAL)/$(1)/%.spef: $(FINAL)/$(1)/%.def flow/extract.tcl
 	$(call final_env,$(1)) DEF=$$< SPEF=$$@ openroad -no_splash -exit flow/extract.tcl > $(FINAL)/$(1)/logs/$$*_extract.log 2>&1
 
 $(FINAL)/$(1)/5_3_eco.stamp: $(FINAL)/$(1)/5_route.odb $(FINAL)/$(1)/5_route.spef $(FINAL_SRC)/constraints/$(1).func.sdc \
-    $(FLOW_COMMON) flow/eco.tcl flow/settings/$(1).tcl $(wildcard flow/eco_$(1).tcl) $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
+    $(FLOW_COMMON) flow/eco.tcl flow/settings/$(1).tcl $(wildcard eco/settings_$(1).tcl) $(wildcard flow/eco_$(1).tcl) $(call final_eco_scripts,$(1)) \
+    $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
 
 $(FINAL)/$(1)/5_3_eco.odb: $(FINAL)/$(1)/5_3_eco.stamp
-	$(call final_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/eco.tcl > $(FINAL)/$(1)/logs/5_3_eco.log 2>&1
+	$(call final_late_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/eco.tcl > $(FINAL)/$(1)/logs/5_3_eco.log 2>&1
+	$(if $(filter $(1),$(FINAL_ECO_LEVELS)),$(call final_eco,$(1)))
 
 $(FINAL)/$(1)/6_final.stamp: $(FINAL)/$(1)/5_3_eco.odb $(FLOW_COMMON) flow/finish.tcl \
-    flow/settings/$(1).tcl $(wildcard flow/finish_$(1).tcl) $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
+    flow/settings/$(1).tcl $(wildcard eco/settings_$(1).tcl) $(wildcard flow/finish_$(1).tcl) $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT))
 
 $(FINAL)/$(1)/6_final.odb: $(FINAL)/$(1)/6_final.stamp
-	$(call final_env,$(1)) $(PNR) flow/finish.tcl > $(FINAL)/$(1)/logs/6_final.log 2>&1
+	$(call final_late_env,$(1)) $(PNR) flow/finish.tcl > $(FINAL)/$(1)/logs/6_final.log 2>&1
 
 $(FINAL)/$(1)/6_final.def $(FINAL)/$(1)/6_final.v: $(FINAL)/$(1)/6_final.odb ;
 
 $(FINAL)/$(1)/reports/6_final.rpt: $(FINAL)/$(1)/6_final.odb $(FINAL)/$(1)/6_final.spef \
     $(FINAL_SRC)/constraints/$(1).func.sdc $(FLOW_COMMON) flow/final_timing.tcl
-	$(call final_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/final_timing.tcl > $(FINAL)/$(1)/logs/6_final_timing.log 2>&1
+	$(call final_late_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/final_timing.tcl > $(FINAL)/$(1)/logs/6_final_timing.log 2>&1
 
 # GDS, with the final revision's blocks and the base's reused ones
 $(FINAL)/$(1)/6_final.gds: $(FINAL)/$(1)/6_final.def flow/gds.py $(foreach b,$(call final_blocks,$(1)),$(FINAL)/$(b)/6_final.gds)
@@ -177,7 +201,7 @@ $(FINAL)/$(1)/$(1).abstract.sdc: $(FINAL_SRC)/constraints/$(1).func.sdc
 
 $(FINAL)/$(1)/$(1)_%.lib: $(FINAL)/$(1)/6_final.odb $(FINAL)/$(1)/6_final.spef $(FINAL)/$(1)/$(1).abstract.sdc \
     flow/abstract.tcl $(FLOW_COMMON)
-	$(call final_env,$(1)) ABSTRACT_SDC=$(FINAL)/$(1)/$(1).abstract.sdc CORNERS=$$* \
+	$(call final_late_env,$(1)) ABSTRACT_SDC=$(FINAL)/$(1)/$(1).abstract.sdc CORNERS=$$* \
 	  $(PNR) flow/abstract.tcl > $(FINAL)/$(1)/logs/abstract_$$*.log 2>&1
 
 $(FINAL)/$(1)/$(1).lef: $(FINAL)/$(1)/$(1)_slow.lib ;
