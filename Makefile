@@ -269,3 +269,4 @@ endif
 include eco/final.mk
 include eco/bench.mk
 include eco/handoff.mk
+include eco/checks.mk

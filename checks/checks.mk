@@ -167,7 +167,8 @@ fault-vt-share:
 FINAL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(BUILD)/exu_slice/exu_slice.lef $(BUILD)/exu_shuffle/exu_shuffle.lef
 latest_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_place.def) $(BUILD)/$(1)/6_final.def)
-final_targets = LEVEL=$(1) STAGE=final DEF=$(2) LEFS="$(FINAL_LEFS)" openroad -no_splash -exit checks/floorplan_targets.tcl
+# A revision with abstracts of its own passes its LEFs as a third argument.
+final_targets = LEVEL=$(1) STAGE=final DEF=$(2) LEFS="$(or $(3),$(FINAL_LEFS))" openroad -no_splash -exit checks/floorplan_targets.tcl
 
 FINAL_TARGETS := $(addprefix targets-final-,$(LEVELS))
 .PHONY: targets-final $(FINAL_TARGETS) fault-keepout-wire fault-outline
