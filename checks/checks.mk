@@ -262,7 +262,7 @@ signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_FAILED)
 	@$(call signoff_step,layout of the partitions)
-	$(MAKE) -j2 gds-exu_slice abstract-exu_slice gds-exu_shuffle abstract-exu_shuffle || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j2 gds-exu_slice abstract-exu_slice final-exu_slice gds-exu_shuffle abstract-exu_shuffle final-exu_shuffle || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,layout of the top beside sign-off of the partitions)
 	$(MAKE) -j3 signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle
 	@tail -n 3 $(BUILD)/signoff_top_layout.log $(BUILD)/signoff_exu_slice.log $(BUILD)/signoff_exu_shuffle.log
@@ -274,8 +274,9 @@ signoff:
 	@test ! -e $(SIGNOFF_FAILED)
 
 .PHONY: signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle
+# The final timing step also extracts the SPEF that flat timing reads.
 signoff-layout-cabrera_exu:
-	$(MAKE) gds-cabrera_exu > $(BUILD)/signoff_top_layout.log 2>&1 || touch $(SIGNOFF_FAILED)
+	$(MAKE) gds-cabrera_exu final-cabrera_exu > $(BUILD)/signoff_top_layout.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,top layout done)
 
 signoff-run-exu_slice signoff-run-exu_shuffle: signoff-run-%:
