@@ -102,3 +102,38 @@ exu_slice,setup_slack_ns,0.01093
 exu_slice,synth_cells,24038
 exu_slice,timed_endpoints,22934
 exu_slice,wire_length_um,236177
+exu_slice-final,bench_compact_issue_interval,1
+exu_slice-final,bench_conflict_interval_add_k2,4
+exu_slice-final,bench_conflict_interval_add_same_source,2
+exu_slice-final,bench_conflict_interval_dot_k1,2
+exu_slice-final,bench_conflict_interval_dot_k2,4
+exu_slice-final,bench_conflict_interval_dot_k2_same_ab,4
+exu_slice-final,bench_conflict_interval_dot_k3,6
+exu_slice-final,bench_conflict_interval_dotu_k2_ac,4
+exu_slice-final,bench_conflict_interval_fit_even_pair,2
+exu_slice-final,bench_conflict_interval_fit_odd_pair,1
+exu_slice-final,bench_conflict_interval_fit_odd_pair_high,1
+exu_slice-final,bench_conflict_interval_fit_three_sources,2
+exu_slice-final,bench_conflict_interval_shfl_down_b_unread,2
+exu_slice-final,bench_conflict_interval_shfl_idx_conflict,4
+exu_slice-final,bench_conflict_interval_shfl_idx_k1,2
+exu_slice-final,bench_conflict_interval_shfl_idx_same_ab,2
+exu_slice-final,bench_cycles,7628
+exu_slice-final,bench_load_interval_cycles,2.25
+exu_slice-final,bench_macs_per_cycle,64
+exu_slice-final,bench_others_ops_per_cycle,0.5
+exu_slice-final,bench_shuffle_idx_interval_cycles,2
+exu_slice-final,bench_shuffle_interval_cycles,2
+exu_slice-final,bench_store_interval_cycles,5.5
+exu_slice-final,cell_area_um2,4601.26
+exu_slice-final,core_area_um2,11866.5
+exu_slice-final,die_area_um2,12934
+exu_slice-final,excepted_endpoints,0
+exu_slice-final,exceptions,2
+exu_slice-final,hold_slack_ns,0.007437
+exu_slice-final,period_ns,0.909
+exu_slice-final,power_mw,76.8685
+exu_slice-final,setup_slack_ns,0.010504
+exu_slice-final,synth_cells,26196
+exu_slice-final,timed_endpoints,24830
+exu_slice-final,wire_length_um,275536
