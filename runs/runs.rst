@@ -160,3 +160,63 @@ standard-cell area without macros.
      - none over full capacity
      - 0
      - 5,486
+   * - `signoff-4 <signoff_4.rst>`_
+     - c4c7da3
+     - exu_slice
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,150
+   * - `signoff-4 <signoff_4.rst>`_
+     - c4c7da3
+     - exu_shuffle
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `signoff-4 <signoff_4.rst>`_
+     - c4c7da3
+     - cabrera_exu
+     - make signoff from a clean checkout, SIGNOFF PASS; project checks failed (top SPEF not built)
+     - +6.7
+     - 0
+     - +3.4
+     - none over full capacity
+     - 0
+     - 5,510
+   * - `final-slice-1 <final_revision_1.rst>`_
+     - 1b3b7fe
+     - exu_slice (final)
+     - ECO start from the base floorplan, final timing
+     - -4.0 (flow)
+     - -4.7 (flow)
+     - +3.3 (flow)
+     - 0
+     - 0
+     - n/a
+   * - `final-slice-2 <final_revision_1.rst>`_
+     - f137b20
+     - exu_slice (final)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 4,601
+   * - `final-top-1 <final_revision_1.rst>`_
+     - f137b20
+     - cabrera_exu (final)
+     - GDS, final timing (flow)
+     - +22.3 (flow)
+     - 0
+     - +6.8 (flow)
+     - none over full capacity
+     - 0
+     - n/a
