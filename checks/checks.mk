@@ -248,12 +248,14 @@ bench-bound:
 	  else echo "FAIL bench-bound $$run: $$(grep -m1 'BENCH FAIL' $$log)"; failed="$$failed $$run"; fi; \
 	done; test -z "$$failed"
 
-# Every level from its sources to GDS, the sign-off command at every level (partitions first,
-# since the top's levels check reads their runs) and the project's own checks. It goes on past a
-# failure so that every report is written, and fails at the end if anything failed. The top's
-# layout and the partitions' sign-off runs go side by side, since neither reads the other. Each
-# step is a line of its own, so that make -n runs none of the sign-off command's runs, and prints
-# its start time for the run record.
+# Every level of both revisions from its sources to GDS, the final revision's ECO included, the
+# sign-off command at every level and the project's own checks on both. It goes on past a failure
+# so that every report is written, and fails at the end if anything failed. Partitions are signed
+# off before their tops, whose levels check reads their runs. Runs that read nothing of each other
+# go side by side: the base top's layout, the final slice's and the partitions' sign-off, then
+# both tops' sign-off, which fit the machine's memory together. Each step is a line of its own, so
+# that make -n runs none of the sign-off command's runs, and prints its start time for the run
+# record.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 signoff_step = date -u +"%F %T UTC make signoff: $(1)"
 
@@ -263,25 +265,35 @@ signoff:
 	@rm -f $(SIGNOFF_FAILED)
 	@$(call signoff_step,layout of the partitions)
 	$(MAKE) -j2 gds-exu_slice abstract-exu_slice final-exu_slice gds-exu_shuffle abstract-exu_shuffle final-exu_shuffle || touch $(SIGNOFF_FAILED)
-	@$(call signoff_step,layout of the top beside sign-off of the partitions)
-	$(MAKE) -j3 signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle
-	@tail -n 3 $(BUILD)/signoff_top_layout.log $(BUILD)/signoff_exu_slice.log $(BUILD)/signoff_exu_shuffle.log
-	@$(call signoff_step,sign-off of the top)
-	signoff run signoff/cabrera_exu.toml || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,base top and final slice layout beside sign-off of the partitions)
+	$(MAKE) -j4 signoff-layout-cabrera_exu signoff-final-exu_slice signoff-run-exu_slice signoff-run-exu_shuffle
+	@tail -n 3 $(BUILD)/signoff_top_layout.log $(BUILD)/signoff_exu_slice.log $(BUILD)/signoff_exu_shuffle.log \
+	  $(BUILD)/signoff_final_exu_slice.log
+	@$(call signoff_step,sign-off of both tops)
+	$(MAKE) -j2 signoff-run-cabrera_exu signoff-final-cabrera_exu
+	@tail -n 3 $(BUILD)/signoff_cabrera_exu.log $(BUILD)/signoff_final_cabrera_exu.log
 	@$(call signoff_step,project checks)
 	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) final-checks compare-frozen || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,end)
 	@test ! -e $(SIGNOFF_FAILED)
 
-.PHONY: signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle
+.PHONY: signoff-layout-cabrera_exu signoff-run-exu_slice signoff-run-exu_shuffle signoff-run-cabrera_exu
 # The final timing step also extracts the SPEF that flat timing reads.
 signoff-layout-cabrera_exu:
 	$(MAKE) gds-cabrera_exu final-cabrera_exu > $(BUILD)/signoff_top_layout.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,top layout done)
 
-signoff-run-exu_slice signoff-run-exu_shuffle: signoff-run-%:
+signoff-run-exu_slice signoff-run-exu_shuffle signoff-run-cabrera_exu: signoff-run-%:
 	signoff run signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,$* sign-off done)
+
+# The final revision's changed levels: the ECO layout from the base's floorplan, then sign-off
+.PHONY: signoff-final-exu_slice signoff-final-cabrera_exu
+signoff-final-exu_slice signoff-final-cabrera_exu: signoff-final-%:
+	$(MAKE) final-timing-$* final-gds-$* final-abstract-$* > $(BUILD)/signoff_final_layout_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$*_final.toml > $(BUILD)/signoff_final_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,$* final revision sign-off done)
 
 # The README's layout pictures of each routed level, the top at 1 um a pixel and the partitions at
 # 0.25 um
