@@ -156,15 +156,34 @@ Hand-off views
 =========  ===============================================================
 View       Content
 =========  ===============================================================
-GDS        Layout of the top with both partitions merged in
-LEF        Abstract of the top: outline, pins, obstructions and the keep-out
-Liberty    Timing model of the top at SS (0.63 V, 100 C) and FF, per mode
-Netlist    Gate-level Verilog of the top and of each partition
-SPEF       Parasitics of the top and of each partition
-SDC        Constraints of the top for functional and shift mode
+GDS        Layout of each level, the top with both partitions merged in
+LEF        Abstract of each level: outline, pins, obstructions and, at the
+           top, the keep-out
+Liberty    Timing model of each level at SS (0.63 V, 100 C), TT and FF,
+           each written in a session of its own corner
+Netlist    Gate-level Verilog of each level
+SPEF       Parasitics of each level
+SDC        Constraints of each level for functional and shift mode
 =========  ===============================================================
 
-``make handoff`` builds these views from the routed databases of every level.
-Until the block is signed off at every level, they come from the best routed
-database, and the README states the sign-off status. No view has been handed
-off yet.
+``make handoff`` builds these views from the routed databases of every level
+of both revisions, the base's in ``build/handoff/LEVEL`` and the final
+revision's in ``build/handoff/final/LEVEL``. The final revision's shuffle unit
+is the base's, copied. The chip integrates the top's views. The partitions'
+views serve flat timing, IR analysis and debug.
+
+Until the block is signed off at every level, the views come from the best
+routed database, and the README states the sign-off status. No view has been
+handed off yet.
+
+Final revision
+==============
+
+The final revision adds divergent-warp compaction. Its outline, pins, macro
+placement, keep-out and power grid are the base's, so the two revisions can
+stand in the same place on the chip with the same power and bump plan. What
+changes at the ports is the issue order and rate: independent ops on
+compactable masks can issue one per cycle instead of one every 2 cycles, and
+the ID register reads ``0xCAB0E002`` (base ``0xCAB0E001``). The interface
+specification gives the details. The final revision awaits the GPU software
+team's approval of the changed issue order, so both revisions are delivered.
