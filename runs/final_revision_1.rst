@@ -118,7 +118,12 @@ Figures: setup +10.5 ps at SS, hold +7.4 ps at FF, shift +5770 ps, clock latency
 13 ps of skew and 4 ps of port skew, 76.9 mW, IR drop 0.83%, mutants 96.7% of all and 85% of
 control, lines and branches 100%.
 
-The top's whole run (commit f137b20 layout) had not ended when this record was last written.
+The top's whole run was started beside the base's second ``make signoff`` and stopped after 20
+minutes, by which lock, coverage, size, structure, design, bench, equiv, rtl, crossings, placement
+and gatesim had passed, because the two top runs together left about 7 GB of the machine's 47 GB
+free and the base's run comes first. In its place, a run of the timing, electrical, frozen and goal checks was made::
+
+FINAL_TOP_PARTIAL
 
 Project checks
 --------------
