@@ -833,12 +833,6 @@ package exu_tb_tests_pkg;
         push_op(make_op(w, OP_SHFL, 6, 5, 7, 0, 1'b0, shuffle_imm(SHFL_IDX, 2, 0), FULL_MASK));
       end
       drain();
-
-      // Core resets in the middle of shuffles, one for each mode at its own phase
-      for (int mode = 0; mode < 4; mode++)
-        shuffle_across_reset(mode, mode);
-      init_all();
-      drain();
       $display("IDX shuffles executed: %0d, pass 0 index reads ahead of a at the slice ports: %0d",
                model.index_shuffles, shuffle_index_reads_ahead);
       if (shuffle_checker_bound && shuffle_rows_checked == 0)
@@ -1322,6 +1316,13 @@ package exu_tb_tests_pkg;
           push_op(random_op(w, 1'b0));
       drain();
       reset_with_memory_ops_outstanding();
+
+      // Core resets in the middle of shuffles, one for each mode at its own phase. They run here
+      // rather than in the shuffle run, whose activity gives the shuffle unit's power.
+      for (int mode = 0; mode < 4; mode++)
+        shuffle_across_reset(mode, mode);
+      init_all();
+      drain();
     endtask
 
     // One warp waits on a long load while the other seven keep issuing
