@@ -123,7 +123,14 @@ minutes, by which lock, coverage, size, structure, design, bench, equiv, rtl, cr
 and gatesim had passed, because the two top runs together left about 7 GB of the machine's 47 GB
 free and the base's run comes first. In its place, a run of the timing, electrical, frozen and goal checks was made::
 
-FINAL_TOP_PARTIAL
+  PASS  frozen       4 of 4 items passed, 977 s
+  PASS  electrical   13 of 13 items passed, 2234 s
+  PASS  slack        36 of 36 items passed, 2236 s
+  SIGNOFF FAIL cabrera_exu-final (not signed off): 3 passed; failed: goals; not run: ...
+
+Setup at SS is +26.6 ps in func and +6344 ps in shift, and hold at FF +6.9 ps in both modes. The
+goals check failed for want of figures that only the checks left out (bench, size) measure, as a
+check that can't run must. The final top therefore still needs one whole run.
 
 Project checks
 --------------

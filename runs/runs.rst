@@ -220,3 +220,33 @@ standard-cell area without macros.
      - none over full capacity
      - 0
      - n/a
+   * - `signoff-4 <signoff_4.rst>`_
+     - 28ee1e0
+     - exu_shuffle
+     - second make signoff, record failed (power 3.99 against 5.44 mW)
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `signoff-4 <signoff_4.rst>`_
+     - 4d1b0fe
+     - exu_shuffle
+     - whole sign-off, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `final-top-1 <final_revision_1.rst>`_
+     - f137b20
+     - cabrera_exu (final)
+     - sign-off of slack, electrical, frozen and goals only
+     - +26.6
+     - 0
+     - +6.9
+     - none over full capacity
+     - n/a
+     - n/a

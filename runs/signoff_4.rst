@@ -187,4 +187,38 @@ that step built on the same layout, ``make checks`` passed whole::
 
 This run is therefore not the one that signs the base revision off: that needs one ``make
 signoff`` that passes whole, which was started again from a clean checkout of commit 28ee1e0.
-The rerun had not ended when this record was last written.
+Second run
+----------
+
+The second ``make signoff`` ran from a clean checkout of commit 28ee1e0, which has the SPEF step
+and the testbench's new checks, on the same layouts (every level rebuilt byte for byte)::
+
+  2026-12-20 15:40:29 UTC make signoff: layout of the partitions
+  2026-12-20 15:44:32 UTC make signoff: layout of the top beside sign-off of the partitions
+  2026-12-20 16:05:10 UTC make signoff: top layout done
+  2026-12-20 16:14:50 UTC make signoff: exu_shuffle sign-off done
+  2026-12-20 16:14:50 UTC make signoff: sign-off of the top
+RUN2_TOP_TIMES
+
+  SIGNOFF PASS exu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  SIGNOFF FAIL exu_shuffle (not signed off): 26 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+RUN2_TOP_VERDICT
+
+The shuffle unit failed only its record check::
+
+  FAIL  record       35 of 36 items passed, 0 s
+          fail power_mw: 3.9873, recorded as 5.438 (within 0.109)
+
+The shuffle unit's power comes from the shuffle run, and the new core resets in mid-shuffle had
+been added to the end of that run, which made it 12,028 cycles long instead of 8,454, much of it
+in reset and idle. The figure fell with the run's mean activity, not with the design. The resets
+now run in the resets run (commit 4d1b0fe), where the specification's reset cases belong, and
+the shuffle run is again the sustained shuffle stream whose power the unit is judged by. A whole
+sign-off run of the shuffle unit at that commit, on the same layout, then gave::
+
+  PASS  record       36 of 36 items passed, 0 s
+  SIGNOFF PASS exu_shuffle: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+So every level has passed the sign-off command on these layouts, but no single ``make signoff``
+has yet passed whole, and the base revision is not yet signed off by that rule. The next whole
+run also signs off the final revision.
