@@ -253,7 +253,8 @@ bench-bound:
 # so that every report is written, and fails at the end if anything failed. Partitions are signed
 # off before their tops, whose levels check reads their runs. Runs that read nothing of each other
 # go side by side: the base top's layout, the final slice's and the partitions' sign-off, then
-# both tops' sign-off, which fit the machine's memory together. Each step is a line of its own, so
+# both tops' sign-off. Two top runs together have been seen to leave about 7 GB of the machine's
+# 47 GB free in their first 20 minutes, but not yet through a whole run. Each step is a line of its own, so
 # that make -n runs none of the sign-off command's runs, and prints its start time for the run
 # record.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
