@@ -198,11 +198,13 @@ and the testbench's new checks, on the same layouts (every level rebuilt byte fo
   2026-12-20 16:05:10 UTC make signoff: top layout done
   2026-12-20 16:14:50 UTC make signoff: exu_shuffle sign-off done
   2026-12-20 16:14:50 UTC make signoff: sign-off of the top
-RUN2_TOP_TIMES
 
   SIGNOFF PASS exu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
   SIGNOFF FAIL exu_shuffle (not signed off): 26 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-RUN2_TOP_VERDICT
+
+The top's sign-off of the second run had not ended when this record was last written. It cannot
+pass, because its levels check needs the shuffle unit's run of the same ``make signoff`` to say
+PASS.
 
 The shuffle unit failed only its record check::
 
