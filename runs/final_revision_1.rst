@@ -118,6 +118,13 @@ Figures: setup +10.5 ps at SS, hold +7.4 ps at FF, shift +5770 ps, clock latency
 13 ps of skew and 4 ps of port skew, 76.9 mW, IR drop 0.83%, mutants 96.7% of all and 85% of
 control, lines and branches 100%.
 
+Four mutants of the final slice survive its sign-off bench. Three are the base's (6, a macro's
+write enable with an all-zero thread mask; 94 and 104, the index hold register and the shuffle
+source row loading on more commands than they need), whose reasons stand in the record of
+signoff-4. The fourth is new, lane 1's ``active`` stuck at 1, which only holds that lane's clock
+gate open. The lane-gate checker bound into the slices, which follows the shifted lanes in the
+final testbench, fails on it.
+
 The top's whole run was started beside the base's second ``make signoff`` and stopped after 20
 minutes, by which lock, coverage, size, structure, design, bench, equiv, rtl, crossings, placement
 and gatesim had passed, because the two top runs together left about 7 GB of the machine's 47 GB
