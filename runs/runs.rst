@@ -250,3 +250,13 @@ standard-cell area without macros.
      - none over full capacity
      - n/a
      - n/a
+   * - `signoff-4 <signoff_4.rst>`_
+     - 28ee1e0
+     - cabrera_exu
+     - second make signoff, levels failed (shuffle unit's run), project checks passed
+     - +6.7
+     - 0
+     - +3.4
+     - none over full capacity
+     - 0
+     - 5,510

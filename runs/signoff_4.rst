@@ -198,13 +198,26 @@ and the testbench's new checks, on the same layouts (every level rebuilt byte fo
   2026-12-20 16:05:10 UTC make signoff: top layout done
   2026-12-20 16:14:50 UTC make signoff: exu_shuffle sign-off done
   2026-12-20 16:14:50 UTC make signoff: sign-off of the top
+  2026-12-20 17:53:02 UTC make signoff: project checks
+  2026-12-20 17:56:04 UTC make signoff: end
 
   SIGNOFF PASS exu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
   SIGNOFF FAIL exu_shuffle (not signed off): 26 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL cabrera_exu (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+  CHECKS PASS
 
-The top's sign-off of the second run had not ended when this record was last written. It cannot
-pass, because its levels check needs the shuffle unit's run of the same ``make signoff`` to say
-PASS.
+The top failed only its levels check, which reads the partitions' runs of the same ``make
+signoff``::
+
+  FAIL  levels       1 of 2 items passed, 0 s
+          fail exu_shuffle: .../signoff/exu_shuffle/report.json says FAIL
+
+Every other check of the top passed with the figures of the first run (+6.7 ps setup at SS,
++3.4 ps hold at FF, IR drop 1.30%, mutants 100% and 95%). Its power read 322.1 mW against the
+first run's 323.6 mW, within the record's 2%, and the cause of that 0.5% was not traced. The
+project's checks all passed, flat
+timing included (+7.1 ps setup at SS, +4.9 ps hold at FF in func, +6248 ps and +4.9 ps in shift).
+The top's sign-off took 1 h 38 min.
 
 The shuffle unit failed only its record check::
 
