@@ -222,6 +222,16 @@ standard-cell area without macros.
      - n/a
    * - `signoff-4 <signoff_4.rst>`_
      - 28ee1e0
+     - exu_slice
+     - second make signoff, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,150
+   * - `signoff-4 <signoff_4.rst>`_
+     - 28ee1e0
      - exu_shuffle
      - second make signoff, record failed (power 3.99 against 5.44 mW)
      - +11.3
