@@ -139,6 +139,26 @@ Setup at SS is +26.6 ps in func and +6344 ps in shift, and hold at FF +6.9 ps in
 goals check failed for want of figures that only the checks left out (bench, size) measure, as a
 check that can't run must. The final top therefore still needs one whole run.
 
+A second run took the mid-weight checks that the first had not reached (bench, size, mutants,
+macros, corners, parasitics, clocks, SDC, constraints, exceptions, goals, levels)::
+
+  PASS  bench        16 of 16 items passed, 471 s
+  PASS  mutants      2 of 2 items passed, 1403 s
+  PASS  sdc          21 of 21 items passed, 4030 s
+  PASS  levels       2 of 2 items passed, 0 s
+  ERROR goals        3 of 4 items passed, 0 s
+          error die_area_um2: this run measured no figure die_area_um2; ...
+  SIGNOFF FAIL cabrera_exu-final (not signed off): 11 passed; failed: goals; not run: ...
+
+The goal on the compacted interval passed (1.0), and the die-area goal could not be judged
+because the placement check, which measures the die, was left out of this run. Between the
+stopped whole run and these two, every check of the final top has passed once except drc,
+routing, antenna, lvs, grid, power, ir and record, which only a whole run will judge.
+Its mutants were 100% of all and 95% of control. The one survivor, 90, inverts
+``u_slice1.written_valid`` in the slice's root-gate enable, the same kind of fault as the slice's
+107, which the root-gate checker bound into the slices catches. It was not planted by hand in the
+final revision.
+
 Project checks
 --------------
 
