@@ -256,8 +256,9 @@ bench-bound:
 # both tops' sign-off. Two top runs together have been seen to leave about 7 GB of the machine's
 # 47 GB free in their first 20 minutes, but not yet through a whole run. Each step is a line of its own, so
 # that make -n runs none of the sign-off command's runs, and prints its start time for the run
-# record.
+# record. A release passes SIGNOFF_FLAGS=--release, which runs every check with nothing open.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_FLAGS ?=
 signoff_step = date -u +"%F %T UTC make signoff: $(1)"
 
 .PHONY: signoff
@@ -286,14 +287,14 @@ signoff-layout-cabrera_exu:
 	@$(call signoff_step,top layout done)
 
 signoff-run-exu_slice signoff-run-exu_shuffle signoff-run-cabrera_exu: signoff-run-%:
-	signoff run signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,$* sign-off done)
 
 # The final revision's changed levels: the ECO layout from the base's floorplan, then sign-off
 .PHONY: signoff-final-exu_slice signoff-final-cabrera_exu
 signoff-final-exu_slice signoff-final-cabrera_exu: signoff-final-%:
 	$(MAKE) final-timing-$* final-gds-$* final-abstract-$* > $(BUILD)/signoff_final_layout_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$*_final.toml > $(BUILD)/signoff_final_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$*_final.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_final_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,$* final revision sign-off done)
 
 # The README's layout pictures of each routed level, the top at 1 um a pixel and the partitions at
