@@ -135,6 +135,14 @@ its eight macros) and the shuffle unit 5.4 mW from the shuffle run. These
 figures are estimates, because they rest on the macro's typical-only Liberty
 view and leave glitch power out.
 
+The IR figures assume flip-chip bumps over the block in two interleaved
+7 x 7 arrays, one a rail, each at a pitch of 45.36 um (seven M9 strap
+pitches). The first VDD bump is centred at (13.88, 23.2) um from the block's
+south-west corner and the first VSS bump half a pitch diagonally from it, at
+(36.56, 45.88) um. Each bump's 16 um pad lands on the three M9 straps of its
+net under it. A chip bump plan with fewer or smaller bumps over the block
+must be given to the block owner, who analyses the drop again with it.
+
 Because the block uses every metal layer up to M9, with M8 and M9 for its
 own supply, chip-level signals must not be routed across it.
 
@@ -175,6 +183,20 @@ views serve flat timing, IR analysis and debug.
 Until the block is signed off at every level, the views come from the best
 routed database, and the README states the sign-off status. No view has been
 handed off yet.
+
+Known limits
+============
+
+* Independent stores issue once every 5.5 cycles, against the 4 cycles that
+  a store's four beats take on the operand port, because room in the
+  eight-beat operand queue is held from an op's pick until its beats leave.
+* The top's worst hold slack at FF is small (a few picoseconds, on the
+  load-return data into slice 3's port). The chip's clock skew between the
+  block's ``clk`` pin and the LSU must stay inside the 8 ps hold uncertainty.
+* The top's own scan chains hold up to 649 flops, more than the 500 planned,
+  so the top's chains set the tester's shift time.
+* Power figures are estimates, because the register-file macros have only a
+  typical Liberty view and glitch power is left out.
 
 Final revision
 ==============
