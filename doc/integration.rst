@@ -190,9 +190,6 @@ Known limits
 * Independent stores issue once every 5.5 cycles, against the 4 cycles that
   a store's four beats take on the operand port, because room in the
   eight-beat operand queue is held from an op's pick until its beats leave.
-* The top's worst hold slack at FF is small (a few picoseconds, on the
-  load-return data into slice 3's port). The chip's clock skew between the
-  block's ``clk`` pin and the LSU must stay inside the 8 ps hold uncertainty.
 * The top's own scan chains hold up to 649 flops, more than the 500 planned,
   so the top's chains set the tester's shift time.
 * Power figures are estimates, because the register-file macros have only a
