@@ -252,11 +252,12 @@ bench-bound:
 # sign-off command at every level and the project's own checks on both. It goes on past a failure
 # so that every report is written, and fails at the end if anything failed. Partitions are signed
 # off before their tops, whose levels check reads their runs. Runs that read nothing of each other
-# go side by side: the base top's layout, the final slice's and the partitions' sign-off, then
-# both tops' sign-off. Two top runs together have been seen to leave about 7 GB of the machine's
-# 47 GB free in their first 20 minutes, but not yet through a whole run. Each step is a line of its own, so
-# that make -n runs none of the sign-off command's runs, and prints its start time for the run
-# record. A release passes SIGNOFF_FLAGS=--release, which runs every check with nothing open.
+# go side by side, but the two tops' sign-off runs go one after the other: one alone peaked at
+# 31 GB of the machine's 47 GB, so two together would run out of memory. The final top's layout
+# goes beside the base top's run, and the base's project checks beside the final top's run. Each
+# step is a line of its own, so that make -n runs none of the sign-off command's runs, and prints
+# its start time for the run record. A release passes SIGNOFF_FLAGS=--release, which runs every
+# check with nothing open.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS ?=
 signoff_step = date -u +"%F %T UTC make signoff: $(1)"
@@ -271,12 +272,14 @@ signoff:
 	$(MAKE) -j4 signoff-layout-cabrera_exu signoff-final-exu_slice signoff-run-exu_slice signoff-run-exu_shuffle
 	@tail -n 3 $(BUILD)/signoff_top_layout.log $(BUILD)/signoff_exu_slice.log $(BUILD)/signoff_exu_shuffle.log \
 	  $(BUILD)/signoff_final_exu_slice.log
-	@$(call signoff_step,sign-off of both tops)
-	$(MAKE) -j2 signoff-run-cabrera_exu signoff-final-cabrera_exu
-	@tail -n 3 $(BUILD)/signoff_cabrera_exu.log $(BUILD)/signoff_final_cabrera_exu.log
-	@$(call signoff_step,project checks)
-	$(MAKE) checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) final-checks compare-frozen || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,base top sign-off beside the final top's layout)
+	$(MAKE) -j2 signoff-run-cabrera_exu signoff-final-layout-cabrera_exu
+	@tail -n 3 $(BUILD)/signoff_cabrera_exu.log
+	@$(call signoff_step,final top sign-off beside the base's project checks)
+	$(MAKE) -j2 signoff-final-run-cabrera_exu signoff-checks-base
+	@tail -n 3 $(BUILD)/signoff_final_cabrera_exu.log
+	@$(call signoff_step,final revision project checks)
+	$(MAKE) final-checks || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,end)
 	@test ! -e $(SIGNOFF_FAILED)
 
@@ -290,12 +293,25 @@ signoff-run-exu_slice signoff-run-exu_shuffle signoff-run-cabrera_exu: signoff-r
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,$* sign-off done)
 
+.PHONY: signoff-checks-base
+signoff-checks-base:
+	$(MAKE) checks compare-frozen > $(BUILD)/signoff_checks_base.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@tail -n 5 $(BUILD)/signoff_checks_base.log
+	@$(call signoff_step,base project checks and frozen comparison done)
+
 # The final revision's changed levels: the ECO layout from the base's floorplan, then sign-off
-.PHONY: signoff-final-exu_slice signoff-final-cabrera_exu
-signoff-final-exu_slice signoff-final-cabrera_exu: signoff-final-%:
+.PHONY: signoff-final-exu_slice signoff-final-layout-cabrera_exu signoff-final-run-cabrera_exu
+signoff-final-exu_slice: signoff-final-layout-exu_slice
+	signoff run signoff/exu_slice_final.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_final_exu_slice.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,exu_slice final revision sign-off done)
+
+signoff-final-layout-exu_slice signoff-final-layout-cabrera_exu: signoff-final-layout-%:
 	$(MAKE) final-timing-$* final-gds-$* final-abstract-$* > $(BUILD)/signoff_final_layout_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$*_final.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_final_$*.log 2>&1 || touch $(SIGNOFF_FAILED)
-	@$(call signoff_step,$* final revision sign-off done)
+	@$(call signoff_step,$* final revision layout done)
+
+signoff-final-run-cabrera_exu:
+	signoff run signoff/cabrera_exu_final.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_final_cabrera_exu.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,cabrera_exu final revision sign-off done)
 
 # The README's layout pictures of each routed level, the top at 1 um a pixel and the partitions at
 # 0.25 um
