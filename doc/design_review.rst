@@ -82,8 +82,8 @@ bench in signoff-3, in which every run passed.
        Others keep two passes, decided before issue.
      - The compaction cases of the final revision's masks run. ADD of r5 and r8
        takes 1.000 cycle an op, SUB r9 = r4 - r6 and the dot products 2.000, and
-       every op takes 2.000 on the base RTL. The final revision is not yet
-       synthesized or laid out
+       every op takes 2.000 on the base RTL. The final top's sign-off reads
+       1.0 cycle from the same case (release-1)
    * - R7
      - Shuffle A forms its second pass at RD+5 from its 32 sources while shuffle
        B, started two cycles later, loads its first pass into the same registers
@@ -286,8 +286,8 @@ found the lane grouping, the shift back, the collector alternation, the write
 latency, the load-return lockstep and the frozen ports sound.
 
 The runs named below are those of the final revision's testbench in Verilator,
-on the patched RTL and, with ``+revision=base``, on the base RTL. The final
-revision has not yet been synthesized or laid out.
+on the patched RTL and, with ``+revision=base``, on the base RTL, and the
+runs of the final revision's layout where they apply.
 
 .. list-table:: Findings on the final revision's plan
    :header-rows: 1
@@ -382,7 +382,8 @@ revision has not yet been synthesized or laid out.
      - The decision is made once after the instruction buffer's input register
        and kept as one bit in each of the 16 entries. The top's growth is
        estimated at about 200 cells.
-     - Synthesis of the final top against its ceiling, not yet run
+     - Synthesis of the final top: 27,854 own cells against the ceiling of
+       28,000 (release-1, size)
    * - R26
      - The plan's 8% and 5.5% divided synthesized cells by counts of placed
        cells.
@@ -390,7 +391,8 @@ revision has not yet been synthesized or laid out.
      - The growth is given against the synthesized base, about 10% for a slice
        and 7% for the block, with the collectors and the lane shifter 72% of a
        slice's growth.
-     - Cell counts of the final synthesis, not yet run
+     - Final synthesis: slice 26,196 cells (+9.0%), top 27,854 own cells
+       (+1.6%) (release-1, size)
    * - R27
      - The plan kept the lane's nine-input select one AND-OR level deep, but the
        widest one-hot AND-OR cell of ASAP7 is AO222, so it takes three AO222 and
@@ -399,4 +401,5 @@ revision has not yet been synthesized or laid out.
      - Low
      - The specification states two levels and the budgets of the RD to OC, OC
        to EX1 and EX3 to WB paths.
-     - The final slice's first placed timing, not yet run
+     - The final slice's sign-off: +10.5 ps setup at SS, no failing path in
+       the collector-to-lane logic (release-1, slack)

@@ -129,10 +129,11 @@ is held to 2.5% per rail from those pins down to the cells, shared as 1.5% in
 the top and 1.0% in each partition. The chip's own drop up to the pins is
 outside that share and must be budgeted by the chip. For the grid, each of
 the 32 register-file macros is counted at 1.5 mW, 48 mW in all. The block's
-power in signoff-3 is 323.6 mW at the typical corner with the sustained
+power in release-1 is 323.6 mW at the typical corner with the sustained
 workload's activity, of which each lane slice takes 75.6 mW (60.3 mW of it in
-its eight macros) and the shuffle unit 5.4 mW from the shuffle run. These
-figures are estimates, because they rest on the macro's typical-only Liberty
+its eight macros) and the shuffle unit 5.4 mW from the shuffle run. The final
+revision takes 328.8 mW, each of its slices 76.9 mW. These figures are
+estimates, because they rest on the macro's typical-only Liberty
 view and leave glitch power out.
 
 The IR figures assume flip-chip bumps over the block in two interleaved
@@ -180,9 +181,9 @@ revision's in ``build/handoff/final/LEVEL``. The final revision's shuffle unit
 is the base's, copied. The chip integrates the top's views. The partitions'
 views serve flat timing, IR analysis and debug.
 
-Until the block is signed off at every level, the views come from the best
-routed database, and the README states the sign-off status. No view has been
-handed off yet.
+The views of release 1.0 come from the layouts of its sign-off run, which
+passed at every level of both revisions, and are rebuilt by ``make handoff``
+from a checkout of that commit.
 
 Known limits
 ============

@@ -1024,9 +1024,9 @@ Build and verification
 The final revision is a patch in ``eco/`` that make applies to a copy of the
 frozen RTL and testbench, built with the same scripts and signed off with its
 own configuration, with the same limits and a ``[frozen]`` table. A project
-script checks that its outlines, pins and macros match the base revision. It
-has been simulated but not yet synthesized or laid out, so every cell count,
-area and path in this section is an estimate.
+script checks that its outlines, pins and macros match the base revision.
+The cell counts, areas and paths in this section were estimated before the
+final revision was synthesized. The measured ones are in the README.
 
 The testbench's compaction cases run at the end of its masks run, and alone
 with ``+test=compaction``. The first measures the issue interval of

@@ -270,3 +270,63 @@ standard-cell area without macros.
      - none over full capacity
      - 0
      - 5,510
+   * - `release-1 <release_1.rst>`_
+     - b1ff2e1
+     - cabrera_exu (final)
+     - first whole sign-off, ``--record``, SIGNOFF PASS
+     - +26.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,358
+   * - `release-1 <release_1.rst>`_
+     - 07eabaf
+     - exu_slice
+     - make signoff with ``--release``, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,150
+   * - `release-1 <release_1.rst>`_
+     - 07eabaf
+     - exu_shuffle
+     - make signoff with ``--release``, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `release-1 <release_1.rst>`_
+     - 07eabaf
+     - cabrera_exu
+     - make signoff with ``--release``, SIGNOFF PASS, project checks passed
+     - +6.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,510
+   * - `release-1 <release_1.rst>`_
+     - 07eabaf
+     - exu_slice (final)
+     - make signoff with ``--release``, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 4,601
+   * - `release-1 <release_1.rst>`_
+     - 07eabaf
+     - cabrera_exu (final)
+     - make signoff with ``--release``, SIGNOFF PASS, project checks passed
+     - +26.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,358
