@@ -1,5 +1,5 @@
 release-1: make signoff of both revisions, with the release bars
-===============================================================
+================================================================
 
 This is the run that signs off both revisions and makes release 1.0. A fresh clone of commit
 07eabaf, with ``build/`` linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--release``
@@ -31,7 +31,7 @@ checks beside the final top's run (commit a518f29).
 Steps and times
 ---------------
 
-Each step stamps its start in the log (times in UTC on 2026-12-20 and 21).
+Each step stamps its start in the log (times in UTC on 2026-12-20).
 
 =========================================================  ========  ========  ==========
 Step                                                       Start     End       Duration
@@ -73,30 +73,29 @@ lists a planted fault of its own (``[[fault]]``), which its run caught.
 Figures
 -------
 
-==========================================  ============  ============  ============  ============  ============
-Figure (sign-off)                           exu_slice     exu_shuffle   cabrera_exu   exu_slice     cabrera_exu
-                                                                                      final         final
-==========================================  ============  ============  ============  ============  ============
-Setup at SS, func / shift (ps)              +10.9 / +5748 +11.3 / +5763 +6.7 / +6286  +10.5 / +5770 +26.6 / +6344
-Hold at FF, func and shift (ps)             +7.2          +9.5          +3.4          +7.4          +6.9
-Clock latency, skew, port skew (ps)         261, 12, 7    214, 13, 7    467, 28, 16   243, 13, 4    460, 21, 12
-Cells at synthesis (own), placed            24,038,       17,349,       27,424,       26,196,       27,854,
-                                            28,036        20,591        39,882        30,775        37,211
-Utilization, routed                         54.3%         56.9%         57.6%         58.1%         57.5%
-Die area (um2), goal at the frozen outline  12,934        6,080         113,376       12,934        113,376
-Power (TT, workload or shuffle run, mW)     75.6          5.4           323.6         76.9          328.8
-Static IR drop                              0.87%         0.23%         1.30%         0.83%         1.32%
-Router and DRC violations                   0, 0          0, 0          0, 0          0, 0          0, 0
-Mutants caught, all / control               96.7%, 80%    93.3%, 75%    100%, 95%     96.7%, 85%    100%, 95%
-Lines and branches covered                  100%, 100%    100%, 100%    100%, 100%    100%, 100%    100%, 100%
-==========================================  ============  ============  ============  ============  ============
+==========================================  ==============  ==============  ==============  ==============  ==============
+Figure (sign-off)                           exu_slice       exu_shuffle     cabrera_exu     exu_slice       cabrera_exu
+                                                                                            final           final
+==========================================  ==============  ==============  ==============  ==============  ==============
+Setup at SS, func / shift (ps)              +10.9 / +5748   +11.3 / +5763   +6.7 / +6286    +10.5 / +5770   +26.6 / +6344
+Hold at FF, func and shift (ps)             +7.2            +9.5            +3.4            +7.4            +6.9
+Clock latency, skew, port skew (ps)         261, 12, 7      214, 13, 7      467, 28, 16     243, 13, 4      460, 21, 12
+Cells at synthesis (own), placed            24,038,         17,349,         27,424,         26,196,         27,854,
+                                            28,036          20,591          39,882          30,775          37,211
+Utilization, routed                         54.3%           56.9%           57.6%           58.1%           57.5%
+Die area (um2), goal at the frozen outline  12,934          6,080           113,376         12,934          113,376
+Power (TT, workload or shuffle run, mW)     75.6            5.4             323.6           76.9            328.8
+Static IR drop                              0.87%           0.23%           1.30%           0.83%           1.32%
+Router and DRC violations                   0, 0            0, 0            0, 0            0, 0            0, 0
+Mutants caught, all / control               96.7%, 80%      93.3%, 75%      100%, 95%       96.7%, 85%      100%, 95%
+Lines and branches covered                  100%, 100%      100%, 100%      100%, 100%      100%, 100%      100%, 100%
+==========================================  ==============  ==============  ==============  ==============  ==============
 
 The top's figures count the partitions as their timing views, and its utilization includes the
 partitions. Every figure of the base revision equals signoff-4's, since the layouts are the same,
 and the record check found each main figure of all five runs within 2% of ``runs/signoff.csv``.
-The final top's worst hold at FF is +6.9, the base top's +3.4 ps (load-return data into slice
-3's port, timed on the slice's fast view), and flat timing puts the hold margin at +6.8 ps (final) and
-+4.9 ps.
+The final top's worst hold at FF is +6.9 ps and the base top's +3.4 ps (load-return data into
+slice 3's port, timed on the slice's fast view). Flat timing puts them at +6.8 and +4.9 ps.
 
 Project checks
 --------------
@@ -191,8 +190,8 @@ Final top, flat timing at SS in func, from this run::
 
 The final top's sign-off puts its worst setup path inside the top (``issue_count[0]`` to
 ``issue_count[30]``, +26.6 ps) and ``ld_ret_valid`` into slice 3 at +33.6 ps, timed on the slice's
-view, where flat timing reads +19.0 ps into the slice's port register. The slice's view thus
-reads that input 14.6 ps more kindly than the flat netlist does, which the 19.0 ps still covers.
+view, where flat timing reads +19.0 ps into the slice's port register. The slice's view is thus
+14.6 ps optimistic on that input, and the flat figure, which still passes, is the one to use.
 Inside the final slices the worst paths run from the collector's immediate to the lanes' addend
 (``oc_imm`` to ``ex1_addend``, +22.8 ps), where the base's were the dot product's accumulate.
 
