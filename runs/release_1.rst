@@ -209,6 +209,12 @@ What was not run
   compact-interval``) are not part of ``make signoff``. They ran in CI on a clean checkout of
   07eabaf during this run (``.ci/run`` passed in 1,187 s, with an empty home folder and a bare
   environment).
-- ``make checks-faults`` and ``make final-checks-faults`` were not run on this build. They were
-  last run in the sessions recorded in signoff-4 and final-revision-1.
+- ``make checks-faults`` and ``make final-checks-faults`` are not part of ``make signoff``. They
+  ran afterwards in the same clone, on this build, and each planted fault failed its check
+  (FAULTS PASS, nine faults; FINAL FAULTS PASS, nine faults)::
+
+    PASS fault/scan_broken: FAIL scan/exu_slice/chain3            length - no walking one within 1024 cycles
+    PASS fault/reset_credit: FAIL reset/cabrera_exu/ld_ret_ready           unknown 12 cycles after its reset ends
+    PASS fault/flat_timing: FAIL flat_timing/func/setup/slow          worst -298.5 ps, total -551793.2 ps
+    PASS fault/ir_budget: FAIL ir/end_to_end/VSS            cabrera_exu 1.080% + exu_shuffle 1.460% = 2.540% (limit 2.5%)
 - Power and IR figures rest on the macro's typical-only Liberty view and are estimates.
