@@ -62,6 +62,9 @@ $(FINAL)/views/.done: $(FINAL)/views.stamp
 	cp $(FINAL_VIEW_SOURCES) $(@D)/
 	touch $@
 
+# Spare cells, the revision's last base-layer change, at both changed levels
+SPARE_CELLS := flow/spare_cells.tcl
+
 # Settings of a level from the clock tree on: the final revision's own where it has them, which
 # source the base's. The stages before the tree read the base's alone.
 final_settings = $(or $(wildcard eco/settings_$(1).tcl),flow/settings/$(1).tcl)
@@ -69,6 +72,7 @@ final_late_env = $(call final_env,$(1)) LEVEL_SETTINGS=$(call final_settings,$(1
 
 # Clock tree hook of a level: the final revision's own where it has one, which sources the base's
 FINAL_CTS_HOOK_exu_slice := flow/eco_final_cts.tcl
+FINAL_CTS_HOOK_cabrera_exu := flow/eco_final_cts_cabrera_exu.tcl
 final_cts_hook = $(or $(FINAL_CTS_HOOK_$(1)),$(CTS_HOOK))
 
 # Threshold swaps on the paths short of setup after the timing ECO, timed on the routed database's
@@ -129,14 +133,15 @@ $(FINAL)/$(1)/2_floorplan.def: $(FINAL)/$(1)/2_floorplan.odb ;
 
 # Placement onward, with the base's stage scripts
 $(FINAL)/$(1)/3_place.stamp: $(FINAL)/$(1)/2_floorplan.odb $(FINAL_SRC)/constraints/$(1).func.sdc $(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl flow/settings/$(1).tcl $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
+    flow/place.tcl flow/scan_stitch.tcl $(SPARE_CELLS) flow/settings/$(1).tcl $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(SEED))
 
 $(FINAL)/$(1)/3_place.odb: $(FINAL)/$(1)/3_place.stamp
-	$(call final_env,$(1)) $(PNR) flow/place.tcl > $(FINAL)/$(1)/logs/3_place.log 2>&1
+	$(call final_env,$(1)) SPARE_CELLS=$(SPARE_CELLS) $(PNR) flow/place.tcl > $(FINAL)/$(1)/logs/3_place.log 2>&1
 
 $(FINAL)/$(1)/4_cts.stamp: $(FINAL)/$(1)/3_place.odb $(FINAL_SRC)/constraints/$(1).func.sdc $(FLOW_COMMON) \
     flow/cts.tcl flow/settings/$(1).tcl $(wildcard eco/settings_$(1).tcl) $(wildcard flow/cts_$(1).tcl) $(CTS_HOOK) $(call final_cts_hook,$(1)) \
+    flow/spare_clock.tcl \
     $$($(1)_FINAL_VIEWS) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(LAYOUT_VT) $(DONT_USE) $(REPAIR_CORNERS))
 

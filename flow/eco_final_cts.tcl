@@ -159,8 +159,9 @@ proc balance_free_branches {args} {
       if {[llength $loads] != 1 || ![is_clock_buffer [lindex $loads 0]]} break
       lappend chain [lindex $loads 0]
     }
+    # Spare flops share the branch but stand across the level, so the sample is of the others.
     set sinks [lindex [branch_sinks [output_net $top]] 0]
-    set sample [lrange $sinks 0 9]
+    set sample [lrange [lsearch -all -inline -not -glob $sinks spare_*] 0 9]
     set names [lmap inst $chain { $inst getName }]
     lassign [branch_offset $sample $means] slow fast
     puts [format "clock: free branch at %s, %d registers, chain %s, %.1f ps at SS and %.1f ps at FF from the mean" \
@@ -243,3 +244,6 @@ proc balance_free_branches {args} {
   }
 }
 trace add execution clock_tree_synthesis leave balance_free_branches
+
+# Spare flops, hung on the tree once it stands and the free branch is matched
+source flow/spare_clock.tcl

@@ -109,8 +109,13 @@ foreach entry [lsearch -all -inline -index 0 $entries property] {
 }
 
 # Regions other than the port register bands
+# The operand queue's share regions are left out. The scan swap left them empty in the base, and
+# filled with their flops they held 924 flops each in the strip below a slice, where legalization
+# then fell 455 sites short beside the spare cells, and the queue's read pointer missed its flops
+# by 179 ps at placement.
 foreach entry [lsearch -all -inline -index 0 $entries region] {
   lassign $entry - name type boxes members
+  if {[string match operand_share_* $name]} continue
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
   foreach box $boxes {

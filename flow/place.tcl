@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 
 # First placement, for the chain order
 global_placement -density $place_density -random_seed $env(SEED) -skip_io
+
+# Spare cells, in a revision that has them, go in before the chains so that their flops join them.
+if {[info exists env(SPARE_CELLS)] && $env(SPARE_CELLS) ne ""} {
+  source $env(SPARE_CELLS)
+}
 source flow/scan_stitch.tcl
 
 # Timing-driven placement with the chains in
