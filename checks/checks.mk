@@ -9,7 +9,7 @@ LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-function ci-early ci-targets targets-%
-ci: ci-lock ci-function bench-shuffle-latency bench-bound ci-final ci-flow equivalence-slice ci-early ci-targets
+ci: ci-lock ci-function bench-shuffle-latency bench-bound ci-final ci-eco1 ci-flow equivalence-slice ci-early ci-targets
 
 ci-lock:
 	signoff lock
@@ -26,6 +26,13 @@ ci-final: final-src
 	signoff run signoff/exu_slice_final.toml --only design,bench --out $(SIGNOFF_OUT)/ci_exu_slice_final
 	signoff run signoff/cabrera_exu_final.toml --only design,bench --out $(SIGNOFF_OUT)/ci_cabrera_exu_final
 	$(MAKE) final-bench compact-interval
+
+# ECO 1: its patches on the final revision's copy, its bench in the sign-off command and every run
+# with the bound checkers
+.PHONY: ci-eco1
+ci-eco1: eco1-src
+	signoff run signoff/cabrera_exu_eco1.toml --only design,bench --out $(SIGNOFF_OUT)/ci_cabrera_exu_eco1
+	$(MAKE) eco1-bench
 
 # Constraints and taps before routing: the lane slice on its placed DEF, the others on their netlists
 ci-early: $(BUILD)/exu_slice/3_place.def $(BUILD)/exu_shuffle/1_synth.v $(BUILD)/cabrera_exu/1_synth.v
@@ -85,7 +92,7 @@ endef
 # any of them failed.
 CHECK_TARGETS := scan-shift reset-x vt-share targets-final flat-timing ir-budget
 FAULT_TARGETS := fault-scan-crossed fault-scan-broken fault-reset-credit fault-reset-gate fault-vt-share \
-  fault-keepout-wire fault-outline fault-flat-timing fault-ir-budget
+  fault-keepout-wire fault-outline fault-flat-timing fault-flat-timing-view fault-ir-budget
 .PHONY: checks checks-faults
 checks:
 	@failed=""; \
@@ -195,19 +202,33 @@ SPEF_exu_slice ?= $(BUILD)/exu_slice/6_final.spef
 SPEF_exu_shuffle ?= $(BUILD)/exu_shuffle/6_final.spef
 FLAT_PARTITIONS = $(foreach index,0 1 2 3,u_slice$(index) $(BUILD)/exu_slice/6_final.v $(SPEF_exu_slice)) \
   u_shuffle $(BUILD)/exu_shuffle/6_final.v $(SPEF_exu_shuffle)
-flat_timing = MODE=$(1) SDC=$(2) TOP=$(3) TOP_NETLIST=$(4) TOP_SPEF=$(5) PARTITIONS="$(6)" REPORT=$(7) \
+FLAT_VIEWS = $(foreach corner,slow fast,$(foreach level,$(PARTITIONS),$(corner) $(BUILD)/$(level)/$(level)_$(corner).lib))
+flat_timing = MODE=$(1) SDC=$(2) TOP=$(3) TOP_NETLIST=$(4) TOP_SPEF=$(5) PARTITIONS="$(6)" REPORT=$(7) VIEWS="$(8)" \
   MACRO_LIBS=$(MACRO_LIB) $(PNR) checks/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-func flat-timing-shift fault-flat-timing
+.PHONY: flat-timing flat-timing-func flat-timing-shift fault-flat-timing fault-flat-timing-view
 flat-timing: flat-timing-func flat-timing-shift
 flat-timing-func flat-timing-shift: flat-timing-%:
-	$(call quiet,$(call flat_timing,$*,constraints/cabrera_exu.$*.sdc,cabrera_exu,$(BUILD)/cabrera_exu/6_final.v,$(SPEF_cabrera_exu),$(FLAT_PARTITIONS),$(CHECKS_OUT)/flat_timing_$*.rpt),$(CHECKS_OUT)/flat_timing_$*.log)
+	$(call quiet,$(call flat_timing,$*,constraints/cabrera_exu.$*.sdc,cabrera_exu,$(BUILD)/cabrera_exu/6_final.v,$(SPEF_cabrera_exu),$(FLAT_PARTITIONS),$(CHECKS_OUT)/flat_timing_$*.rpt,$(FLAT_VIEWS)),$(CHECKS_OUT)/flat_timing_$*.log)
 
 # The lane slice alone stands in for the hierarchy, since it is the level that routes first.
 fault-flat-timing:
 	$(call fault_copy,flat_timing,constraints/exu_slice.func.sdc,exu_slice.func.sdc)
 	@sh tests/faults/squeeze_clock.sh $(FAULTS_OUT)/flat_timing/exu_slice.func.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func,$(FAULTS_OUT)/flat_timing/exu_slice.func.sdc,exu_slice,$(BUILD)/exu_slice/6_final.v,$(SPEF_exu_slice),,$(FAULTS_OUT)/flat_timing/flat_timing.rpt),^FAIL flat_timing/func/setup/slow)
+
+# A copy of the slice's SS view whose setup tables at ld_ret_valid are 10 ps short, so that the view
+# reads 10 ps of slack that the slice does not have: $(LOOSEN_SETUP) VIEW > COPY
+LOOSEN_SETUP := awk '/^ *(pin|bus)\(/ { pin = /"ld_ret_valid"/ } /timing\(\)/ { setup = 0 } \
+  pin && /timing_type : setup_rising/ { setup = 1 } \
+  setup && /"/ { rest = $$0; out = ""; while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+  out = out substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) - 10); rest = substr(rest, RSTART + RLENGTH) } \
+  $$0 = out rest } { print }'
+
+fault-flat-timing-view:
+	@rm -rf $(FAULTS_OUT)/flat_timing_view && mkdir -p $(FAULTS_OUT)/flat_timing_view
+	@$(LOOSEN_SETUP) $(BUILD)/exu_slice/exu_slice_slow.lib > $(FAULTS_OUT)/flat_timing_view/exu_slice_slow.lib
+	$(call expect_failure,flat_timing_view,$(call flat_timing,func,constraints/cabrera_exu.func.sdc,cabrera_exu,$(BUILD)/cabrera_exu/6_final.v,$(SPEF_cabrera_exu),$(FLAT_PARTITIONS),$(FAULTS_OUT)/flat_timing_view/flat_timing.rpt,$(subst $(BUILD)/exu_slice/exu_slice_slow.lib,$(FAULTS_OUT)/flat_timing_view/exu_slice_slow.lib,$(FLAT_VIEWS))),^FAIL flat_timing/func/views/u_slice0/setup .*ld_ret_valid by \+1[0-9]\.)
 
 # Static IR drop end to end, from the sign-off reports
 ir_budget = RUNS=$(1) REPORT=$(2) tclsh checks/ir_budget.tcl
@@ -275,11 +296,14 @@ signoff:
 	@$(call signoff_step,base top sign-off beside the final top's layout)
 	$(MAKE) -j2 signoff-run-cabrera_exu signoff-final-layout-cabrera_exu
 	@tail -n 3 $(BUILD)/signoff_cabrera_exu.log
-	@$(call signoff_step,final top sign-off beside the base's project checks)
-	$(MAKE) -j2 signoff-final-run-cabrera_exu signoff-checks-base
+	@$(call signoff_step,final top sign-off beside the base's project checks and ECO 1's layout)
+	$(MAKE) -j3 signoff-final-run-cabrera_exu signoff-checks-base signoff-eco1-layout
 	@tail -n 3 $(BUILD)/signoff_final_cabrera_exu.log
-	@$(call signoff_step,final revision project checks)
-	$(MAKE) final-checks || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,ECO 1 sign-off beside the final revision's project checks)
+	$(MAKE) -j2 signoff-eco1-run signoff-checks-final
+	@tail -n 3 $(BUILD)/signoff_eco1_cabrera_exu.log
+	@$(call signoff_step,ECO 1 project checks)
+	$(MAKE) eco1-checks || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,end)
 	@test ! -e $(SIGNOFF_FAILED)
 
@@ -312,6 +336,22 @@ signoff-final-layout-exu_slice signoff-final-layout-cabrera_exu: signoff-final-l
 signoff-final-run-cabrera_exu:
 	signoff run signoff/cabrera_exu_final.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_final_cabrera_exu.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@$(call signoff_step,cabrera_exu final revision sign-off done)
+
+.PHONY: signoff-checks-final signoff-eco1-layout signoff-eco1-run
+signoff-checks-final:
+	$(MAKE) final-checks > $(BUILD)/signoff_checks_final.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@tail -n 5 $(BUILD)/signoff_checks_final.log
+	@$(call signoff_step,final revision project checks done)
+
+# ECO 1 on the final top's routed database, with the synthesized patched RTL that its netlist is
+# proved against
+signoff-eco1-layout:
+	$(MAKE) eco1-synth eco1 > $(BUILD)/signoff_eco1_layout.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,ECO 1 layout done)
+
+signoff-eco1-run:
+	signoff run signoff/cabrera_exu_eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco1_cabrera_exu.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@$(call signoff_step,cabrera_exu ECO 1 sign-off done)
 
 # The README's layout pictures of each routed level, the top at 1 um a pixel and the partitions at
 # 0.25 um

@@ -10,7 +10,7 @@ FINAL_CHECK_TARGETS := final-scan-shift final-reset-x final-vt-share final-targe
   final-ir-budget
 FINAL_FAULT_TARGETS := final-fault-scan-crossed final-fault-scan-broken final-fault-reset-credit \
   final-fault-reset-gate final-fault-vt-share final-fault-keepout-wire final-fault-outline \
-  final-fault-flat-timing final-fault-ir-layout
+  final-fault-flat-timing final-fault-flat-timing-view final-fault-ir-layout
 .PHONY: final-checks final-checks-faults
 final-checks:
 	@failed=""; \
@@ -103,28 +103,35 @@ final-fault-outline:
 # Flat timing of the final hierarchy
 FINAL_FLAT_PARTITIONS = $(foreach index,0 1 2 3,u_slice$(index) $(FINAL)/exu_slice/6_final.v $(FINAL)/exu_slice/6_final.spef) \
   u_shuffle $(BUILD)/exu_shuffle/6_final.v $(BUILD)/exu_shuffle/6_final.spef
+FINAL_FLAT_VIEWS = $(foreach corner,slow fast,$(foreach level,$(PARTITIONS),$(corner) $(call final_dir,$(level))/$(level)_$(corner).lib))
 
-.PHONY: final-flat-timing final-flat-timing-func final-flat-timing-shift final-fault-flat-timing
+.PHONY: final-flat-timing final-flat-timing-func final-flat-timing-shift final-fault-flat-timing final-fault-flat-timing-view
 final-flat-timing: final-flat-timing-func final-flat-timing-shift
 final-flat-timing-func final-flat-timing-shift: final-flat-timing-%: final-src
-	$(call quiet,$(call flat_timing,$*,$(FINAL_SRC)/constraints/cabrera_exu.$*.sdc,cabrera_exu,$(FINAL)/cabrera_exu/6_final.v,$(FINAL)/cabrera_exu/6_final.spef,$(FINAL_FLAT_PARTITIONS),$(FINAL_CHECKS_OUT)/flat_timing_$*.rpt),$(FINAL_CHECKS_OUT)/flat_timing_$*.log)
+	$(call quiet,$(call flat_timing,$*,$(FINAL_SRC)/constraints/cabrera_exu.$*.sdc,cabrera_exu,$(FINAL)/cabrera_exu/6_final.v,$(FINAL)/cabrera_exu/6_final.spef,$(FINAL_FLAT_PARTITIONS),$(FINAL_CHECKS_OUT)/flat_timing_$*.rpt,$(FINAL_FLAT_VIEWS)),$(FINAL_CHECKS_OUT)/flat_timing_$*.log)
 
 final-fault-flat-timing: final-src
 	$(call fault_copy,flat_timing,$(FINAL_SRC)/constraints/exu_slice.func.sdc,exu_slice.func.sdc)
 	@sh tests/faults/squeeze_clock.sh $(FAULTS_OUT)/flat_timing/exu_slice.func.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func,$(FAULTS_OUT)/flat_timing/exu_slice.func.sdc,exu_slice,$(FINAL)/exu_slice/6_final.v,$(FINAL)/exu_slice/6_final.spef,,$(FAULTS_OUT)/flat_timing/flat_timing.rpt),^FAIL flat_timing/func/setup/slow)
 
+final-fault-flat-timing-view: final-src
+	@rm -rf $(FAULTS_OUT)/flat_timing_view && mkdir -p $(FAULTS_OUT)/flat_timing_view
+	@$(LOOSEN_SETUP) $(FINAL)/exu_slice/exu_slice_slow.lib > $(FAULTS_OUT)/flat_timing_view/exu_slice_slow.lib
+	$(call expect_failure,flat_timing_view,$(call flat_timing,func,$(FINAL_SRC)/constraints/cabrera_exu.func.sdc,cabrera_exu,$(FINAL)/cabrera_exu/6_final.v,$(FINAL)/cabrera_exu/6_final.spef,$(FINAL_FLAT_PARTITIONS),$(FAULTS_OUT)/flat_timing_view/flat_timing.rpt,$(subst $(FINAL)/exu_slice/exu_slice_slow.lib,$(FAULTS_OUT)/flat_timing_view/exu_slice_slow.lib,$(FINAL_FLAT_VIEWS))),^FAIL flat_timing/func/views/u_slice0/setup .*ld_ret_valid by \+1[0-9]\.)
+
 # Static IR drop end to end
 # The IR check takes each level's newest report by the level's name, and the final runs carry names
 # of their own, so each run's report is copied under its level's name into a folder of its own. A
 # report stands only for the layout it was run on, so one whose DEF has changed since is left out.
+# IR_LAYOUT_LEVEL names another layout of a level, as ECO 1 does for the top.
 FINAL_SIGNOFF_RUN_exu_slice ?= exu_slice-final
 FINAL_SIGNOFF_RUN_exu_shuffle ?= exu_shuffle
 FINAL_SIGNOFF_RUN_cabrera_exu ?= cabrera_exu-final
 
 # $(call final_ir_report,LEVEL,FOLDER)
 define final_ir_report
-report=$(BUILD)/signoff/$(FINAL_SIGNOFF_RUN_$(1))/report.json; layout=$(call final_dir,$(1))/6_final.def; \
+report=$(BUILD)/signoff/$(FINAL_SIGNOFF_RUN_$(1))/report.json; layout=$(or $(IR_LAYOUT_$(1)),$(call final_dir,$(1))/6_final.def); \
 if [ ! -e $$report ]; then \
   printf 'FAIL %-28s %s\n' ir/$(1)/report "no $$report"; \
 elif ! python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
