@@ -1,0 +1,110 @@
+{
+  "top": "cabrera_exu",
+  "files": [
+    "build/eco1/src/rtl/exu_pkg.sv",
+    "build/eco1/src/rtl/lib/exu_sram_128x64.sv",
+    "build/eco1/src/rtl/lib/exu_clock_gate.sv",
+    "build/eco1/src/rtl/lib/exu_sync2.sv",
+    "build/eco1/src/rtl/slice/exu_alu.sv",
+    "build/eco1/src/rtl/slice/exu_bank.sv",
+    "build/eco1/src/rtl/slice/exu_collector.sv",
+    "build/eco1/src/rtl/slice/exu_dot4.sv",
+    "build/eco1/src/rtl/slice/exu_lane.sv",
+    "build/eco1/src/rtl/slice/exu_load_queue.sv",
+    "build/eco1/src/rtl/slice/exu_slice.sv",
+    "build/eco1/src/rtl/shuffle/exu_shuffle.sv",
+    "build/eco1/src/rtl/shuffle/exu_shuffle_source_index.sv",
+    "build/eco1/src/rtl/top/cabrera_exu.sv",
+    "build/eco1/src/rtl/top/exu_axil_regs.sv",
+    "build/eco1/src/rtl/top/exu_core_regs.sv",
+    "build/eco1/src/rtl/top/exu_issue_buffer.sv",
+    "build/eco1/src/rtl/top/exu_load_return.sv",
+    "build/eco1/src/rtl/top/exu_operand_queue.sv",
+    "build/eco1/src/rtl/top/exu_reset_sequencer.sv",
+    "build/eco1/src/rtl/top/exu_scheduler.sv",
+    "build/eco1/src/rtl/top/exu_scoreboard.sv",
+    "build/eco1/src/rtl/top/exu_spine_shuffle.sv",
+    "build/eco1/src/rtl/top/exu_spine_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cabrera_exu_tb",
+    "files": [
+      "build/eco1/src/model/cells/fakeregfile_128x64.sv",
+      "build/eco1/src/model/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/eco1/src/tb/exu_ref_model.sv",
+      "build/eco1/src/tb/exu_tb_pkg.sv",
+      "build/eco1/src/tb/exu_tb_clock.sv",
+      "build/eco1/src/tb/exu_tb_issue.sv",
+      "build/eco1/src/tb/exu_tb_lsu.sv",
+      "build/eco1/src/tb/exu_tb_axi.sv",
+      "build/eco1/src/tb/exu_tb_tests.sv",
+      "build/eco1/src/tb/cabrera_exu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=shuffle",
+      "+test=conflicts",
+      "+test=masks",
+      "+test=memory",
+      "+test=hazards",
+      "+test=axi_control",
+      "+test=resets",
+      "+test=stall_one_warp"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/tb/exu_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "exu_slice",
+    "exu_shuffle"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "build/eco1/src/constraints/cabrera_exu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Origami: Folding Warps for Energy Efficient GPUs (slides on folding granularity and lane shifting)"
+    ]
+  }
+}
