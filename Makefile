@@ -270,3 +270,4 @@ include eco/final.mk
 include eco/bench.mk
 include eco/handoff.mk
 include eco/checks.mk
+include eco/eco1.mk

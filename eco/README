@@ -59,6 +59,50 @@ slice's insertion delay.
    A swap keeps the footprint and pins, so no wire changes, and the result is written back as
    ``5_3_eco.odb``. The swaps are listed in ``reports/5_4_eco_final.rpt``.
 
+Spare cells
+-----------
+
+The final revision's last base-layer change puts spare cells into its slice and top, so that a later
+logic change can be made in the metal layers alone. ``flow/spare_cells.tcl`` runs from
+``place.tcl`` after the first global placement, when ``SPARE_CELLS`` names it, and before the scan
+chains are stitched. It chooses cluster sites that bring every standard cell within 40 um of a
+cluster, adds clusters where the logic is dense until the spares reach about 1% of the cells,
+packs each cluster into free sites, ties every spare input low and fixes the cells in place. Its
+report is ``reports/3_place_spares.rpt``. The spare flops join the scan chains like every other
+flop. They leave the clock net before the tree is built and are hung on the leaf net of the
+nearest ungated register afterwards (``flow/spare_clock.tcl``, sourced by the tree hooks of both
+changed levels), so the tree builder does not stretch the tree to reach them.
+
+The same layout leaves out the top's operand-queue share regions (``flow/eco_start.tcl``). Filled
+with their flops after the scan swap, they made legalization fall short of sites in the south
+strip and cost the queue's read pointer 179 ps at placement.
+
+ECO 1
+-----
+
+ECO 1 adds the CONTROL register's COMPACT_OFF bit (``doc/spec.rst``, ECO 1). Its RTL and testbench
+changes are ``eco1_rtl.patch`` and ``eco1_tb.patch``, which ``eco/eco1.mk`` applies after the final
+revision's to a copy in ``build/eco1/src``. The layout is a metal-only ECO on the final top's routed
+database, in three steps:
+
+1. ``eco/eco1_logic.tcl`` writes the change as gates: the signals it reads, found by the pins
+   that carry them, the gates by kind, and the flop inputs it takes over. The compact flag's
+   readers are given by the flop alone.
+2. ``flow/eco1_pick.tcl`` (``make eco1-map``) gives each gate the nearest free spare of its kind,
+   finds the compact flags' readers outside each head flop's own hold path, and writes
+   ``eco/eco1_map.tcl``. The map is committed, with the distance of each spare from the pins its
+   gate joins.
+3. ``flow/eco1.tcl`` applies the map to the final top's ``6_final.odb``: it frees the spares'
+   inputs from their tie cells, connects them, moves the flop inputs and the readers, removes the
+   wires of every net whose pins changed and routes those nets again with incremental global and
+   detailed routing. It stops if a cell was added, moved or resized, or if the router leaves a
+   violation, and writes ``6_final.odb``, DEF and netlist in ``build/eco1/cabrera_exu``.
+
+Extraction, final timing, GDS and the timing views follow with the final revision's scripts.
+``make eco1-checks`` runs the project's checks on the ECO's top with the final slices, and
+``signoff/cabrera_exu_eco1.toml`` signs it off, its ``[frozen]`` table holding the base layers,
+pins, pin order and outline to the final top's routed DEF.
+
 Targets
 -------
 
@@ -70,6 +114,11 @@ Target                          Result
 ``make final-STAGE-LEVEL``      one stage of a changed level: ``synth``, ``floorplan`` (the ECO
                                 start), ``place``, ``cts``, ``global``, ``route``, ``eco``,
                                 ``timing`` (final timing), ``gds`` or ``abstract``
+``make eco1-src``               the copy of the sources with ECO 1's patches
+``make eco1-bench``             every run of ECO 1's bench with the bound checkers
+``make eco1-map``               the map of ECO 1 onto the final top's spare cells
+``make eco1``                   ECO 1's top: the ECO, final timing, GDS, LEF and Liberty views
+``make eco1-checks``            the project's own checks on ECO 1
 ``make compare-frozen``         the final revision's frozen floorplan against the base's at every
                                 level, on the final layouts as they stand
 ``make faults-frozen``          the comparison on a moved pin and a moved macro, each of which
