@@ -403,3 +403,66 @@ runs of the final revision's layout where they apply.
        to EX1 and EX3 to WB paths.
      - The final slice's sign-off: +10.5 ps setup at SS, no failing path in
        the collector-to-lane logic (release-1, slack)
+
+Review of the plan of release 1.1
+=================================
+
+Release 1.1 adds spare cells to the final revision's layout and a metal-only ECO of the final
+top, ``eco1``, whose CONTROL register turns the one-pass issue off. One reviewer with no part in
+the change worked cases through the plan of release 1.1, given the requirements, the plan and the
+released design, and found four faults. The plan was fixed as the table states.
+
+.. list-table:: Findings on the plan of release 1.1
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R28
+     - Spare scan flops with every input tied and on no chain are still counted by the scan
+       shift check, whose chain lengths then fall short of the flop count, so the final revision
+       fails its scan check at the first step. With the spares present at stitching, a flop on a
+       tied clock also stops the stitch, which finds no clock for it.
+     - High
+     - Spare flops are placed before stitching, on the core clock's ungated branch with scan
+       enable on ``scan_en`` and D tied, and are chained like every other flop. The ECO then
+       rewires only D and Q.
+     - The scan shift check on the final revision with its spares (``make final-checks``) and on
+       ``eco1`` (``make eco1-checks``)
+   * - R29
+     - The one-pass decision is made when an op enters the instruction buffer and is stored with
+       it. Warp 3 holds ADD r4 = r5 + r8 with mask 0x0F0F0F0F behind a pending load. Software
+       sets COMPACT_OFF, the load returns much later, and the ADD still issues as one command. A
+       warp held off by WARP_ENABLE can do the same at any later time.
+     - High
+     - The bit gates the one-pass term at the scheduler's pick, both where the pass count and
+       where the written banks are formed, so no op runs in one pass while it is set. The spare
+       cells near the issue logic must be enough for that change.
+     - The ``eco1`` bench's ``+test=axi_control`` run, which sets CONTROL with ops that can
+       run in one pass queued in every warp, checks that each issues in two passes, and then clears it again.
+       It passes, with ``FIGURE compact_issue_interval_off`` 2.000 and
+       ``compact_issue_interval_on`` 1.000
+   * - R30
+     - ``cabrera_exu-eco1`` has no rows in the sign-off record, so a release run fails its
+       record check and, being a release, refuses to write them. A record run of the ECO top
+       beside the release run's own top runs does not fit in memory, since each top run peaks
+       near 31 GB of the machine's 47 GB, and run one after the other they would lengthen the
+       release run by a whole top run.
+     - Medium
+     - The records of the re-laid final levels and of ``cabrera_exu-eco1`` come from whole
+       record runs made before the release run, which then only rebuilds from a clean checkout
+       and signs off.
+     - The record runs of ``exu_slice-final``, ``cabrera_exu-final`` and ``cabrera_exu-eco1``
+       made before the release run
+   * - R31
+     - ASAP7's standard cells have no MUX2, so the hold-or-load mux in front of the new CONTROL
+       bit could not be mapped onto the spare MUX2 that the plan's mix named.
+     - Medium
+     - Each cluster holds AO22, AOI22 and INV cells instead, so that a mux is an AO22 or AOI22
+       with an INV on its select, and the mix is given as a count of each master.
+     - The spare-cell report of each level (``reports/3_place_spares.rpt``), which lists the
+       masters placed: SDFHx1, NAND2x1, NOR2x1, AO22x1, AOI22x1, OAI22x1, INVx1, BUFx2 and
+       TIELOx1

@@ -264,12 +264,28 @@ Offset  Name         Access          Domain       Reset value  Content
 0x010   WARP_ENABLE  RW              core         0x000000FF   Bit ``w`` lets warp ``w`` issue, bits 31:8 read 0
 0x014   ISSUE_COUNT  RO, write 0     core         0x00000000   Ops issued since reset or the last clear, wraps
 0x018   CYCLE_COUNT  RO, write 0     core         0x00000000   ``clk`` cycles since reset or the last clear, wraps
+0x01C   CONTROL      RW, eco1 only   core         0x00000000   Bit 0 COMPACT_OFF, bits 31:1 read 0
 ======  ===========  ==============  ===========  ===========  ================================================
 
 SCRATCH takes each byte whose ``axil_wstrb`` bit is set. WARP_ENABLE takes
 bits 7:0 when ``axil_wstrb[0]`` is set and ignores the rest. Any write to
 ISSUE_COUNT or CYCLE_COUNT clears it, whatever the data and strobes. A write to
 ID or STATUS is answered OKAY and changes nothing.
+
+CONTROL exists only in revision ``eco1``, ECO 1 of the final revision. The
+base and final revisions answer DECERR at 0x01C, as at any other offset not
+listed, and ``eco1`` keeps the final revision's ID, so software finds CONTROL
+by reading 0x01C. Like WARP_ENABLE, CONTROL takes bit 0 only when
+``axil_wstrb[0]`` is set. While COMPACT_OFF is 1, no op runs in one pass (see
+Final revision), ops already waiting in the instruction buffers included, and
+every op runs as in the base revision. The block chooses an op at least one
+cycle before it starts it, and the bit applies to the ops chosen from the edge
+at which ``axil_bvalid`` rises. An op that was first in its warp's
+instruction buffer while the bit was set runs in two passes even if the bit
+is cleared before it is chosen. The bit resets to 0, so a block that software
+never writes runs as the final revision. Software that wants the base
+revision's issue order writes 1 before it sends work, and again after every
+core reset, which clears the bit while an AXI reset alone does not.
 
 STATUS.core_ready is 1 when the core domain is out of reset and its ports are
 open, and it is the bit that decides whether a core-domain access is served.
@@ -341,6 +357,7 @@ axil_arready    Served               Served                  0                  
 axil_bvalid     Served               Served                  0                    0 until a write
 axil_rvalid     Served               Served                  0                    0 until a read
 STATUS          Reads 0              core_ready 1, idle 1    Not accessible       Reflects the core
+CONTROL (eco1)  SLVERR               COMPACT_OFF 0           Not accessible       Unchanged
 ==============  ===================  ======================  ===================  ======================
 
 "Served" means the AXI4-Lite port works normally, with the responses of the
@@ -371,6 +388,13 @@ Counter clear and a count at one edge                             The clear wins
 Core-domain access while STATUS.core_ready is 0                   SLVERR, read data 0, no effect
 Core reset after an access is accepted                            Response as decided at acceptance, register then reset
 Any access while the AXI domain is in reset                       Not accepted (all ready and valid outputs low)
+CONTROL (eco1) set while ops that can run in one pass wait        Ops chosen from the edge at which ``axil_bvalid`` rises run in two passes, and an op already chosen completes in one pass
+CONTROL (eco1) cleared while such ops wait                        Ops that were first in their warp's buffer while the bit was set run in two passes, and the others run in one pass again
+CONTROL (eco1) written while the core domain is in reset          SLVERR, no effect
+CONTROL (eco1) written while the AXI domain is in reset           Not accepted (all ready and valid outputs low)
+CONTROL (eco1) accessed in the first cycle after the core reset   SLVERR, read data 0 and no effect until STATUS.core_ready is 1, then OKAY
+CONTROL (eco1) accessed in the first cycle after the AXI reset    Served normally
+CONTROL (eco1) written with ``axil_wstrb[0]`` clear               OKAY, no change
 ``lsu_op_ready`` low while a beat is on the port                  The beat stays, the queue fills, and memory ops wait for room
 ================================================================  ============================================================
 
@@ -571,8 +595,9 @@ enabled, its independent one-pass ops start every 2 cycles.
 
 A memory op of one warp can reach the operand port sooner after another
 warp's ops than in the base revision, but its beats, their order and their
-contents are unchanged. Software tells the revisions apart by the value of
-ID alone. There is no control to turn the one-pass issue off.
+contents are unchanged. Software tells the base and final revisions apart by
+the value of ID. The final revision has no control to turn the one-pass issue
+off, and revision ``eco1`` adds one (CONTROL in the register map).
 
 Added cases where requests meet
 -------------------------------
@@ -580,19 +605,14 @@ Added cases where requests meet
 The cases of Where requests meet hold in the final revision too, and these
 are added:
 
-==============================================================  ===========================================================
-Case                                                            Outcome
-==============================================================  ===========================================================
-One-pass op's two bank writes and a load-return entry for       The pipeline writes go ahead and the entry waits in its
-either bank at one edge                                         bank's queue
-One-pass op writes and shuffle or lane writes on one bank       Cannot happen, because both halves of a one-pass op are
-                                                                written 7 edges after its single command, one command per
-                                                                cycle
-Start that would give a bank its third pipeline write at        The start is one cycle late, at the next edge, and the
-consecutive edges                                               order is unchanged
-One-pass op that reads or writes a register with a load         Held back until both halves of the load are written, as in
-pending                                                         the base revision
-==============================================================  ===========================================================
+=================================================================================  ===========================================================
+Case                                                                               Outcome
+=================================================================================  ===========================================================
+One-pass op's two bank writes and a load-return entry for either bank at one edge  The pipeline writes go ahead and the entry waits in its bank's queue
+One-pass op writes and shuffle or lane writes on one bank                          Cannot happen, because both halves of a one-pass op are written 7 edges after its single command, one command per cycle
+Start that would give a bank its third pipeline write at consecutive edges         The start is one cycle late, at the next edge, and the order is unchanged
+One-pass op that reads or writes a register with a load pending                    Held back until both halves of the load are written, as in the base revision
+=================================================================================  ===========================================================
 
 Slice ports
 -----------

@@ -1083,3 +1083,123 @@ AXI reset                               Asserted alone during the interval workl
 
 In the base revision every one of these takes its base interval, and the hold
 case shows no difference.
+
+Spare cells
+-----------
+
+The final revision's lane slice and top carry spare cells, so that a small
+logic change in either level can later be made in the metal layers alone.
+They are the last change that the final revision makes to the base layers.
+The shuffle unit is reused as built and has none, so a change there needs new
+base layers.
+
+The spares stand in clusters, and every cluster holds the cells below, all
+RVT.
+
+=======  ==================================
+Master   Count
+=======  ==================================
+SDFHx1   2
+NAND2x1  4
+NOR2x1   4
+AO22x1   4
+AOI22x1  2
+OAI22x1  2
+INVx1    4
+BUFx2    2
+TIELOx1  One for every 16 tied inputs
+=======  ==================================
+
+The kit has no two-input mux cell, so a mux is built from an AO22 (or an
+AOI22 where an inverted output suits) and an INV that inverts the select. An
+AO22 whose second pair stays tied low is an AND2, and an AOI22 likewise a
+NAND2. Decoding an address takes a NOR2 for each pair of bits that must be
+low, so a cluster holds more NOR2s, NAND2s and AO22s than AOI22s and OAI22s.
+
+Every input of a spare gate is tied low through a tie cell, which drives at
+most 16 inputs, and every spare output is left open. The spare gates are marked
+``dont_touch``. The spare flops are clocked from the core clock's ungated
+branch, with no clock gate between them and the ``clk`` port, take ``scan_en``
+as their scan enable and have D tied low. They are stitched into the scan
+chains by location like every other flop, so the scan shift check counts
+them. They are not marked ``dont_touch``, because the clock tree builder
+stops on a ``dont_touch`` flop. No spare flop is on ``axi_clk``. A spare is
+named ``spare_<cluster>_<kind>_<n>``, for example ``spare_07_nand2_1``,
+``spare_07_dff_0`` and ``spare_07_tie_0``.
+
+The spares go in as a scripted stage after the first global placement and
+before scan stitching, and are fixed in place, so later placement works
+around them. The tree builder would balance every spare flop with the
+registers, and spares stand where no other register is, which made the first
+final slice's tree up to 23 ps deeper and the top's mean clock arrival 28 ps
+later. So the spare flops leave the clock net before the tree is built, and
+each is then hung on the leaf net of the nearest register that no clock gate
+feeds. A cluster stands outside the macros, the partitions and their
+halos, the sensor keep-out, the hard placement blockages and the bands of the
+port registers. The sites are chosen from the first global placement by a
+greedy cover. It takes, again and again, the candidate site with the most
+placed standard cells within 40 um that no chosen cluster covers yet, until
+every standard cell lies within 40 um of a cluster. Where this gives
+fewer spares than 1% of the level's cells, more sites are added, each as far
+as possible from the clusters already chosen. The stage's report for each
+level lists the masters placed with their counts, the clusters, and the
+largest distance from a standard cell to its nearest cluster.
+
+The reach is set so that an ECO gate joins the existing logic through a wire
+comparable to the level's ordinary nets. A small functional change can then
+close timing without new base layers. The ECO's report gives the routed
+length of every changed net.
+
+ECO 1
+=====
+
+ECO 1 adds a register bit that turns compaction off, so that one mask set
+serves software whether or not it has approved the final revision's issue
+order. The change lies in the top's core-domain registers, its AXI4-Lite
+decode and its scheduler. It is a metal-only ECO of the final top, mapped
+onto the top's spare cells, and the slices and the shuffle unit are those of
+the final revision. The revision is called ``eco1``.
+
+The bit is COMPACT_OFF, bit 0 of CONTROL at byte offset 0x01C (word 0x007).
+CONTROL is in the core domain like WARP_ENABLE. Its bits 31:1 read 0 and
+ignore writes, and a write sets bit 0 only when ``axil_wstrb[0]`` is set. The
+core reset clears it, while an AXI reset alone leaves it as it was. With the
+bit clear an ``eco1`` top behaves exactly as the final revision, so the final
+revision's tests and figures hold unchanged, and software that has not
+approved the new issue order writes 1 before it sends work. ID keeps the
+final revision's value. Software finds the register by reading 0x01C, which
+is answered DECERR by the base and final revisions and OKAY by ``eco1``.
+
+A write is applied at both ``clk`` edges of the ``axi_clk`` cycle after its
+handshake, as for every core-domain register. The bit therefore changes at
+the first ``clk`` edge after the handshake.
+
+While COMPACT_OFF is 1, no op issues compacted. The instruction buffer still
+decides each op's compact flag as it enters, and the bit clears the flag of
+every warp's head entry at each ``clk`` edge, so an op that moves into a head
+loses its flag as it enters. The scheduler reads only the heads' flags, both
+where it forms the pass count and where it forms the write banks that the hold
+compares, so ops already waiting in the instruction buffers are covered too.
+The heads are clear from the second edge after the handshake, the one at which
+``axil_bvalid`` rises, and every pick from that edge on issues the op as in
+the base revision: in two passes, so that a two-source op without bank
+conflicts takes 2 cycles. A pick at the edge between may still issue an op
+compacted, and an op picked before that completes as it was issued.
+
+The flag is cleared at the heads rather than gated at the pick because the
+pick's paths have no time for another gate. A change made in metal alone
+cannot resize the pick's logic, and in the final top its worst paths keep
+only a few ps, while the heads' flag flops take their next state with more
+than 130 ps to spare. The cost is that an op which waited at a head while the
+bit was set stays two-pass after the bit is cleared. The op behind it in the
+same buffer keeps its flag until it reaches the head, and ops that arrive
+after the bit is cleared compact again.
+
+In the RTL the flop ``compact_off`` sits in ``exu_core_regs``, and the
+instruction buffer clears the heads' flags. The AXI side sends a CONTROL
+write to the core as ``core_write_valid`` with ``core_write_select`` all
+zero, a code that no other register uses, and decodes word 0x007 for reads
+and responses. Like the final revision, ``eco1``
+is a pair of patches in ``eco/`` that make applies after the final
+revision's, and ``make eco1-bench`` runs every bench run of the revision on
+the patched copy.
