@@ -1096,25 +1096,26 @@ base layers.
 The spares stand in clusters, and every cluster holds the cells below, all
 RVT.
 
-=======  ==================================
+=======  ==============================================
 Master   Count
-=======  ==================================
-SDFHx1   2
-NAND2x1  4
-NOR2x1   4
-AO22x1   4
+=======  ==============================================
+SDFHx1   2, where an ungated register stands within 15 um
+NAND2x1  2
+NOR2x1   3
+AO22x1   3
 AOI22x1  2
 OAI22x1  2
-INVx1    4
+INVx1    3
 BUFx2    2
 TIELOx1  One for every 16 tied inputs
-=======  ==================================
+=======  ==============================================
 
 The kit has no two-input mux cell, so a mux is built from an AO22 (or an
 AOI22 where an inverted output suits) and an INV that inverts the select. An
 AO22 whose second pair stays tied low is an AND2, and an AOI22 likewise a
-NAND2. Decoding an address takes a NOR2 for each pair of bits that must be
-low, so a cluster holds more NOR2s, NAND2s and AO22s than AOI22s and OAI22s.
+NAND2, and so is an OAI22 on A1 and B1. Decoding an address takes a NOR2
+for each pair of bits that must be low and gating a flag takes an AND2, so a
+cluster holds three NOR2s, AO22s and INVs and two of each other gate.
 
 Every input of a spare gate is tied low through a tie cell, which drives at
 most 16 inputs, and every spare output is left open. The spare gates are marked
@@ -1128,22 +1129,36 @@ named ``spare_<cluster>_<kind>_<n>``, for example ``spare_07_nand2_1``,
 ``spare_07_dff_0`` and ``spare_07_tie_0``.
 
 The spares go in as a scripted stage after the first global placement and
-before scan stitching, and are fixed in place, so later placement works
-around them. The tree builder would balance every spare flop with the
-registers, and spares stand where no other register is, which made the first
-final slice's tree up to 23 ps deeper and the top's mean clock arrival 28 ps
-later. So the spare flops leave the clock net before the tree is built, and
-each is then hung on the leaf net of the nearest register that no clock gate
-feeds. A cluster stands outside the macros, the partitions and their
-halos, the sensor keep-out, the hard placement blockages and the bands of the
-port registers. The sites are chosen from the first global placement by a
-greedy cover. It takes, again and again, the candidate site with the most
-placed standard cells within 40 um that no chosen cluster covers yet, until
-every standard cell lies within 40 um of a cluster. Where this gives
-fewer spares than 1% of the level's cells, more sites are added, each as far
-as possible from the clusters already chosen. The stage's report for each
-level lists the masters placed with their counts, the clusters, and the
-largest distance from a standard cell to its nearest cluster.
+before scan stitching, so that the flops are stitched into the chains by
+location. Fixed in place from the start, they moved the level's logic in the
+timing-driven placement that follows: in the final top the scheduler and the
+load-return handshake came out 60 to 90 ps short after the clock tree, where
+the same flow without spares met timing. So the spares leave the layout for
+that placement, with every connection kept, and return to their sites once
+it has run, and legalization alone makes room for them.
+
+The tree builder would balance every spare flop with the registers, and
+spares stand where few registers are, which made the first final slice's tree
+up to 23 ps deeper and the top's mean clock arrival 28 ps later. So the spare
+flops leave the clock net before the tree is built, and each is then hung on
+the leaf net of the nearest register that no clock gate feeds. A cluster holds
+its flops only where such a register stands within 15 um, so that the hanging
+wire stays short. In the slice only the port registers are ungated, so there
+the flops stand in the clusters beside the north and south port bands.
+
+A cluster stands outside the macros, the partitions and their halos, the
+sensor keep-out, the hard placement blockages and the bands of the port
+registers. The sites are chosen from the first global placement by a greedy
+cover. It takes, again and again, the candidate site with the most placed
+standard cells within 40 um that no chosen cluster covers yet, until every
+standard cell lies within 40 um of a cluster. Each cell then counts towards
+its nearest cluster, and clusters are added where the logic is dense, each at
+the site that takes the most cells from the busiest cluster, until the spares
+reach 1% of the level's cells and no cluster serves more than one and a half
+times its share. The stage's report for each level lists the masters placed
+with their counts, the clusters, and the largest distance from a standard cell
+to its nearest cluster. Cells in the one-micron rows beside a slice's outer
+edge, where no cluster fits, are counted apart in that report.
 
 The reach is set so that an ECO gate joins the existing logic through a wire
 comparable to the level's ordinary nets. A small functional change can then

@@ -69,13 +69,18 @@ chains are stitched. It chooses cluster sites that bring every standard cell wit
 cluster, adds clusters where the logic is dense until the spares reach about 1% of the cells,
 packs each cluster into free sites, ties every spare input low and fixes the cells in place. Its
 report is ``reports/3_place_spares.rpt``. The spare flops join the scan chains like every other
-flop. They leave the clock net before the tree is built and are hung on the leaf net of the
-nearest ungated register afterwards (``flow/spare_clock.tcl``, sourced by the tree hooks of both
-changed levels), so the tree builder does not stretch the tree to reach them.
+flop, and stand only in clusters within 15 um of an ungated register. The spares leave the layout
+during the timing-driven global placement and return to their sites after it, so that they do not
+move the level's logic. The spare flops leave the clock net before the tree is built and are hung
+on the leaf net of the nearest ungated register afterwards (``flow/spare_clock.tcl``, sourced by
+the tree hooks of both changed levels), so the tree builder does not stretch the tree to reach
+them.
 
 The same layout leaves out the top's operand-queue share regions (``flow/eco_start.tcl``). Filled
 with their flops after the scan swap, they made legalization fall short of sites in the south
-strip and cost the queue's read pointer 179 ps at placement.
+strip and cost the queue's read pointer 179 ps at placement. It keeps the load-return handshake,
+the ready register and the gate that forms a beat's valid from it, in the port band within 12 um
+of the pins, since the beat's valid fans out to all four slices from there.
 
 ECO 1
 -----

@@ -243,7 +243,8 @@ proc balance_free_branches {args} {
     }
   }
 }
+
+# Spare flops are hung on the tree first, so that the free branch is matched with their load on it.
+source flow/spare_clock.tcl
 trace add execution clock_tree_synthesis leave balance_free_branches
 
-# Spare flops, hung on the tree once it stands and the free branch is matched
-source flow/spare_clock.tcl

@@ -139,6 +139,31 @@ set core [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$
 source flow/scan_swap.tcl
 source flow/port_registers.tcl
 
+# Load-return handshake beside its pins
+# A beat's valid is the port's valid taken with the ready register, and it fans out to all four
+# slices from the pins in the middle channel. Placed freely, the gate that forms it went 100 um up
+# the channel beside the load-return queue's logic, and slice 3's input missed setup by 14 ps. The
+# gate and the ready register stand in the port band within 12 um of the pins.
+set ready_flop [$block findInst {u_load_return.ld_ret_ready$_DFF_P_}]
+set slice_pin [$block findITerm {u_slice3/ld_ret_valid}]
+if {$ready_flop ne "NULL" && $slice_pin ne "NULL"} {
+  set beat_gate ""
+  foreach iterm [[$slice_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set beat_gate [$iterm getInst] }
+  }
+  if {$beat_gate eq ""} { error "the slices' ld_ret_valid has no driver in the netlist" }
+  set pin_box [[lindex [[$block findBTerm ld_ret_valid] getBPins] 0] getBBox]
+  set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  lassign [dict get $bands bottom] - band_bottom - band_top
+  set region [odb::dbRegion_create $block load_return_handshake]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($pin_x - 12.0) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round(($pin_x + 12.0) * $dbu)}] [expr {round($band_top * $dbu)}]
+  $region addInst $ready_flop
+  $region addInst $beat_gate
+  puts "load return: [$ready_flop getName] and [$beat_gate getName] within 12 um of the pins"
+}
+
 # Utilization of the floorplan
 set cell_area 0.0
 set tap_area 0.0

@@ -283,6 +283,28 @@ proc pack_cluster {cx cy masters} {
   return $places
 }
 
+# Spare flops stand only where a register that no clock gate feeds lies within this distance.
+# They are hung on such a register's leaf of the clock tree once it is built, and a longer wire
+# there would clock that leaf's registers late. In the slice only the port registers are ungated,
+# so there the flops stand in the clusters by the port bands.
+set flop_reach 15.0
+set ungated {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+  set box [$inst getBBox]
+  lappend ungated [list [um [$box xMin]] [um [$box yMin]]]
+}
+proc near_ungated {x y} {
+  global ungated flop_reach
+  foreach register $ungated {
+    lassign $register rx ry
+    if {abs($rx - $x) + abs($ry - $y) <= $flop_reach} { return 1 }
+  }
+  return 0
+}
+
 # Nets the spare flops join: the ungated clock and the scan enable
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -298,9 +320,11 @@ foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
   incr number
 
   # Cells of the cluster, and enough tie cells for their inputs
+  set with_flops [near_ungated $cx $cy]
   set masters {}
   set names {}
   foreach {master_name count kind} $spare_contents {
+    if {$kind eq "dff" && !$with_flops} continue
     for {set index 0} {$index < $count} {incr index} {
       lappend masters [$db findMaster $master_name]
       lappend names spare_${cluster}_${kind}_$index
@@ -356,7 +380,8 @@ foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
       }
     }
   }
-  puts $report [format "cluster %s at (%.2f, %.2f) um: %d cells, %d tie cells" $cluster $cx $cy [llength $places] $tie_count]
+  puts $report [format "cluster %s at (%.2f, %.2f) um: %d cells, %d tie cells%s" $cluster $cx $cy [llength $places] $tie_count \
+    [expr {$with_flops ? "" : ", no flops (no ungated register within $flop_reach um)"}]]
 }
 global_connect
 
@@ -413,3 +438,58 @@ puts "spares: $spare_total cells in [llength $sites] clusters, farthest cell [fo
 if {$farthest > $spare_reach} {
   error "spares: a cell lies [format %.1f $farthest] um from its nearest cluster, beyond the $spare_reach um reach"
 }
+
+# Spares stand aside during the timing-driven placement
+# Placed first as fixed cells, the spares moved the level's logic: in the final top the scheduler
+# and the load-return handshake came out 60 to 90 ps short at the clock tree, where the same flow
+# without spares met timing. So they leave the layout for the next global placement, with every
+# connection kept, and return to their sites once it has run, so that legalization alone makes
+# room for them.
+set stashed_spares {}
+proc stash_spares {args} {
+  global stashed_spares
+  set block [ord::get_db_block]
+  set stashed_spares {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    lappend stashed_spares [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst isDoNotTouch] $pins]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+proc restore_spares {args} {
+  global stashed_spares
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach entry $stashed_spares {
+    lassign $entry name master location orient dont_touch pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect [$block findNet $net]
+    }
+    $inst setDoNotTouch $dont_touch
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie_*_lo [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  global_connect
+  trace remove execution global_placement enter stash_spares
+  trace remove execution global_placement leave restore_spares
+}
+trace add execution global_placement enter stash_spares
+trace add execution global_placement leave restore_spares
