@@ -1093,29 +1093,30 @@ They are the last change that the final revision makes to the base layers.
 The shuffle unit is reused as built and has none, so a change there needs new
 base layers.
 
-The spares stand in clusters, and every cluster holds the cells below, all
-RVT.
+The spares stand in clusters of the cells below, all RVT. The top's logic is
+control, whose changes are mostly AND and OR terms of register bits and
+decoded addresses, so its clusters hold a third AO22, NAND2 and INV.
 
-=======  ==============================================
-Master   Count
-=======  ==============================================
-SDFHx1   2, where an ungated register stands within 15 um
-NAND2x1  2
-NOR2x1   3
-AO22x1   3
-AOI22x1  2
-OAI22x1  2
-INVx1    3
-BUFx2    2
-TIELOx1  One for every 16 tied inputs
-=======  ==============================================
+=======  ======================  ======================
+Master   Slice cluster           Top cluster
+=======  ======================  ======================
+SDFHx1   2 (see below)           2 (see below)
+NAND2x1  2                       3
+NOR2x1   3                       3
+AO22x1   2                       3
+AOI22x1  2                       2
+OAI22x1  2                       2
+INVx1    2                       3
+BUFx2    2                       2
+TIELOx1  one per 16 tied inputs  one per 16 tied inputs
+=======  ======================  ======================
 
 The kit has no two-input mux cell, so a mux is built from an AO22 (or an
 AOI22 where an inverted output suits) and an INV that inverts the select. An
 AO22 whose second pair stays tied low is an AND2, and an AOI22 likewise a
-NAND2, and so is an OAI22 on A1 and B1. Decoding an address takes a NOR2
-for each pair of bits that must be low and gating a flag takes an AND2, so a
-cluster holds three NOR2s, AO22s and INVs and two of each other gate.
+NAND2, and so is an OAI22 on A1 and B1. An AO22 with both inputs of a pair on
+one net is an OR with an AND term. Decoding an address takes a NOR2 for each
+pair of bits that must be low, so every cluster holds three NOR2s.
 
 Every input of a spare gate is tied low through a tie cell, which drives at
 most 16 inputs, and every spare output is left open. The spare gates are marked

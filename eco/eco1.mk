@@ -103,9 +103,10 @@ $(ECO1_TOP)/cabrera_exu.lef: $(ECO1_TOP)/cabrera_exu_slow.lib ;
 # The map is committed. This regenerates it from the change's gates and the final top's routed
 # database, giving each gate the nearest free spare of its kind.
 .PHONY: eco1-map
-eco1-map: $(FINAL)/cabrera_exu/6_final.odb eco/eco1_logic.tcl flow/eco1_pick.tcl
+eco1-map: $(FINAL)/cabrera_exu/6_final.odb $(FINAL)/cabrera_exu/6_final.spef eco/eco1_logic.tcl flow/eco1_pick.tcl
 	@mkdir -p $(ECO1_TOP)/logs
-	$(call eco1_env) START_DB=$(abspath $(FINAL)/cabrera_exu/6_final.odb) ECO_LOGIC=eco/eco1_logic.tcl ECO_MAP=$(ECO1_MAP) \
+	$(call eco1_env) START_DB=$(abspath $(FINAL)/cabrera_exu/6_final.odb) START_SPEF=$(abspath $(FINAL)/cabrera_exu/6_final.spef) \
+	  ECO_LOGIC=eco/eco1_logic.tcl ECO_MAP=$(ECO1_MAP) \
 	  $(PNR) flow/eco1_pick.tcl > $(ECO1_TOP)/logs/eco1_pick.log 2>&1
 	@tail -1 $(ECO1_TOP)/logs/eco1_pick.log
 

@@ -59,7 +59,35 @@ gate next        nor2  {A next_n B core_ready_n}
 gate off_n       dff   {D next}
 gate off         inv   {A off_n}
 
-# Word 0x007 of each address, bits 11:5 low and bits 4:2 high
+# Read: bit 0 of the data while the core is out of reset, and OKAY, or SLVERR while the core is in
+# reset, in place of DECERR. The read's port paths are the longest of the change, so they take
+# their spares first. An AO22 with both inputs of a pair on one net is an OR with an AND term.
+gate arvalid_n   inv   {A arvalid}
+gate rfire       nor2  {A arready_n B arvalid_n}
+gate rf_h2       ao22  {A1 rfire A2 ar_h2}
+gate rfire7      ao22  {A1 rf_h2 A2 ar_h1}
+gate ready_off   ao22  {A1 core_ready A2 off}
+gate rdata0_new  ao22  {A1 rdata0_old A2 rdata0_old B1 rfire7 B2 ready_off}
+gate rfire7_n    nand2 {A rf_h2 B ar_h1}
+gate rresp0_new  ao22  {A1 rresp0_old A2 rfire7_n}
+gate rready7_n   nand2 {A rfire7 B core_ready}
+gate rresp1_new  ao22  {A1 rresp1_old A2 rready7_n}
+
+# Write: the same responses, and the request to the core when byte 0 is written
+gate wf_h2       ao22  {A1 write_fire A2 aw_h2}
+gate wfire7_n    nand2 {A wf_h2 B aw_h1}
+gate wresp0_new  ao22  {A1 wresp0_old A2 wfire7_n}
+gate wfc         ao22  {A1 wf_h2 A2 core_ready}
+gate wready7_n   nand2 {A wfc B aw_h1}
+gate wresp1_new  ao22  {A1 wresp1_old A2 wready7_n}
+gate wfcs        ao22  {A1 wfc A2 wstrb0}
+gate wcontrol_n  nand2 {A wfcs B aw_h1}
+gate cwv_old_n   inv   {A cwv_old}
+gate cwv_new     nand2 {A cwv_old_n B wcontrol_n}
+
+# Word 0x007 of each address: bits 11:5 low (h1) and bits 4:2 high (h2)
+# The last AND of the two halves is taken into the response gates above, so that a flop's input is
+# at most two gates from the slower half.
 foreach side {aw ar} {
   gate ${side}_z1  nor2  [list A ${side}11 B ${side}10]
   gate ${side}_z2  nor2  [list A ${side}9 B ${side}8]
@@ -71,33 +99,7 @@ foreach side {aw ar} {
   gate ${side}_2n  inv   [list A ${side}2]
   gate ${side}_h1  nor2  [list A ${side}_g1 B ${side}_g2]
   gate ${side}_h2  nor2  [list A ${side}_g3 B ${side}_2n]
-  gate ${side}_is7 ao22  [list A1 ${side}_h1 A2 ${side}_h2]
 }
-
-# Write: OKAY, or SLVERR while the core is in reset, in place of DECERR, and the request to the
-# core when byte 0 is written
-gate wfire7_n    nand2 {A write_fire B aw_is7}
-gate wresp0_new  ao22  {A1 wresp0_old A2 wfire7_n}
-gate wfire7      ao22  {A1 write_fire A2 aw_is7}
-gate wready7_n   nand2 {A wfire7 B core_ready}
-gate wresp1_new  ao22  {A1 wresp1_old A2 wready7_n}
-gate wready7     inv   {A wready7_n}
-gate wcontrol_n  nand2 {A wready7 B wstrb0}
-gate cwv_old_n   inv   {A cwv_old}
-gate cwv_new     nand2 {A cwv_old_n B wcontrol_n}
-
-# Read: the same responses, and bit 0 of the data while the core is out of reset
-gate arvalid_n   inv   {A arvalid}
-gate rfire       nor2  {A arready_n B arvalid_n}
-gate rfire7      ao22  {A1 rfire A2 ar_is7}
-gate rfire7_n    nand2 {A rfire B ar_is7}
-gate rresp0_new  ao22  {A1 rresp0_old A2 rfire7_n}
-gate rready7_n   nand2 {A rfire7 B core_ready}
-gate rresp1_new  ao22  {A1 rresp1_old A2 rready7_n}
-gate rready7     inv   {A rready7_n}
-gate rbit_n      nand2 {A rready7 B off}
-gate rdata0_old_n inv  {A rdata0_old}
-gate rdata0_new  nand2 {A rdata0_old_n B rbit_n}
 
 drive {u_axil_regs.core_write_valid$_SDFF_PP0_} D cwv_new
 drive {u_axil_regs.write_resp[0]$_DFFE_PP_} D wresp0_new

@@ -3,6 +3,9 @@
 
 source flow/platform.tcl
 read_db $env(START_DB)
+read_sdc $env(SDC)
+read_spef $env(START_SPEF)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
@@ -78,8 +81,8 @@ foreach inst [$block getInsts] {
   if {$tied} { dict lappend free $kind [list [$inst getName] {*}[centre $inst]] }
 }
 
-# Anchor of each gate: the centre of the pins that it joins, its inputs and the flop inputs that it
-# drives; a gate that joins only other new gates takes their anchors' centre.
+# Anchor of each gate: the centre of the layout's pins that it joins, its inputs and the flop inputs
+# that it drives; a gate that joins only other new gates takes their centre.
 set places [dict create]
 proc known_place {signal} {
   global signals places
@@ -98,20 +101,25 @@ foreach round {1 2 3 4} {
   foreach entry $gates {
     lassign $entry name kind inputs
     set points {}
+    set neighbours {}
     foreach {pin signal} $inputs {
-      set place [known_place $signal]
-      if {$place ne ""} { lappend points $place }
+      if {[dict exists $signals $signal]} {
+        lappend points [known_place $signal]
+      } elseif {[dict exists $places $signal]} {
+        lappend neighbours [dict get $places $signal]
+      }
     }
     foreach other $gates {
       lassign $other other_name - other_inputs
       if {$name in [dict values $other_inputs] && [dict exists $places $other_name]} {
-        lappend points [dict get $places $other_name]
+        lappend neighbours [dict get $places $other_name]
       }
     }
     foreach target $drives {
       lassign $target cell - signal
       if {$signal eq $name} { lappend points [centre [find_inst $cell]] }
     }
+    if {[llength $points] == 0} { set points $neighbours }
     if {[llength $points] == 0} continue
     set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
@@ -119,7 +127,31 @@ foreach round {1 2 3 4} {
   }
 }
 
-# Nearest free spare of the kind, gates in the order written
+# Setup slack at SS of each flop input that a gate takes over. Gates at inputs with less than
+# critical_slack choose their spares first and keep them, since the spare's wire is added to a path
+# that had only that slack. The rest go in the order written.
+set critical_slack 250.0
+set ample_slack 250.0
+set target_slack [dict create]
+foreach target $drives {
+  lassign $target cell pin signal
+  set slack [get_property [get_pins "[string map {\\ {}} $cell]/$pin"] slack_max]
+  dict set target_slack $signal $slack
+}
+set first {}
+set rest {}
+foreach entry $gates {
+  set name [lindex $entry 0]
+  set slack [expr {[dict exists $target_slack $name] ? [dict get $target_slack $name] : 1e9}]
+  if {$slack < $critical_slack} {
+    lappend first [list $slack $entry]
+  } else {
+    lappend rest $entry
+  }
+}
+set gates [concat [lmap item [lsort -real -index 0 $first] { lindex $item 1 }] $rest]
+
+# Nearest free spare of the kind
 set chosen [dict create]
 foreach entry $gates {
   lassign $entry name kind inputs
@@ -151,7 +183,100 @@ foreach entry $gates {
   dict set places $name [lrange $spare 1 2]
 }
 
-# A tree signal is taken from the net of its polarity that lies nearest to the gates that read it.
+# Shorter wires: each gate moves to another free spare that can take it where that shortens the
+# wires to everything it joins, in passes until no move helps. The first choice goes by each gate
+# alone, so a chain of new gates could zigzag between clusters.
+# Each joined pin counts by weight: a flop input that the gate drives four times, a pin of the
+# layout two, and a new gate one, shared out over the readers of a signal that fans out, so that a
+# control signal read by many gates does not pull them together.
+proc readers_of {signal} {
+  global gates
+  set count 0
+  foreach entry $gates {
+    if {$signal in [dict values [lindex $entry 2]]} { incr count }
+  }
+  return [expr {max($count, 1)}]
+}
+proc joined_points {name} {
+  global gates drives places signals
+  set points {}
+  foreach entry $gates {
+    lassign $entry gate_name - inputs
+    if {$gate_name eq $name} {
+      foreach {pin signal} $inputs {
+        set place [known_place $signal]
+        if {$place eq ""} continue
+        set weight [expr {[dict exists $signals $signal] ? 2.0 : 1.0 / [readers_of $signal]}]
+        lappend points [list {*}$place $weight]
+      }
+    } elseif {$name in [dict values $inputs]} {
+      lappend points [list {*}[dict get $places $gate_name] [expr {1.0 / [readers_of $name]}]]
+    }
+  }
+  foreach target $drives {
+    lassign $target cell - signal
+    if {$signal eq $name} { lappend points [list {*}[centre [find_inst $cell]] 4.0] }
+  }
+  return $points
+}
+proc wire_cost {x y points} {
+  set cost 0.0
+  foreach point $points {
+    lassign $point px py weight
+    set cost [expr {$cost + $weight * (abs($px - $x) + abs($py - $y))}]
+  }
+  return $cost
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moved 0
+  foreach entry $gates {
+    lassign $entry name kind
+    if {[dict exists $target_slack $name] && [dict get $target_slack $name] < $critical_slack} continue
+    set points [joined_points $name]
+    lassign [dict get $places $name] x y
+    set best_cost [expr {[wire_cost $x $y $points] - 0.5}]
+    set best ""
+    foreach form [dict get $kinds $kind] {
+      set spare_kind [lindex $form 0]
+      if {![dict exists $free $spare_kind]} continue
+      set index 0
+      foreach spare [dict get $free $spare_kind] {
+        lassign $spare - sx sy
+        set cost [wire_cost $sx $sy $points]
+        if {$cost < $best_cost} {
+          set best [list $form $index]
+          set best_cost $cost
+        }
+        incr index
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best form index
+    lassign $form spare_kind pins output
+    set spare [lindex [dict get $free $spare_kind] $index]
+    dict set free $spare_kind [lreplace [dict get $free $spare_kind] $index $index]
+    set old [lindex [dict get $chosen $name] 0]
+    regexp {^spare_\d+_([a-z0-9]+)_\d+$} $old -> old_kind
+    dict lappend free $old_kind [list $old $x $y]
+    dict set chosen $name [list [lindex $spare 0] 0.0 $pins $output]
+    dict set places $name [lrange $spare 1 2]
+    incr moved
+  }
+  if {$moved == 0} break
+}
+
+# Distance of each gate's spare from the centre of what it joins, for the map
+dict for {name choice} $chosen {
+  set points [joined_points $name]
+  lassign [dict get $places $name] x y
+  set cx [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  dict set chosen $name [lreplace $choice 1 1 [expr {hypot($x - $cx, $y - $cy)}]]
+}
+
+# A tree signal is taken from the net of its polarity nearest the root of the tree, since the
+# buffers further down carry the arrival of a long chain, but not from the root flop's own pin,
+# whose load slows the whole tree; among those from the one nearest to the gates that read it.
 proc tree_nets {inst pin polarity} {
   set root [[find_inst $inst] findITerm $pin]
   set found {}
@@ -161,6 +286,11 @@ proc tree_nets {inst pin polarity} {
     foreach item $walk {
       lassign $item net sense driver
       if {$sense eq $polarity} { lappend found [list $driver $net] }
+    }
+    if {[llength $found] > 0 && $depth > 0} { return $found }
+    set found {}
+    foreach item $walk {
+      lassign $item net sense driver
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set cell [$iterm getInst]
@@ -208,7 +338,8 @@ dict for {name entry} $signals {
 set map [open $env(ECO_MAP) w]
 puts $map "# ECO 1 map, generated by flow/eco1_pick.tcl from eco/eco1_logic.tcl on the final top's routed"
 puts $map "# database (make eco1-map). Each gate names its spare and the distance from the spare to the"
-puts $map "# centre of the pins that the gate joins."
+puts $map "# centre of the pins that the gate joins, and a gate that takes over a flop input the setup"
+puts $map "# slack that input had."
 puts $map ""
 puts $map "# Signals already in the layout"
 dict for {name entry} $signals {
@@ -226,7 +357,11 @@ foreach entry $gates {
   foreach {pin signal} $inputs {
     lappend spare_inputs [dict get $pins $pin] $signal
   }
-  puts $map [format "%-60s ;# %4.1f um" [list gate $name $spare $spare_inputs $output] $distance]
+  set note [format "%4.1f um" $distance]
+  if {[dict exists $target_slack $name]} {
+    append note [format ", drives a flop input with %.0f ps of setup slack" [dict get $target_slack $name]]
+  }
+  puts $map [format "%-60s ;# %s" [list gate $name $spare $spare_inputs $output] $note]
 }
 puts $map ""
 puts $map "# Flops whose next state changes"

@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Cluster contents: master, count and the kind in each cell's name
 # The kit has no MUX2, so a mux is an AO22 or AOI22 with an INV on its select. An AO22 with one pair
-# left tied low is an AND2, and an AOI22 likewise a NAND2. Decoding an address takes NOR2s on pairs
-# of low bits, so a cluster holds more NOR2s, NAND2s and AO22s than AOI22s and OAI22s.
+# left tied low is an AND2, and an AOI22 or OAI22 likewise a NAND2. Decoding an address takes a NOR2
+# for each pair of bits that must be low, so a cluster holds three NOR2s and two of each other kind.
 set spare_contents {
   SDFHx1_ASAP7_75t_R  2 dff
   NAND2x1_ASAP7_75t_R 2 nand2
@@ -17,6 +17,20 @@ set spare_contents {
   OAI22x1_ASAP7_75t_R 2 oai22
   INVx1_ASAP7_75t_R   2 inv
   BUFx2_ASAP7_75t_R   2 buf
+}
+# The top's logic is control, whose changes are mostly AND and OR terms of register bits and
+# decoded addresses, so its clusters hold a third AO22, NAND2 and INV.
+if {$level eq "cabrera_exu"} {
+  set spare_contents {
+    SDFHx1_ASAP7_75t_R  2 dff
+    NAND2x1_ASAP7_75t_R 3 nand2
+    NOR2x1_ASAP7_75t_R  3 nor2
+    AO22x1_ASAP7_75t_R  3 ao22
+    AOI22x1_ASAP7_75t_R 2 aoi22
+    OAI22x1_ASAP7_75t_R 2 oai22
+    INVx1_ASAP7_75t_R   3 inv
+    BUFx2_ASAP7_75t_R   2 buf
+  }
 }
 set tie_master TIELOx1_ASAP7_75t_R
 set tie_loads 16
