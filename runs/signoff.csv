@@ -161,15 +161,15 @@ exu_slice-final,bench_others_ops_per_cycle,0.5
 exu_slice-final,bench_shuffle_idx_interval_cycles,2
 exu_slice-final,bench_shuffle_interval_cycles,2
 exu_slice-final,bench_store_interval_cycles,5.5
-exu_slice-final,cell_area_um2,4601.26
+exu_slice-final,cell_area_um2,4611.27
 exu_slice-final,core_area_um2,11866.5
 exu_slice-final,die_area_um2,12934
 exu_slice-final,excepted_endpoints,0
 exu_slice-final,exceptions,2
-exu_slice-final,hold_slack_ns,0.007437
+exu_slice-final,hold_slack_ns,0.009196
 exu_slice-final,period_ns,0.909
-exu_slice-final,power_mw,76.8685
-exu_slice-final,setup_slack_ns,0.010504
+exu_slice-final,power_mw,76.8746
+exu_slice-final,setup_slack_ns,0.017939
 exu_slice-final,synth_cells,26196
-exu_slice-final,timed_endpoints,24830
-exu_slice-final,wire_length_um,275536
+exu_slice-final,timed_endpoints,24862
+exu_slice-final,wire_length_um,274783
