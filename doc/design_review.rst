@@ -438,9 +438,12 @@ released design, and found four faults. The plan was fixed as the table states.
        sets COMPACT_OFF, the load returns much later, and the ADD still issues as one command. A
        warp held off by WARP_ENABLE can do the same at any later time.
      - High
-     - The bit gates the one-pass term at the scheduler's pick, both where the pass count and
-       where the written banks are formed, so no op runs in one pass while it is set. The spare
-       cells near the issue logic must be enough for that change.
+     - The bit acts where the scheduler reads the one-pass term, not where ops enter: it clears
+       the term of every warp's head entry at each edge, so both the pass count and the written
+       banks see it cleared and no op runs in one pass from the third edge after the write's
+       handshake. The plan first gated the term inside the pick itself, but the pick's paths
+       have no time for another gate in a change made in metal alone (in the first mapping the
+       gate cost them 299 ps), while the heads' inputs had 106 ps or more to spare.
      - The ``eco1`` bench's ``+test=axi_control`` run, which sets CONTROL with ops that can
        run in one pass queued in every warp, checks that each issues in two passes, and then clears it again.
        It passes, with ``FIGURE compact_issue_interval_off`` 2.000 and
@@ -466,3 +469,70 @@ released design, and found four faults. The plan was fixed as the table states.
      - The spare-cell report of each level (``reports/3_place_spares.rpt``), which lists the
        masters placed: SDFHx1, NAND2x1, NOR2x1, AO22x1, AOI22x1, OAI22x1, INVx1, BUFx2 and
        TIELOx1
+
+Review of the ECO 1 change
+==========================
+
+Once the ECO was mapped, a second reviewer with no part in it was given the requirements, the
+specification's sections on spare cells and ECO 1, the interface, the gate plan, the RTL patch,
+the spare-cell scripts and the spare reports, and worked cases through them, with a directed
+simulation of the patched RTL and scripts over the layout. Five findings.
+
+.. list-table:: Findings on the ECO 1 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R32
+     - CONTROL = 1 is handshaken at edge 17. The bit is 1 after edge 18 and the heads' flags are
+       clear after edge 19, at which ``axil_bvalid`` rises. Warp 0 picked at edge 19 reads its
+       flag as it was before that edge and issues compacted at 20, against the documents' "ops
+       chosen from the edge at which axil_bvalid rises run in two passes". Clearing the bit, an
+       op that moves into a head at the edge at which the bit clears still loses its flag.
+     - Medium
+     - The specification and the interface now state the rule as built: picks after the
+       ``axil_bvalid`` edge, and an op that becomes first at the clearing edge stays two-pass.
+       The logic is unchanged.
+     - The ``eco1`` bench's ``axi_control`` run, whose bound checker allows a one-pass pick only
+       at the ``axil_bvalid`` edge of a write of 1 and counts ops cleared at a head
+   * - R33
+     - From ``core_write_data[0]`` on ``axi_clk`` to the new flop on ``clk`` the plan has two
+       gates, where the synthesized paths from the same flops into ``u_core_regs`` needed six
+       hold buffers at FF. A change in metal alone cannot add them later.
+     - High (as estimated)
+     - None needed: the ECO's layout was timed at FF in both modes before its map was kept. The
+       spares' wires give the new paths their delay, and the worst hold is 4.6 ps at
+       ``axi_clk`` and 8.4 ps at ``clk``, none on a new path.
+     - The flow's final timing of ``eco1`` and flat timing of its hierarchy (``make
+       eco1-checks``), both modes; the sign-off run of ``cabrera_exu-eco1``
+   * - R34
+     - ECO 1 needs 56 gates, 21 of them AO22. Within 40 um of ``u_axil_regs`` the placed spares
+       held 6 AO22 and 6 NOR2, so the register block's gates came out up to 56 um from what they
+       join, and few spares are left there for a later fix.
+     - Medium
+     - Not fixed in this layout. The top's clusters hold a third AO22, NAND2 and INV, the map
+       places gates at the tightest flop inputs first and shortens the others' wires, and the
+       change meets timing (+43.2 ps at ``axi_clk``). The spares left near the register block
+       are listed in the integration notes.
+     - ``reports/6_eco1.rpt`` (spares used, nets and their lengths) and ``eco/eco1_map.tcl``
+   * - R35
+     - The spare-cell scripts take any register on a clock port as ungated, ``axi_clk``'s too,
+       so a spare flop beside the AXI4-Lite registers could be hung on an ``axi_clk`` leaf.
+     - Low
+     - Not fixed in this layout, where every spare flop hangs on ``clk``. Listed as a weakness,
+       to be fixed with the next base-layer change.
+     - The equivalence and crossing checks of ``cabrera_exu-eco1``, which find the used spare
+       flop on ``clk``
+   * - R36
+     - The 40 um reach is checked at the first global placement. On the routed top, 214 cells lie
+       farther, up to 124 um, most of them port buffers that are added after the spares, in the
+       north-west corner.
+     - Low
+     - Not fixed in this layout. Listed as a weakness with its figures.
+     - A measure of the routed DEF against the clusters in ``reports/3_place_spares.rpt``
+       (``runs/final_spares_1.rst``)
+

@@ -207,3 +207,40 @@ compactable masks can issue one per cycle instead of one every 2 cycles, and
 the ID register reads ``0xCAB0E002`` (base ``0xCAB0E001``). The interface
 specification gives the details. The final revision awaits the GPU software
 team's approval of the changed issue order, so both revisions are delivered.
+
+ECO 1 and spare cells
+=====================
+
+The final revision's slice and top carry spare cells, so that one mask set
+can serve either answer from the software team. ECO 1 (revision ``eco1``)
+is the first use: a change to the top's metal layers alone, on the final
+revision's base layers, that adds CONTROL at 0x01C with bit 0 COMPACT_OFF.
+With the bit at its reset value 0 the block behaves as the final revision.
+Software that has not approved the changed issue order writes 1 before it
+sends work, and again after every core reset, since the core reset clears
+the bit and an AXI reset alone does not. Every op then issues in two passes,
+as in the base revision. Software tells the revisions apart by reading
+0x01C, which the base and final revisions answer with DECERR.
+
+``eco1`` uses the final slices and the base's shuffle unit. Its top has the
+final top's cells in the same places, and only metal and vias differ. The
+shuffle unit has no spares, so a fix inside it needs new base layers.
+
+Spares left after ECO 1, by kind (the top's counts of the final revision in
+brackets, out of which ECO 1 took the difference). Within 40 um of the
+AXI4-Lite register block, ECO 1 used every AO22, NOR2 and INV, and a later
+change there will take spares from further away.
+
+========  =========  ============  ===============================
+Kind      Slice      Top           Top, within 40 um of the
+                                   AXI4-Lite registers
+========  =========  ============  ===============================
+SDFHx1    16         37 (38)       3 (4)
+NAND2x1   34         62 (66)       3 (6)
+NOR2x1    51         53 (66)       0 (6)
+AO22x1    34         45 (66)       0 (6)
+AOI22x1   34         40 (44)       2 (4)
+OAI22x1   34         39 (44)       2 (4)
+INVx1     34         58 (66)       0 (6)
+BUFx2     34         44 (44)       4 (4)
+========  =========  ============  ===============================

@@ -279,10 +279,11 @@ by reading 0x01C. Like WARP_ENABLE, CONTROL takes bit 0 only when
 ``axil_wstrb[0]`` is set. While COMPACT_OFF is 1, no op runs in one pass (see
 Final revision), ops already waiting in the instruction buffers included, and
 every op runs as in the base revision. The block chooses an op at least one
-cycle before it starts it, and the bit applies to the ops chosen from the edge
-at which ``axil_bvalid`` rises. An op that was first in its warp's
+cycle before it starts it, and the bit applies to the ops chosen after the
+edge at which ``axil_bvalid`` rises. An op that was first in its warp's
 instruction buffer while the bit was set runs in two passes even if the bit
-is cleared before it is chosen. The bit resets to 0, so a block that software
+is cleared before it is chosen, and so does an op that becomes first at the
+edge at which the cleared bit takes effect. The bit resets to 0, so a block that software
 never writes runs as the final revision. Software that wants the base
 revision's issue order writes 1 before it sends work, and again after every
 core reset, which clears the bit while an AXI reset alone does not.
@@ -388,8 +389,8 @@ Counter clear and a count at one edge                             The clear wins
 Core-domain access while STATUS.core_ready is 0                   SLVERR, read data 0, no effect
 Core reset after an access is accepted                            Response as decided at acceptance, register then reset
 Any access while the AXI domain is in reset                       Not accepted (all ready and valid outputs low)
-CONTROL (eco1) set while ops that can run in one pass wait        Ops chosen from the edge at which ``axil_bvalid`` rises run in two passes, and an op already chosen completes in one pass
-CONTROL (eco1) cleared while such ops wait                        Ops that were first in their warp's buffer while the bit was set run in two passes, and the others run in one pass again
+CONTROL (eco1) set while ops that can run in one pass wait        Ops chosen after the edge at which ``axil_bvalid`` rises run in two passes, and an op chosen before completes in one pass
+CONTROL (eco1) cleared while such ops wait                        Ops that were first in their warp's buffer while the bit was set, or became first as it cleared, run in two passes, and the others run in one pass again
 CONTROL (eco1) written while the core domain is in reset          SLVERR, no effect
 CONTROL (eco1) written while the AXI domain is in reset           Not accepted (all ready and valid outputs low)
 CONTROL (eco1) accessed in the first cycle after the core reset   SLVERR, read data 0 and no effect until STATUS.core_ready is 1, then OKAY

@@ -1196,20 +1196,23 @@ every warp's head entry at each ``clk`` edge, so an op that moves into a head
 loses its flag as it enters. The scheduler reads only the heads' flags, both
 where it forms the pass count and where it forms the write banks that the hold
 compares, so ops already waiting in the instruction buffers are covered too.
-The heads are clear from the second edge after the handshake, the one at which
-``axil_bvalid`` rises, and every pick from that edge on issues the op as in
-the base revision: in two passes, so that a two-source op without bank
-conflicts takes 2 cycles. A pick at the edge between may still issue an op
-compacted, and an op picked before that completes as it was issued.
+The heads are clear after the second edge after the handshake, the one at
+which ``axil_bvalid`` rises. A pick reads the flags as they were before its
+edge, so every pick from the third edge on issues the op as in the base
+revision: in two passes, so that a two-source op without bank conflicts takes
+2 cycles. A pick at the first or second edge may still issue an op compacted,
+and an op picked before that completes as it was issued.
 
 The flag is cleared at the heads rather than gated at the pick because the
 pick's paths have no time for another gate. A change made in metal alone
 cannot resize the pick's logic, and in the final top its worst paths keep
 only a few ps, while the heads' flag flops take their next state with more
 than 130 ps to spare. The cost is that an op which waited at a head while the
-bit was set stays two-pass after the bit is cleared. The op behind it in the
-same buffer keeps its flag until it reaches the head, and ops that arrive
-after the bit is cleared compact again.
+bit was set stays two-pass after the bit is cleared, and so does an op that
+moves into a head at the edge at which the bit clears, since the head takes
+the bit's value from before that edge. The op behind it in the same buffer
+keeps its flag until it reaches the head, and ops that reach a head after
+that edge compact again.
 
 In the RTL the flop ``compact_off`` sits in ``exu_core_regs``, and the
 instruction buffer clears the heads' flags. The AXI side sends a CONTROL

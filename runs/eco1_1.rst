@@ -1,0 +1,90 @@
+eco1-1: ECO 1 mapped onto the final top's spares
+================================================
+
+ECO 1 adds CONTROL.COMPACT_OFF (``doc/spec.rst``, ECO 1) as a metal-only change of the final top.
+``eco/eco1_logic.tcl`` writes the change as gates, ``flow/eco1_pick.tcl`` maps them onto named
+spares (``eco/eco1_map.tcl``, committed), and ``flow/eco1.tcl`` applies the map to the final top's
+routed database and reroutes the changed nets. Timing figures are the flow's final timing of the
+ECO's database on its extracted wires, setup at SS and hold at FF, in ps.
+
+Where the bit acts
+------------------
+
+The plan gated the heads' one-pass flag inside the scheduler's pick. The first map put the eight
+gates 94 to 130 um from the pick's logic, because the spares near it had gone to the register
+logic, and the pick's paths lost 299 ps::
+
+  u_scheduler.staged_writes[0]$_DFFE_PP_/D  required 1281.0  arrival 1580.1  slack -299.1
+
+The pick's paths had 0 to 20 ps in the final top before the change, so no placement of a gate on
+them could meet timing in metal alone. The RTL patch and the map now clear the flag of each warp's
+head entry instead (``entry[w*180+89]``, its D taken AND ``~COMPACT_OFF``), which the scheduler
+reads for the pass count and the written banks alike. Those inputs had 106 to 194 ps of setup slack.
+The cost, one more edge before the bit acts and a two-pass issue for ops that sat at a head while
+it was set, is in the specification and the review (R29, R32).
+
+Spares near the register block
+------------------------------
+
+The AXI4-Lite decode and responses take 30 gates next to ``u_axil_regs``, most of them AND terms.
+With two AO22s a cluster and the heads' eight AND gates taking the AO22s of the clusters beside
+the issue buffer, the map put the register block's AND gates 95 to 117 um away, and the read path
+crossed the control band four times::
+
+  axil_araddr[4] (in)                   1258.3 + port buffer
+  spare_13_ao22_1/Y (AO22x1)   slew 312  1666.0
+  spare_10_ao22_0/Y (AO22x1)   slew 400  1923.7
+  spare_10_ao22_1/Y (AO22x1)   slew 368  2156.8
+  u_axil_regs.axil_rdata[0]$_DFFE_PP_/D  slack -179.3
+
+Four changes followed, each from such a report:
+
+* The top's clusters got a third AO22, NAND2 and INV, since its logic is control and its changes
+  are AND and OR terms (the final top was laid out again, layout g of ``runs/final_spares_1.rst``).
+* The address decode's last AND was folded into the response gates, and bit 0 of the read data
+  became one AO22 with both inputs of a pair on the old data (an OR with an AND term).
+* The map gives gates at flop inputs with under 250 ps of setup slack the nearest spare first and
+  keeps them there, then moves every other gate to the free spare that shortens its wires, weighting
+  a driven flop input four times, a pin of the layout twice and a new gate's signal by its fanout.
+* A signal of a buffer tree, the core reset, is taken one stage below the root. Taken at the root
+  flop's pin, its load slowed the whole reset tree (``u_core_regs.issue_count[25]`` -20.0); taken
+  nine buffers down, it arrived 450 ps late at the AXI4-Lite responses.
+
+=============================================  ==============  ==============  ============
+Map                                            clk             axi_clk         hold
+=============================================  ==============  ==============  ============
+gate in the pick, first spares                 -299.1          -1800.5         +8.1
+heads cleared, nearest spare in order written  -17.3           -58.4           +7.3
+slack order, wires shortened, old clusters     +22.4           -70.4           +6.8
+third AO22 in the top's clusters (kept)        +26.0           +43.2           +4.6
+=============================================  ==============  ==============  ============
+
+The ECO's report (``build/eco1/cabrera_exu/reports/6_eco1.rpt``) gives 56 spares used, every
+changed net with its routed length, the longest 85.1 um, and 0 cells added, removed, moved or
+resized. The router left no violation.
+
+Checks before sign-off
+----------------------
+
+``make eco1-checks`` targets on the ECO's layout::
+
+  SCAN PASS cabrera_exu: 58 chains, 32045 flops, lengths 87 to 653
+  RESET PASS cabrera_exu: 24 control signals known after reset
+  PASS vt_share/cabrera_exu         SLVT 0.00% of 37040 cells (limit 35%), LVT 3956, RVT 33084, SLVT 0
+  TARGETS PASS cabrera_exu final
+  PASS flat_timing/func/setup/slow          worst 26.0 ps, total 0.0 ps
+  PASS flat_timing/func/hold/fast           worst 4.6 ps, total 0.0 ps
+  PASS flat_timing/shift/hold/fast          worst 4.6 ps, total 0.0 ps
+
+The view comparison fails on the same boundary nets as the final revision (``signoff/pending``).
+The scan chains are the final top's: the spare flop that holds COMPACT_OFF keeps its place in its
+chain, and shift passes through it.
+
+``signoff run signoff/cabrera_exu_eco1.toml --only frozen,structure,equiv,crossings`` on the same
+layout::
+
+  PASS  structure    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    4 of 4 items passed
+
+so the ECO's netlist is proved equal to the synthesized patched RTL, register by register.
