@@ -259,3 +259,13 @@ faults-frozen:
 	@failed=""; \
 	for target in fault-frozen-pin fault-frozen-macro; do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "FAULTS FAIL:$$failed"; exit 1; fi; echo "FAULTS PASS"
+
+# Picture of the final top with its spare cells marked, drawn by KLayout from the routed DEF
+.PHONY: final-pictures
+final-pictures: doc/images/cabrera_exu_final_spares.png
+
+doc/images/cabrera_exu_final_spares.png: $(FINAL)/cabrera_exu/6_final.def flow/picture_spares.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/picture_spares.py -rd def_file=$< -rd picture=$(abspath $@) -rd width=700 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach b,$(BLOCKS_cabrera_exu),$(abspath $(call final_dir,$(b))/$(b).lef))" \
+	  > $(FINAL)/cabrera_exu/logs/spares_picture.log 2>&1
