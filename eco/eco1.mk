@@ -144,3 +144,20 @@ eco1-flat-timing-func eco1-flat-timing-shift: eco1-flat-timing-%: eco1-src
 eco1-ir-budget:
 	@$(MAKE) --no-print-directory final-ir-budget FINAL_SIGNOFF_RUN_cabrera_exu=cabrera_exu-eco1 \
 	  IR_LAYOUT_cabrera_exu=$(ECO1_TOP)/6_final.def FINAL_CHECKS_OUT=$(ECO1_CHECKS_OUT)
+
+# ECO 1: the top's views from the ECO's database; the slices and the shuffle unit are the final
+# revision's
+.PHONY: handoff-eco1
+handoff: handoff-eco1
+handoff-eco1: $(BUILD)/handoff/eco1/cabrera_exu/.done
+
+$(BUILD)/handoff/eco1/cabrera_exu/.done: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/cabrera_exu.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP)/cabrera_exu_$(corner).lib) \
+    $(ECO1_TOP)/6_final.v $(ECO1_TOP)/6_final.spef
+	@mkdir -p $(@D)
+	cp $(ECO1_TOP)/6_final.gds $(@D)/cabrera_exu.gds
+	cp $(ECO1_TOP)/6_final.v $(@D)/cabrera_exu.v
+	cp $(ECO1_TOP)/6_final.spef $(@D)/cabrera_exu.spef
+	cp $(ECO1_TOP)/cabrera_exu.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP)/cabrera_exu_$(corner).lib) $(@D)/
+	cp $(ECO1_SRC)/constraints/cabrera_exu.func.sdc $(ECO1_SRC)/constraints/cabrera_exu.shift.sdc $(@D)/
+	touch $@
