@@ -2,10 +2,11 @@ final-spares-1: spare cells in the final slice and top
 =====================================================
 
 The final revision's slice and top were laid out again with spare cells (``flow/spare_cells.tcl``),
-from the base's floorplans, on 2026-12-21. The slice closed at once. The top did not: seven layouts
-of it were made before one met timing with its spares, and each is listed below with what it
-showed. Every figure is the flow's final timing (``reports/6_final.rpt``, setup at SS and hold at
-FF in func, in ps) unless a sign-off run is named.
+from the base's floorplans, on 2026-12-21. The slice met timing in every layout. The top did
+not: six layouts of it missed setup before the seventh met timing with its spares, and each is
+listed below with what it showed. Every figure is the flow's final timing
+(``reports/6_final.rpt``, setup at SS and hold at FF in func, in ps) unless a sign-off run is
+named.
 
 What the spares cost
 --------------------
@@ -20,6 +21,7 @@ release-1, no spares                                   +10.5 / +7.5    +22.3 / +
 a: spares fixed, spare flops in the tree               +6.9 / +2.1     -23.1 / +6.6    ``u_slice3/ld_ret_valid``
 b: slice's free branch sampled without the spares      +14.5 / +3.7    -6.6 / +6.6     ``u_slice3/ld_ret_valid``
 c: spare flops hung on the tree after it is built      +10.3 / +4.8    -15.6 / +8.7    ``u_scheduler.operand_free[2]``
+c2: clusters added where the logic is dense            +2.3 / +5.7     -55.4 / +5.9    ``u_slice3/ld_ret_valid``
 d: spare flops only within 15 um of ungated registers  +15.2 / +5.6    -32.7 / +5.6    ``u_slice3/ld_ret_valid``
 no spares in the top (experiment, slice of d)                          +26.2 / +6.4
 e: spares stand aside in timing-driven placement       +17.4 / +9.1    -13.6 / +9.2    ``u_slice3/ld_ret_valid`` (the only one)

@@ -330,3 +330,53 @@ standard-cell area without macros.
      - 0
      - 0
      - 5,358
+   * - `final-spares-1 <final_spares_1.rst>`_
+     - d42d45d
+     - cabrera_exu (final), layout a
+     - final timing, spares fixed before the timing-driven placement
+     - -23.1 (flow)
+     - -42.5 (flow)
+     - +6.6 (flow)
+     - none over full capacity
+     - 0
+     - n/a
+   * - `final-spares-1 <final_spares_1.rst>`_
+     - d42d45d to 4c3c957
+     - cabrera_exu (final), layouts b to e
+     - final timing, each missing setup (``runs/final_spares_1.rst``)
+     - -6.6 to -55.4 (flow)
+     - -11.2 to -123.4 (flow)
+     - +5.6 to +9.2 (flow)
+     - none over full capacity
+     - 0
+     - n/a
+   * - `final-spares-1 <final_spares_1.rst>`_
+     - b583f96
+     - cabrera_exu (final), layout f
+     - final timing, load-return handshake beside its pins
+     - +22.4 (flow)
+     - 0
+     - +6.8 (flow)
+     - none over full capacity
+     - 0
+     - n/a
+   * - `final-spares-1 <final_spares_1.rst>`_
+     - 4c3c957
+     - exu_slice (final), layout g
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,611
+   * - `eco1-1 <eco1_1.rst>`_
+     - 4c3c957
+     - cabrera_exu (eco1)
+     - metal-only ECO and final timing, 56 spares, 0 cells changed
+     - +26.0 (flow)
+     - 0
+     - +4.6 (flow)
+     - n/a
+     - 0
+     - n/a
