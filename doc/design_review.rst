@@ -523,10 +523,11 @@ simulation of the patched RTL and scripts over the layout. Five findings.
      - The spare-cell scripts take any register on a clock port as ungated, ``axi_clk``'s too,
        so a spare flop beside the AXI4-Lite registers could be hung on an ``axi_clk`` leaf.
      - Low
-     - Not fixed in this layout, where every spare flop hangs on ``clk``. Listed as a weakness,
-       to be fixed with the next base-layer change.
+     - Both scripts now take only registers fed from the ``clk`` port. In this layout every
+       spare flop already hung on ``clk``, and the final slice and top laid out again with the
+       fix came out byte for byte the same.
      - The equivalence and crossing checks of ``cabrera_exu-eco1``, which find the used spare
-       flop on ``clk``
+       flop on ``clk``; the rebuilt final layouts' DEF checksums
    * - R36
      - The 40 um reach is checked at the first global placement. On the routed top, 214 cells lie
        farther, up to 124 um, most of them port buffers that are added after the spares, in the

@@ -297,16 +297,17 @@ proc pack_cluster {cx cy masters} {
   return $places
 }
 
-# Spare flops stand only where a register that no clock gate feeds lies within this distance.
-# They are hung on such a register's leaf of the clock tree once it is built, and a longer wire
-# there would clock that leaf's registers late. In the slice only the port registers are ungated,
-# so there the flops stand in the clusters by the port bands.
+# Spare flops stand only where a register on the core clock that no clock gate feeds lies within
+# this distance. They are hung on such a register's leaf of the clock tree once it is built, and a
+# longer wire there would clock that leaf's registers late. In the slice only the port registers
+# are ungated, so there the flops stand in the clusters by the port bands. Registers on axi_clk do
+# not count, since a spare flop belongs to the core clock.
 set flop_reach 15.0
 set ungated {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+  if {$net eq "NULL" || "clk" ni [lmap bterm [$net getBTerms] { $bterm getName }]} continue
   set box [$inst getBBox]
   lappend ungated [list [um [$box xMin]] [um [$box yMin]]]
 }

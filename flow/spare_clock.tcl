@@ -14,43 +14,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 
-# Whether a clock gate drives a net, through buffers and inverters
-proc behind_gate {net} {
-  global gated_nets
+# Whether a net comes from the core clock's port through buffers and inverters alone, with no
+# clock gate between
+proc core_clock_ungated {net} {
+  global ungated_nets
   set name [$net getName]
-  if {[dict exists $gated_nets $name]} { return [dict get $gated_nets $name] }
-  set gated 0
+  if {[dict exists $ungated_nets $name]} { return [dict get $ungated_nets $name] }
+  set ungated [expr {"clk" in [lmap bterm [$net getBTerms] { $bterm getName }]}]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
-    } elseif {[regexp {^(BUF|INV|CKBUF|CKINV)} $master]} {
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set gated [behind_gate [$input getNet]] }
-      }
+    if {![regexp {^(BUF|INV|CKBUF|CKINV)} [[$driver getMaster] getName]]} continue
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set ungated [core_clock_ungated [$input getNet]] }
     }
   }
-  dict set gated_nets $name $gated
-  return $gated
+  dict set ungated_nets $name $ungated
+  return $ungated
 }
 
 proc hang_spare_flops {args} {
-  global spare_clock_pins gated_nets
+  global spare_clock_pins ungated_nets
   set block [ord::get_db_block]
-  set gated_nets [dict create]
+  set ungated_nets [dict create]
 
-  # Leaf nets of the ungated registers, with each register's place
+  # Leaf nets of the ungated registers on the core clock, with each register's place
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [behind_gate $net]} continue
+    if {$net eq "NULL" || ![core_clock_ungated $net]} continue
     lassign [$inst getLocation] x y
     lappend leaves [list $x $y $net]
   }
-  if {[llength $leaves] == 0} { error "spares: no register outside the clock gates to hang the spare flops on" }
+  if {[llength $leaves] == 0} { error "spares: no register on the core clock outside the clock gates to hang the spare flops on" }
 
   set longest 0
   foreach iterm $spare_clock_pins {
