@@ -124,6 +124,7 @@ Target                          Result
 ``make eco1-map``               the map of ECO 1 onto the final top's spare cells
 ``make eco1``                   ECO 1's top: the ECO, final timing, GDS, LEF and Liberty views
 ``make eco1-checks``            the project's own checks on ECO 1
+``make eco1-fault-moved``       the ECO with a map that also moves one spare, which must fail
 ``make compare-frozen``         the final revision's frozen floorplan against the base's at every
                                 level, on the final layouts as they stand
 ``make faults-frozen``          the comparison on a moved pin and a moved macro, each of which

@@ -161,3 +161,14 @@ $(BUILD)/handoff/eco1/cabrera_exu/.done: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/cab
 	cp $(ECO1_TOP)/cabrera_exu.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP)/cabrera_exu_$(corner).lib) $(@D)/
 	cp $(ECO1_SRC)/constraints/cabrera_exu.func.sdc $(ECO1_SRC)/constraints/cabrera_exu.shift.sdc $(@D)/
 	touch $@
+
+# Planted fault: a map that also moves one spare, which the ECO must refuse
+.PHONY: eco1-fault-moved
+eco1-fault-moved: FAULTS_OUT := $(ECO1)/faults
+eco1-fault-moved: $(FINAL)/cabrera_exu/6_final.odb
+	$(call fault_copy,eco1_moved,$(ECO1_MAP),map.tcl)
+	@echo 'set moved [find_inst spare_00_buf_0]; $$moved setPlacementStatus PLACED; $$moved setLocation {*}[lmap v [$$moved getLocation] { expr {$$v + 216} }]' \
+	  >> $(FAULTS_OUT)/eco1_moved/map.tcl
+	$(call expect_failure,eco1_moved,$(call eco1_env) RESULTS=$(abspath $(FAULTS_OUT)/eco1_moved) \
+	  REPORTS=$(abspath $(FAULTS_OUT)/eco1_moved) START_DB=$(abspath $(FINAL)/cabrera_exu/6_final.odb) \
+	  ECO_MAP=$(FAULTS_OUT)/eco1_moved/map.tcl $(PNR) flow/eco1.tcl,^ERROR: 1 cells changed)
