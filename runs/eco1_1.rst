@@ -88,3 +88,23 @@ layout::
   PASS  crossings    4 of 4 items passed
 
 so the ECO's netlist is proved equal to the synthesized patched RTL, register by register.
+
+Surviving mutant
+----------------
+
+The whole sign-off run below drew 30 mutants of all logic and 21 of control logic on the ECO's
+RTL: 30 caught and 2 equivalent of all, 19 caught, 1 equivalent and 1 survivor of control (100%
+and 95%), the same draw result as the final top's. The survivor, 90, inverts
+``u_slice1.written_valid`` in the slice's root clock gate enable. The top reads only slice 0's
+load-return reports, so at the top's ports the mutant changes only when slice 1's clock runs: its
+gate stays open while ``written_valid`` is 0 and closes on the one edge that must pass the
+report. The sign-off bench may not reach inside the design, so it cannot see that. The gate
+checker bound into the slices can. The mutant was planted by hand in a copy of the ECO's RTL
+(``exu_slice`` given a parameter that inverts the term in ``u_slice1`` alone), and the bench with
+the bound checkers run on it, ``+test=memory`` and ``+test=workload``::
+
+  BENCH FAIL slice 1 root clock gate open at an edge where it must be closed (cycle 46)
+  BENCH FAIL 51 checks failed
+
+Both runs failed on that check. The mutant check's figures count only the sign-off bench, so they
+do not move.

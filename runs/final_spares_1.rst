@@ -131,4 +131,47 @@ The first such run, at 04:57 UTC, also passed, but its rows in ``runs/signoff.cs
 the working copy before they were committed, so the run was made again on the same layout (the
 DEF's checksum equal) and its rows are the ones committed.
 
-Not run here: the IR budget end to end, which needs the final top's sign-off report.
+``signoff run signoff/cabrera_exu_final.toml --record`` on layout g's top, 05:29 to 07:20 UTC::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  routing      5 of 5 items passed
+  FAIL  levels       1 of 2 items passed
+          fail exu_shuffle: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  goals        4 of 4 items passed
+  N/A   record       36 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL cabrera_exu-final (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Figures of that run: setup +27.0 ps at SS, hold +4.6 ps at FF, 27,839 cells at synthesis, 37,040
+placed, 5,376 um2 of standard cells, 323.4 mW (TT, workload run), IR 1.32%, DRC 0 in 238 of 1,190
+windows, mutants 100% and 95%.
+
+The shuffle unit's layout was not laid out again. Its GDS is merged by a rule that follows file
+dates. This working copy was checked out at 02:34 UTC, which dated its merge script after the
+shuffle unit's GDS of 2026-12-20, so make merged it again at 05:24 UTC from the same DEF, with a
+new date in the file's header; the shuffle unit's own sign-off run had judged the earlier file. A whole run of ``signoff/exu_shuffle.toml`` (without
+``--record``, since its recorded rows stand) was made on the present file, and then
+``signoff run signoff/cabrera_exu_final.toml --only levels`` on the same build:
+
+``signoff run signoff/exu_shuffle.toml``, 07:20 to 07:32 UTC::
+
+  SIGNOFF PASS exu_shuffle: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with its record check passed on all 36 figures (setup +11.3 ps, hold +9.5 ps, 5.44 mW), and then
+``--only levels`` at 07:32 UTC::
+
+  PASS  levels       2 of 2 items passed, 59 s
+
+So every check of the final top has passed on layout g, 29 in the whole run and levels in the
+second; no single run of it has passed whole. The release run makes that whole run from a clean
+checkout.
+
+A clean checkout builds every file from nothing, so this affects only a working copy that kept
+an older build.
+
+``make final-ir-budget`` then read the three sign-off reports of layout g::
+
+  PASS ir/end_to_end/VDD            cabrera_exu 1.323% + exu_slice 0.846% = 2.168% (limit 2.5%)
+  PASS ir/end_to_end/VSS            cabrera_exu 1.119% + exu_slice 0.801% = 1.920% (limit 2.5%)
+  IR PASS

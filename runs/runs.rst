@@ -370,6 +370,16 @@ standard-cell area without macros.
      - 0
      - 0
      - 4,611
+   * - `final-spares-1 <final_spares_1.rst>`_
+     - 4c3c957
+     - cabrera_exu (final), layout g
+     - GDS, whole sign-off with ``--record``: 29 checks passed, levels failed on a shuffle GDS written again; levels passed alone after the shuffle unit's run
+     - +27.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,376
    * - `eco1-1 <eco1_1.rst>`_
      - 4c3c957
      - cabrera_exu (eco1)

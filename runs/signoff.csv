@@ -57,19 +57,19 @@ cabrera_exu-final,bench_others_ops_per_cycle,0.5
 cabrera_exu-final,bench_shuffle_idx_interval_cycles,2
 cabrera_exu-final,bench_shuffle_interval_cycles,2
 cabrera_exu-final,bench_store_interval_cycles,5.5
-cabrera_exu-final,cell_area_um2,5357.67
+cabrera_exu-final,cell_area_um2,5376.05
 cabrera_exu-final,core_area_um2,110485
 cabrera_exu-final,die_area_um2,113376
 cabrera_exu-final,excepted_endpoints,8
 cabrera_exu-final,exceptions,8
-cabrera_exu-final,hold_slack_ns,0.006927
+cabrera_exu-final,hold_slack_ns,0.004607
 cabrera_exu-final,max_delays_ns,12.727
 cabrera_exu-final,period_ns,0.909
-cabrera_exu-final,power_mw,328.765
-cabrera_exu-final,setup_slack_ns,0.026618
+cabrera_exu-final,power_mw,323.419
+cabrera_exu-final,setup_slack_ns,0.026988
 cabrera_exu-final,synth_cells,27854
-cabrera_exu-final,timed_endpoints,34496
-cabrera_exu-final,wire_length_um,364804
+cabrera_exu-final,timed_endpoints,34572
+cabrera_exu-final,wire_length_um,359186
 exu_shuffle,bench_conflict_interval_add_k2,4
 exu_shuffle,bench_conflict_interval_add_same_source,2
 exu_shuffle,bench_conflict_interval_dot_k1,2
