@@ -179,8 +179,14 @@ $(BUILD)/$(1)/reports/6_final.rpt: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_fin
 	$(call level_env,$(1)) SDC=constraints/$(1).func.sdc CORNERS="$(REPAIR_CORNERS)" \
 	  $(PNR) flow/final_timing.tcl > $(BUILD)/$(1)/logs/6_final_timing.log 2>&1
 
-# GDS, merged by KLayout with the kit's layer map; a macro that ships no layout stays an empty cell
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/gds.py
+# GDS, merged by KLayout with the kit's layer map; a macro that ships no layout stays an empty cell.
+# The merged file's header holds the date it was written, so it is merged again only when the
+# content of the DEF, the script or a block's abstract or GDS changes, never for a newer date.
+$(BUILD)/$(1)/6_final_gds.stamp: $(BUILD)/$(1)/6_final.def flow/gds.py \
+    $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b).lef $(BUILD)/$(b)/6_final.gds) FORCE
+	$$(call stamp,$$^,$(GDS_ALLOW_EMPTY))
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.stamp
 	klayout -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd gds_out=$$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS_$(1)),$(abspath $(BUILD)/$(b)/$(b).lef))" \

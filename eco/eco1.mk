@@ -82,7 +82,12 @@ $(ECO1_TOP)/6_final.spef: $(ECO1_TOP)/6_final.def flow/extract.tcl
 $(ECO1_TOP)/reports/6_final.rpt: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.spef $(FLOW_COMMON) flow/final_timing.tcl
 	$(call eco1_env) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/final_timing.tcl > $(ECO1_TOP)/logs/6_final_timing.log 2>&1
 
-$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.def flow/gds.py $(FINAL)/exu_slice/6_final.gds $(BUILD)/exu_shuffle/6_final.gds
+# Merged again only when the content of its inputs changes, as at the other levels
+$(ECO1_TOP)/6_final_gds.stamp: $(ECO1_TOP)/6_final.def flow/gds.py $(FINAL)/exu_slice/exu_slice.lef \
+    $(FINAL)/exu_slice/6_final.gds $(BUILD)/exu_shuffle/exu_shuffle.lef $(BUILD)/exu_shuffle/6_final.gds FORCE
+	$(call stamp,$^,$(GDS_ALLOW_EMPTY))
+
+$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final_gds.stamp
 	klayout -zz -r flow/gds.py -rd design=cabrera_exu -rd def_file=$(ECO1_TOP)/6_final.def -rd gds_out=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach b,$(BLOCKS_cabrera_exu),$(abspath $(call final_dir,$(b))/$(b).lef))" \

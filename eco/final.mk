@@ -191,8 +191,13 @@ $(FINAL)/$(1)/reports/6_final.rpt: $(FINAL)/$(1)/6_final.odb $(FINAL)/$(1)/6_fin
     $(FINAL_SRC)/constraints/$(1).func.sdc $(FLOW_COMMON) flow/final_timing.tcl
 	$(call final_late_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/final_timing.tcl > $(FINAL)/$(1)/logs/6_final_timing.log 2>&1
 
-# GDS, with the final revision's blocks and the base's reused ones
-$(FINAL)/$(1)/6_final.gds: $(FINAL)/$(1)/6_final.def flow/gds.py $(foreach b,$(call final_blocks,$(1)),$(FINAL)/$(b)/6_final.gds)
+# GDS, with the final revision's blocks and the base's reused ones, merged again only when the
+# content of its inputs changes (the reused blocks' files are hashed, not named)
+$(FINAL)/$(1)/6_final_gds.stamp: $(FINAL)/$(1)/6_final.def flow/gds.py \
+    $(foreach b,$(call final_blocks,$(1)),$(FINAL)/$(b)/$(b).lef $(FINAL)/$(b)/6_final.gds) FORCE
+	$$(call stamp,$$^ $$($(1)_REUSED_FILES),$(GDS_ALLOW_EMPTY))
+
+$(FINAL)/$(1)/6_final.gds: $(FINAL)/$(1)/6_final_gds.stamp
 	klayout -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(FINAL)/$(1)/6_final.def -rd gds_out=$$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS_$(1)),$(abspath $(call final_dir,$(b))/$(b).lef))" \
