@@ -108,3 +108,40 @@ the bound checkers run on it, ``+test=memory`` and ``+test=workload``::
 
 Both runs failed on that check. The mutant check's figures count only the sign-off bench, so they
 do not move.
+
+Sign-off
+--------
+
+``signoff run signoff/cabrera_exu_eco1.toml --record`` on the ECO's layout, 06:59 to 08:36 UTC on
+2026-12-21::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  frozen       9 of 9 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 238 of the die's 1190 windows; --seed draws others
+  PASS  routing      5 of 5 items passed
+  PASS  levels       2 of 2 items passed
+  PASS  goals        4 of 4 items passed
+  N/A   record       38 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cabrera_exu-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures of that run: setup +25.9 ps at SS and hold +4.6 ps at FF; 28,227 cells at synthesis;
+5,376 um2 of standard cells; 328.9 mW (TT, workload run); IR 1.32% VDD and 1.12% VSS; DRC 0 in
+238 of 1,190 windows; router violations, opens and shorts 0; compacted interval 1.0 with the bit
+clear (goal), and 1.0 and 2.0 with it clear and set. The frozen check found ports, base layers,
+pins, pin order, outline and V7 to M9 unchanged against the final top's routed database, with
+cells added, removed, resized and moved all 0 and 141 nets rerouted. The equivalence check proved
+7,250 registers and 590 outputs of the ECO's netlist equal to the synthesized patched RTL.
+
+``make eco1-ir-budget`` then read the three sign-off reports::
+
+  PASS ir/end_to_end/VDD            cabrera_exu 1.323% + exu_slice 0.846% = 2.168% (limit 2.5%)
+  PASS ir/end_to_end/VSS            cabrera_exu 1.119% + exu_slice 0.801% = 1.920% (limit 2.5%)
+  IR PASS
+
+Not run: the drc check with further seeds, which would check other windows of the top (see the
+README's known weaknesses).

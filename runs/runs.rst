@@ -390,3 +390,13 @@ standard-cell area without macros.
      - n/a
      - 0
      - n/a
+   * - `eco1-1 <eco1_1.rst>`_
+     - 2e85e7a
+     - cabrera_exu (eco1)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS, 0 cells changed, 141 nets rerouted
+     - +25.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,376

@@ -34,6 +34,44 @@ cabrera_exu,setup_slack_ns,0.005884
 cabrera_exu,synth_cells,27424
 cabrera_exu,timed_endpoints,34352
 cabrera_exu,wire_length_um,367452
+cabrera_exu-eco1,bench_compact_issue_interval,1
+cabrera_exu-eco1,bench_compact_issue_interval_off,2
+cabrera_exu-eco1,bench_compact_issue_interval_on,1
+cabrera_exu-eco1,bench_conflict_interval_add_k2,4
+cabrera_exu-eco1,bench_conflict_interval_add_same_source,2
+cabrera_exu-eco1,bench_conflict_interval_dot_k1,2
+cabrera_exu-eco1,bench_conflict_interval_dot_k2,4
+cabrera_exu-eco1,bench_conflict_interval_dot_k2_same_ab,4
+cabrera_exu-eco1,bench_conflict_interval_dot_k3,6
+cabrera_exu-eco1,bench_conflict_interval_dotu_k2_ac,4
+cabrera_exu-eco1,bench_conflict_interval_fit_even_pair,2
+cabrera_exu-eco1,bench_conflict_interval_fit_odd_pair,1
+cabrera_exu-eco1,bench_conflict_interval_fit_odd_pair_high,1
+cabrera_exu-eco1,bench_conflict_interval_fit_three_sources,2
+cabrera_exu-eco1,bench_conflict_interval_shfl_down_b_unread,2
+cabrera_exu-eco1,bench_conflict_interval_shfl_idx_conflict,4
+cabrera_exu-eco1,bench_conflict_interval_shfl_idx_k1,2
+cabrera_exu-eco1,bench_conflict_interval_shfl_idx_same_ab,2
+cabrera_exu-eco1,bench_cycles,7628
+cabrera_exu-eco1,bench_load_interval_cycles,2.25
+cabrera_exu-eco1,bench_macs_per_cycle,64
+cabrera_exu-eco1,bench_others_ops_per_cycle,0.5
+cabrera_exu-eco1,bench_shuffle_idx_interval_cycles,2
+cabrera_exu-eco1,bench_shuffle_interval_cycles,2
+cabrera_exu-eco1,bench_store_interval_cycles,5.5
+cabrera_exu-eco1,cell_area_um2,5376.05
+cabrera_exu-eco1,core_area_um2,110485
+cabrera_exu-eco1,die_area_um2,113376
+cabrera_exu-eco1,excepted_endpoints,8
+cabrera_exu-eco1,exceptions,8
+cabrera_exu-eco1,hold_slack_ns,0.004614
+cabrera_exu-eco1,max_delays_ns,12.727
+cabrera_exu-eco1,period_ns,0.909
+cabrera_exu-eco1,power_mw,328.877
+cabrera_exu-eco1,setup_slack_ns,0.02594
+cabrera_exu-eco1,synth_cells,28227
+cabrera_exu-eco1,timed_endpoints,34574
+cabrera_exu-eco1,wire_length_um,361746
 cabrera_exu-final,bench_compact_issue_interval,1
 cabrera_exu-final,bench_conflict_interval_add_k2,4
 cabrera_exu-final,bench_conflict_interval_add_same_source,2
