@@ -319,7 +319,7 @@ signoff-run-exu_slice signoff-run-exu_shuffle signoff-run-cabrera_exu: signoff-r
 
 .PHONY: signoff-checks-base
 signoff-checks-base:
-	$(MAKE) checks compare-frozen > $(BUILD)/signoff_checks_base.log 2>&1 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k checks compare-frozen > $(BUILD)/signoff_checks_base.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@tail -n 5 $(BUILD)/signoff_checks_base.log
 	@$(call signoff_step,base project checks and frozen comparison done)
 
