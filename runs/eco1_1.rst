@@ -143,5 +143,26 @@ cells added, removed, resized and moved all 0 and 141 nets rerouted. The equival
   PASS ir/end_to_end/VSS            cabrera_exu 1.119% + exu_slice 0.801% = 1.920% (limit 2.5%)
   IR PASS
 
-Not run: the drc check with further seeds, which would check other windows of the top (see the
-README's known weaknesses).
+Further drc windows
+-------------------
+
+The drc check of a top runs the deck on 238 of the die's 1,190 windows, and ``--seed`` draws
+others. Two more runs of the drc check alone, with seeds 1 and 2, each with its own ``--out``,
+read the same GDS as the whole run above. They ran at low priority in the working copy, beside the
+release run of ddd0bbe, on 2026-12-21::
+
+  signoff run signoff/cabrera_exu_eco1.toml --only drc --seed 1 --out build/so/eco1_drc_s1
+  PASS  drc          3 of 3 items passed, 6081 s
+          note: the deck ran on 238 of the die's 1190 windows; --seed draws others
+  SIGNOFF PARTIAL cabrera_exu-eco1 (not signed off): 1 passed; ...
+
+  signoff run signoff/cabrera_exu_eco1.toml --only drc --seed 2 --out build/so/eco1_drc_s2
+  PASS  drc          3 of 3 items passed, 5594 s
+          note: the deck ran on 238 of the die's 1190 windows; --seed draws others
+
+Both found 0 violations in the rules that are judged, 0 wires, vias or pins of the database
+missing from the GDS and 0 cells differing between the GDS and the database. The windows overlap.
+We placed each clipped window's GDS on the die's 34 by 35 grid by the centre of its smallest
+layer extent (a one-off script with KLayout's Python module, not kept), which counts 238 windows
+in the whole run, 100 more in seed 1's and 81 more in seed 2's, so about 419 of the 1,190 windows
+(35%) have been checked. The other 771 have not.

@@ -400,3 +400,13 @@ standard-cell area without macros.
      - 0
      - 0
      - 5,376
+   * - `eco1-1 <eco1_1.rst>`_
+     - ddd0bbe
+     - cabrera_exu (eco1)
+     - drc check alone with seeds 1 and 2, PASS both; with the whole run about 419 of 1,190 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 5,376
