@@ -410,3 +410,63 @@ standard-cell area without macros.
      - n/a
      - 0
      - 5,376
+   * - `release-1.1 <release_1_1.rst>`_
+     - 4d9c3d1
+     - exu_slice
+     - make signoff with ``--release``, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,150
+   * - `release-1.1 <release_1_1.rst>`_
+     - 4d9c3d1
+     - exu_shuffle
+     - make signoff with ``--release``, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `release-1.1 <release_1_1.rst>`_
+     - 4d9c3d1
+     - cabrera_exu
+     - make signoff with ``--release``, SIGNOFF PASS; project checks passed but the flat check's view comparison (pending, up to 4.2 ps optimistic)
+     - +6.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,510
+   * - `release-1.1 <release_1_1.rst>`_
+     - 4d9c3d1
+     - exu_slice (final, spares)
+     - make signoff with ``--release``, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,611
+   * - `release-1.1 <release_1_1.rst>`_
+     - 4d9c3d1
+     - cabrera_exu (final, spares)
+     - make signoff with ``--release``, SIGNOFF PASS; project checks passed but the flat check's view comparison (pending, up to 4.2 ps optimistic)
+     - +27.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,376
+   * - `release-1.1 <release_1_1.rst>`_
+     - 4d9c3d1
+     - cabrera_exu (eco1)
+     - make signoff with ``--release``, SIGNOFF PASS, 0 cells changed, 141 nets rerouted; project checks passed but the flat check's view comparison (pending, up to 4.2 ps optimistic)
+     - +25.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,376
