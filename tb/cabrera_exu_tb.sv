@@ -189,6 +189,21 @@ module cabrera_exu_tb;
     end
   end
 
+  // AXI4-Lite handshake outputs as the master samples them, before the edge's own updates
+  always @(posedge axi_clk) begin
+    axi_outputs_seen = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid};
+    if (axi_rst_n === 1'b0) begin
+      axi_low_edges++;
+      if (axi_outputs_seen !== 5'h0) begin
+        axi_low_edges_high++;
+        axi_low_last_high = axi_low_edges;
+        for (int i = 0; i < 5; i++)
+          if (axi_outputs_seen[i] !== 1'b0)
+            axi_low_outputs_high[i] = 1'b1;
+      end
+    end
+  end
+
   // Watchdog
   always @(posedge clk) begin
     if (cycle > RUN_LIMIT) begin

@@ -17,6 +17,7 @@ module exu_tb_clock (
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clock_period_ps = period_ps;
     high_ps = period_ps / 2;
     low_ps = period_ps - high_ps;
     forever begin
@@ -35,5 +36,8 @@ module exu_tb_clock (
 
   always @(negedge clk)
     -> clock_fall;
+
+  always @(posedge axi_clk)
+    -> axi_clock_rise;
 
 endmodule

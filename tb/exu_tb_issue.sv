@@ -29,6 +29,8 @@ module exu_tb_issue (
           fail($sformatf("issue driver offered an op that is not the head of warp %0d", warp));
         if (ports_closed)
           fail($sformatf("op accepted for warp %0d while the core is in reset", warp));
+        if (issue_order.size() != 0 && issue_order[0] == warp)
+          void'(issue_order.pop_front());
         model.execute(accepted_op);
         ops_accepted++;
         ops_accepted_warp[warp]++;
@@ -40,12 +42,18 @@ module exu_tb_issue (
     end
   end
 
-  // Offer between edges. A stray offer names a warp whose buffer is full and must not be taken.
+  // Offer between edges. A stray offer names a warp whose buffer is full and must not be taken. Ops
+  // pushed in order stay on the port until they transfer, whatever their warp's issue_ready says.
   always @(negedge clk) begin
     bit offered;
     int candidate;
     offered = 1'b0;
-    if (!issue_hold && issue_stray_percent != 0 && chance(issue_stray_percent)) begin
+    if (!issue_hold && issue_order.size() != 0) begin
+      issue_valid = 1'b1;
+      issue_op = issue_queue[issue_order[0]][0];
+      offered = 1'b1;
+    end
+    if (!offered && !issue_hold && issue_stray_percent != 0 && chance(issue_stray_percent)) begin
       candidate = random_range(0, 7);
       if (issue_queue[candidate].size() != 0 && issue_ready[candidate] === 1'b0) begin
         issue_valid = 1'b1;

@@ -176,6 +176,8 @@ module exu_tb_lsu (
       LSU_STORE_ADDR: begin
         for (int position = 0; position < 16; position++)
           store_address[warp][lsu_op_pass][position] = lsu_op_data[32*position +: 32];
+        if (!lsu_op_pass)
+          store_start_cycle[warp] = cycle;
       end
       LSU_STORE_DATA: begin
         for (int position = 0; position < 16; position++)

@@ -16,6 +16,8 @@ package exu_tb_pkg;
   // Clock edges for the test sequences
   event clock_rise;
   event clock_fall;
+  event axi_clock_rise;
+  int unsigned clock_period_ps = 909;
 
   // Reset pins and the phases seen by the drivers
   bit core_reset_n = 1'b0;
@@ -31,6 +33,7 @@ package exu_tb_pkg;
   bit              issue_offer_any = 1'b0;
   int unsigned     issue_gap_percent = 0;
   int unsigned     issue_stray_percent = 0;
+  int unsigned     issue_order [$];
   longint unsigned ops_accepted = 0;
   longint unsigned ops_accepted_warp [8];
   longint unsigned last_accept_cycle [8];
@@ -40,6 +43,7 @@ package exu_tb_pkg;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LONG, READY_STORE_BEAT} ready_mode_t;
   ready_mode_t     lsu_ready_mode = READY_ALWAYS;
   int unsigned     lsu_ready_percent = 100;
+  longint unsigned store_start_cycle [8];
   int unsigned     return_delay_min = 2;
   int unsigned     return_delay_max = 12;
   int unsigned     return_long_percent = 0;
@@ -102,6 +106,13 @@ package exu_tb_pkg;
   bit           axi_write_taken = 1'b0;
   bit           axi_read_taken = 1'b0;
 
+  // Handshake outputs at the last axi_clk edge, and what was seen at the edges with axi_rst_n low
+  logic [4:0]   axi_outputs_seen = 5'h0;
+  int unsigned  axi_low_edges = 0;
+  int unsigned  axi_low_edges_high = 0;
+  int unsigned  axi_low_last_high = 0;
+  bit [4:0]     axi_low_outputs_high = 5'h0;
+
   // Random source of the testbench, independent of the simulator's own
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -150,6 +161,12 @@ package exu_tb_pkg;
 
   function automatic void push_op(bit [95:0] op);
     issue_queue[op[OP_WARP_LSB +: 3]].push_back(op);
+  endfunction
+
+  // Ops offered in one fixed order across the warps, each held on the port until it transfers
+  function automatic void push_in_order(bit [95:0] op);
+    push_op(op);
+    issue_order.push_back(op[OP_WARP_LSB +: 3]);
   endfunction
 
   function automatic int queued_ops();

@@ -1287,7 +1287,8 @@ package exu_tb_tests_pkg;
         fail("no read met a write of SCRATCH at the same edge");
     endtask
 
-    // Each reset alone in mid-traffic
+    // Each reset alone in mid-traffic, then the AXI4-Lite outputs through short AXI resets, since the
+    // sign-off bench has no run to spare for them
     task test_resets();
       init_all();
       lsu_ready_mode = READY_RANDOM;
@@ -1323,9 +1324,11 @@ package exu_tb_tests_pkg;
         shuffle_across_reset(mode, mode);
       init_all();
       drain();
+      axi_reset_outputs();
     endtask
 
-    // One warp waits on a long load while the other seven keep issuing
+    // One warp waits on a long load while the other seven keep issuing, then one warp's store among
+    // the other warps' loads, since the sign-off bench has no run to spare for it
     task test_stall_one_warp();
       bit [31:0]       data;
       longint unsigned accepted_before;
@@ -1370,6 +1373,197 @@ package exu_tb_tests_pkg;
         fail($sformatf("other warps issued %0.3f ops per cycle while one warp waited, expected 0.5", rate));
       drain();
       return_warp_delay[5] = 0;
+      store_among_loads();
+    endtask
+
+    // -------------------------------------------------------------------------------------
+    // Store among streaming loads
+
+    // Loads of r16 to r31 through r1 from every warp but warp 4, whose only op, a store of r3 through
+    // r2, comes in round 20. The ops are offered in that fixed order, and every load return comes a
+    // fixed number of cycles after its address beat. Round robin must pick the store within one turn
+    // of the eight warps (16 cycles) plus the 8 cycles that the queue takes to drain, and its first
+    // beat reaches the pins about 6 cycles after the pick, so 64 cycles leave a wide margin.
+    task store_among_loads_once(int return_delay);
+      int              store_warp;
+      int              rounds;
+      int unsigned     limit;
+      longint unsigned accepted_before;
+      longint unsigned store_wait;
+      store_warp = 4;
+      rounds = 100;
+      limit = 64;
+      return_delay_min = return_delay;
+      return_delay_max = return_delay;
+      store_start_cycle[store_warp] = 0;
+      accepted_before = ops_accepted_warp[store_warp];
+      for (int i = 0; i < rounds; i++)
+        for (int w = 0; w < 8; w++)
+          if (w != store_warp)
+            push_in_order(make_op(w, OP_LD, 16 + i % 16, 1, 0, 0, 1'b0, 32'h0, FULL_MASK));
+          else if (i == 20)
+            push_in_order(make_op(w, OP_ST, 0, 2, 3, 0, 1'b0, 32'h0, FULL_MASK));
+      drain();
+
+      if (ops_accepted_warp[store_warp] != accepted_before + 1 || store_start_cycle[store_warp] == 0) begin
+        fail($sformatf("store of warp %0d among loads: %0d ops taken, first address beat at cycle %0d",
+                       store_warp, ops_accepted_warp[store_warp] - accepted_before, store_start_cycle[store_warp]));
+        return;
+      end
+      store_wait = store_start_cycle[store_warp] - last_accept_cycle[store_warp];
+      $display("store of warp %0d among loads, each return at A+%0d for an address beat at edge A: taken at cycle %0d, first address beat at cycle %0d, bound %0d cycles",
+               store_warp, return_delay, last_accept_cycle[store_warp], store_start_cycle[store_warp], limit);
+      $display("FIGURE store_wait_cycles_return%0d %0d", return_delay, store_wait);
+      if (store_wait > limit)
+        fail($sformatf("store of warp %0d among loads of the other warps (each return at A+%0d) sent its first address beat %0d cycles after it was taken, bound %0d",
+                       store_warp, return_delay, store_wait, limit));
+    endtask
+
+    task store_among_loads();
+      int unsigned delay_min;
+      int unsigned delay_max;
+      check_idle_status();
+      delay_min = return_delay_min;
+      delay_max = return_delay_max;
+      lsu_ready_mode = READY_ALWAYS;
+      return_long_percent = 0;
+      return_gap_percent = 0;
+      store_among_loads_once(1);
+      store_among_loads_once(6);
+      return_delay_min = delay_min;
+      return_delay_max = delay_max;
+    endtask
+
+    task test_store_among_loads();
+      init_all();
+      drain();
+      store_among_loads();
+    endtask
+
+    // -------------------------------------------------------------------------------------
+    // AXI4-Lite outputs in an AXI reset
+
+    function string output_names(bit [4:0] outputs);
+      string names [5];
+      names = '{"axil_awready", "axil_wready", "axil_arready", "axil_bvalid", "axil_rvalid"};
+      output_names = "";
+      for (int i = 0; i < 5; i++)
+        if (outputs[4 - i])
+          output_names = {output_names, output_names == "" ? "" : " ", names[i]};
+    endfunction
+
+    // axi_rst_n falls a given number of quarter clk periods after an axi_clk rising edge, so never
+    // on a clock edge, and stays low for 36 clk cycles (18 of axi_clk, as a reset must be held for
+    // 16 at least). The master drops its transfers and keeps every valid and ready low meanwhile.
+    // The handshake outputs must be 0 at each axi_clk edge with the pin low, and the slave must
+    // then work as before with SCRATCH cleared.
+    task axi_reset_pulse(string what, int quarters);
+      bit [31:0]       data;
+      bit [1:0]        response;
+      int unsigned     offset;
+      longint unsigned release_cycle;
+      longint unsigned read_cycle;
+      offset = quarters * clock_period_ps / 4;
+      @(axi_clock_rise);
+      #(offset * 1ps);
+      axi_reset_n = 1'b0;
+      axi_reset = 1'b1;
+      axi_low_edges = 0;
+      axi_low_edges_high = 0;
+      axi_low_last_high = 0;
+      axi_low_outputs_high = 5'h0;
+      model.reset_axi();
+
+      // The master is reset with the domain once the slave's own reset has surely acted
+      wait_cycles(8);
+      axi_closed = 1'b1;
+      wait_cycles(28);
+      wait_fall();
+      axi_reset_n = 1'b1;
+      axi_reset = 1'b0;
+      axi_closed = 1'b0;
+      release_cycle = cycle;
+
+      $display("AXI reset with %s, axi_rst_n falling %0d ps after an axi_clk rising edge: %0d of %0d axi_clk edges with it low saw a handshake output high",
+               what, offset, axi_low_edges_high, axi_low_edges);
+      if (axi_low_edges_high != 0)
+        fail($sformatf("AXI reset with %s, axi_rst_n falling %0d ps after an axi_clk rising edge: %s high at %0d of the %0d axi_clk edges with axi_rst_n low, the last at edge %0d, expected all five low",
+                       what, offset, output_names(axi_low_outputs_high), axi_low_edges_high, axi_low_edges,
+                       axi_low_last_high));
+      if (axi_low_edges < 16)
+        fail($sformatf("AXI reset with %s: only %0d axi_clk edges with axi_rst_n low", what, axi_low_edges));
+
+      // An access offered as the reset ends
+      axi_read(REG_SCRATCH, data, response, read_cycle);
+      if (response !== RESP_OKAY || data !== 32'h0)
+        fail($sformatf("SCRATCH after the AXI reset with %s: response %0d data %08h, expected OKAY and 0", what,
+                       response, data));
+      if (read_cycle - release_cycle > 10)
+        fail($sformatf("first read after the AXI reset with %s taken %0d cycles after axi_rst_n rose", what,
+                       read_cycle - release_cycle));
+      read_check(REG_ID, data);
+      read_check(REG_WARP_ENABLE, data);
+      write_check(REG_SCRATCH, random32() | 32'h1, 4'hF);
+      read_check(REG_SCRATCH, data);
+    endtask
+
+    // A read of ID and a write of SCRATCH taken, their responses held by rready and bready low
+    task axi_reset_responses_held(int quarters);
+      axi_request_t request;
+      axi_response_wait = 1000;
+      request.address = REG_SCRATCH;
+      request.data = random32() | 32'h1;
+      request.strobe = 4'hF;
+      axi_write_requests.push_back(request);
+      void'(model.axi_write(REG_SCRATCH, request.data, request.strobe, 1'b0));
+      request.address = REG_ID;
+      request.data = 32'h0;
+      request.strobe = 4'h0;
+      axi_read_requests.push_back(request);
+      while (axi_write_requests.size() != 0 || axi_read_requests.size() != 0 || !axi_write_taken
+             || !axi_read_taken)
+        @(clock_rise);
+      axi_response_wait = 0;
+      wait_cycles(8);
+      if (axi_outputs_seen !== 5'b00011)
+        fail($sformatf("before the AXI reset with responses held: %s high, expected axil_bvalid and axil_rvalid alone",
+                       output_names(axi_outputs_seen)));
+      axi_reset_pulse("both responses held", quarters);
+    endtask
+
+    // The port idle after a completed read, with axil_arready high
+    task axi_reset_port_idle(int quarters);
+      bit [31:0] data;
+      write_check(REG_SCRATCH, random32() | 32'h1, 4'hF);
+      read_check(REG_ID, data);
+      wait_cycles(4);
+      if (axi_outputs_seen !== 5'b00100)
+        fail($sformatf("before the AXI reset of the idle port: %s high, expected axil_arready alone",
+                       output_names(axi_outputs_seen)));
+      axi_reset_pulse("the port idle", quarters);
+    endtask
+
+    // The pin falls 1, 3, 5 and 7 quarters of a clk period after an axi_clk rising edge, so in both
+    // phases of both clk cycles of axi_clk. WARP_ENABLE holds a value of its own meanwhile, which no
+    // AXI reset may change.
+    task axi_reset_outputs();
+      bit [31:0] data;
+      int        quarters [4];
+      quarters = '{1, 3, 5, 7};
+      write_check(REG_WARP_ENABLE, 32'h0000_005A, 4'h1);
+      foreach (quarters[i]) begin
+        axi_reset_responses_held(quarters[i]);
+        axi_reset_port_idle(quarters[i]);
+      end
+      read_check(REG_WARP_ENABLE, data);
+      write_check(REG_WARP_ENABLE, 32'h0000_00FF, 4'h1);
+      check_idle_status();
+    endtask
+
+    task test_axi_reset_outputs();
+      init_all();
+      drain();
+      axi_reset_outputs();
     endtask
 
     // -------------------------------------------------------------------------------------
@@ -1380,6 +1574,8 @@ package exu_tb_tests_pkg;
       if (finished)
         return;
       case (test_name)
+        "store_among_loads": test_store_among_loads();
+        "axi_reset_outputs": test_axi_reset_outputs();
         "workload":       test_workload();
         "random":         test_random();
         "shuffle":        test_shuffle();
