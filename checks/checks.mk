@@ -130,7 +130,7 @@ fault-scan-broken:
 # Reset from an unknown state, on the whole RTL and on the lane slice's netlist
 # Only the netlist shows a clock gate that reset leaves shut: at RTL an unknown enable gives unknown
 # clock edges, which the simulator takes as rising edges.
-RTL_MODELS := model/cells/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.sv
+RTL_MODELS := model/cells/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.sv model/cells/DFFASRHQNx1_ASAP7_75t_R.sv
 reset_x_rtl = LEVEL=$(1) SOURCES="$(2) $(RTL_MODELS) checks/reset_x_tb.sv" WORK=$(3) REPORT=$(4) \
   SIMULATE="$(call SIM_RUN,$(3)/files.f,reset_x_tb)" tclsh checks/reset_x.tcl
 reset_x_gates = LEVEL=$(1) NETLISTS="$(2)" MACRO_MODELS="$(MACRO_MODELS)" SOURCES=checks/reset_x_slice_tb.sv \

@@ -21,6 +21,7 @@
     "build/eco1/src/rtl/top/exu_load_return.sv",
     "build/eco1/src/rtl/top/exu_operand_queue.sv",
     "build/eco1/src/rtl/top/exu_reset_sequencer.sv",
+    "build/eco1/src/rtl/top/exu_reset_sync.sv",
     "build/eco1/src/rtl/top/exu_scheduler.sv",
     "build/eco1/src/rtl/top/exu_scoreboard.sv",
     "build/eco1/src/rtl/top/exu_spine_shuffle.sv",
@@ -56,6 +57,7 @@
     "files": [
       "build/eco1/src/model/cells/fakeregfile_128x64.sv",
       "build/eco1/src/model/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/eco1/src/model/cells/DFFASRHQNx1_ASAP7_75t_R.sv",
       "build/eco1/src/tb/exu_ref_model.sv",
       "build/eco1/src/tb/exu_tb_pkg.sv",
       "build/eco1/src/tb/exu_tb_clock.sv",

@@ -38,12 +38,14 @@
       "rtl/top/exu_load_return.sv",
       "rtl/top/exu_operand_queue.sv",
       "rtl/top/exu_reset_sequencer.sv",
+      "rtl/top/exu_reset_sync.sv",
       "rtl/top/exu_scheduler.sv",
       "rtl/top/exu_scoreboard.sv",
       "rtl/top/exu_spine_shuffle.sv",
       "rtl/top/exu_spine_slice.sv",
       "model/cells/fakeregfile_128x64.sv",
       "model/cells/ICGx1_ASAP7_75t_R.sv",
+      "model/cells/DFFASRHQNx1_ASAP7_75t_R.sv",
       "tb/exu_ref_model.sv",
       "tb/exu_tb_pkg.sv",
       "tb/exu_tb_clock.sv",

@@ -38,12 +38,14 @@
       "build/final/src/rtl/top/exu_load_return.sv",
       "build/final/src/rtl/top/exu_operand_queue.sv",
       "build/final/src/rtl/top/exu_reset_sequencer.sv",
+      "build/final/src/rtl/top/exu_reset_sync.sv",
       "build/final/src/rtl/top/exu_scheduler.sv",
       "build/final/src/rtl/top/exu_scoreboard.sv",
       "build/final/src/rtl/top/exu_spine_shuffle.sv",
       "build/final/src/rtl/top/exu_spine_slice.sv",
       "build/final/src/model/cells/fakeregfile_128x64.sv",
       "build/final/src/model/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/final/src/model/cells/DFFASRHQNx1_ASAP7_75t_R.sv",
       "build/final/src/tb/exu_ref_model.sv",
       "build/final/src/tb/exu_tb_pkg.sv",
       "build/final/src/tb/exu_tb_clock.sv",

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
---- a/rtl/top/cabrera_exu.sv	2026-12-21 03:47:41.920059815 +0000
-+++ b/rtl/top/cabrera_exu.sv	2026-12-21 03:47:45.328737154 +0000
-@@ -94,6 +94,7 @@
+--- a/rtl/top/cabrera_exu.sv	2026-12-22 02:38:11.444791706 +0000
++++ b/rtl/top/cabrera_exu.sv	2026-12-22 02:38:11.448846159 +0000
+@@ -96,6 +96,7 @@
    logic [7:0][31:0] head_imm;
    logic [7:0][31:0] head_mask;
    logic [7:0]       head_compact;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
    logic [7:0]       head_pop;
    logic             buffer_empty;
  
-@@ -114,6 +115,7 @@
+@@ -116,6 +117,7 @@
      .head_mask    (head_mask),
      .head_compact (head_compact),
      .pop          (head_pop),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
      .empty        (buffer_empty)
    );
  
-@@ -363,6 +365,7 @@
+@@ -365,6 +367,7 @@
      .op_issued    (op_issued),
      .idle_now     (buffer_empty && !scoreboard_busy && operand_queue_idle && load_queues_empty),
      .warp_enable  (warp_enable),
@@ -25,7 +25,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
      .issue_count  (issue_count),
      .cycle_count  (cycle_count),
      .idle         (core_idle)
-@@ -391,6 +394,7 @@
+@@ -393,6 +396,7 @@
      .core_ready        (core_ready),
      .core_idle         (core_idle),
      .warp_enable       (warp_enable),
@@ -34,9 +34,9 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
      .cycle_count       (cycle_count),
      .core_write_valid  (core_write_valid),
 diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
---- a/rtl/top/exu_axil_regs.sv	2026-12-21 03:47:41.920156436 +0000
-+++ b/rtl/top/exu_axil_regs.sv	2026-12-21 03:47:41.927166629 +0000
-@@ -33,6 +33,7 @@
+--- a/rtl/top/exu_axil_regs.sv	2026-12-22 02:38:11.444861317 +0000
++++ b/rtl/top/exu_axil_regs.sv	2026-12-22 02:38:11.448926440 +0000
+@@ -34,6 +34,7 @@
    input  logic        core_ready,
    input  logic        core_idle,
    input  logic [7:0]  warp_enable,
@@ -44,7 +44,7 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
    input  logic [31:0] issue_count,
    input  logic [31:0] cycle_count,
    output logic        core_write_valid,
-@@ -47,6 +48,7 @@
+@@ -48,6 +49,7 @@
    localparam logic [9:0] ADDR_WARP_ENABLE = 10'h004;
    localparam logic [9:0] ADDR_ISSUE_COUNT = 10'h005;
    localparam logic [9:0] ADDR_CYCLE_COUNT = 10'h006;
@@ -52,7 +52,7 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
  
    localparam logic [31:0] ID_VALUE = 32'hCAB0_E002;
  
-@@ -73,6 +75,7 @@
+@@ -74,6 +76,7 @@
    logic       write_fire;
    logic       write_core;
    logic       write_known;
@@ -60,7 +60,7 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
    logic [2:0] write_select;
  
    assign write_fire = write_ready && axil_awvalid && axil_wvalid;
-@@ -82,7 +85,8 @@
+@@ -83,7 +86,8 @@
      write_select[SELECT_WARP_ENABLE] = write_word == ADDR_WARP_ENABLE;
      write_select[SELECT_ISSUE_COUNT] = write_word == ADDR_ISSUE_COUNT;
      write_select[SELECT_CYCLE_COUNT] = write_word == ADDR_CYCLE_COUNT;
@@ -70,8 +70,8 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
      write_known                      = write_core
                                      || write_word == ADDR_ID
                                      || write_word == ADDR_STATUS
-@@ -105,7 +109,7 @@
-       write_ready      <= !write_ready && !write_pending && !axil_bvalid && axil_awvalid && axil_wvalid;
+@@ -107,7 +111,7 @@
+       write_ready      <= !write_ready && !write_pending && !write_response_valid && axil_awvalid && axil_wvalid;
        write_pending    <= write_fire;
        core_write_valid <= write_fire && write_core && core_ready
 -                       && (!write_select[SELECT_WARP_ENABLE] || axil_wstrb[0]);
@@ -79,7 +79,7 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
        if (write_fire) begin
          if (!write_known) begin
            write_resp <= RESP_DECERR;
-@@ -181,6 +185,10 @@
+@@ -186,6 +190,10 @@
          read_core  = 1'b1;
          read_value = cycle_count;
        end
@@ -91,8 +91,8 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
          read_known = 1'b0;
        end
 diff -ruN a/rtl/top/exu_core_regs.sv b/rtl/top/exu_core_regs.sv
---- a/rtl/top/exu_core_regs.sv	2026-12-21 03:47:41.920213486 +0000
-+++ b/rtl/top/exu_core_regs.sv	2026-12-21 03:47:41.927408055 +0000
+--- a/rtl/top/exu_core_regs.sv	2026-12-22 02:38:11.444908024 +0000
++++ b/rtl/top/exu_core_regs.sv	2026-12-22 02:38:11.449007682 +0000
 @@ -1,4 +1,6 @@
  // Core-domain registers behind the AXI4-Lite port, and the idle status flop.
 +// A CONTROL write arrives as a request whose select is all zero, a code that no other
@@ -124,8 +124,8 @@ diff -ruN a/rtl/top/exu_core_regs.sv b/rtl/top/exu_core_regs.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff -ruN a/rtl/top/exu_issue_buffer.sv b/rtl/top/exu_issue_buffer.sv
---- a/rtl/top/exu_issue_buffer.sv	2026-12-21 03:47:41.920266994 +0000
-+++ b/rtl/top/exu_issue_buffer.sv	2026-12-21 03:47:45.329070561 +0000
+--- a/rtl/top/exu_issue_buffer.sv	2026-12-22 02:38:11.444948721 +0000
++++ b/rtl/top/exu_issue_buffer.sv	2026-12-22 02:38:11.449054600 +0000
 @@ -4,7 +4,8 @@
  // to the scheduler. The ready bit of a warp counts the op in the input register and the
  // transfer of the current cycle, so a queue never takes a third op. Whether an op can run

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/slice/exu_collector.sv b/rtl/slice/exu_collector.sv
---- a/rtl/slice/exu_collector.sv	2026-12-20 13:15:24.826537264 +0000
-+++ b/rtl/slice/exu_collector.sv	2026-12-20 13:15:29.714241058 +0000
+--- a/rtl/slice/exu_collector.sv	2026-12-22 02:38:11.430024877 +0000
++++ b/rtl/slice/exu_collector.sv	2026-12-22 02:38:11.434486843 +0000
 @@ -2,30 +2,35 @@
  // Every command selects one row per source from the four bank outputs, and the rows that
  // the command reads are captured into the collector it names. Two collectors alternate
@@ -51,8 +51,8 @@ diff -ruN a/rtl/slice/exu_collector.sv b/rtl/slice/exu_collector.sv
    end
  
 diff -ruN a/rtl/slice/exu_lane.sv b/rtl/slice/exu_lane.sv
---- a/rtl/slice/exu_lane.sv	2026-12-20 13:15:24.826652139 +0000
-+++ b/rtl/slice/exu_lane.sv	2026-12-20 13:15:35.088957397 +0000
+--- a/rtl/slice/exu_lane.sv	2026-12-22 02:38:11.430116378 +0000
++++ b/rtl/slice/exu_lane.sv	2026-12-22 02:38:11.434571121 +0000
 @@ -3,22 +3,28 @@
  // products to the addend, and EX3 holds the result so that every write leaves at the same
  // stage. For an ALU operation the multiplier inputs are zero and the result rides through
@@ -129,8 +129,8 @@ diff -ruN a/rtl/slice/exu_lane.sv b/rtl/slice/exu_lane.sv
                     | ({32{select_dot[1]}} & collected_a[1]);
    assign dot_b     = ({32{select_dot[0]}} & collected_b[0])
 diff -ruN a/rtl/slice/exu_slice.sv b/rtl/slice/exu_slice.sv
---- a/rtl/slice/exu_slice.sv	2026-12-20 13:15:24.826835742 +0000
-+++ b/rtl/slice/exu_slice.sv	2026-12-20 13:16:22.894589310 +0000
+--- a/rtl/slice/exu_slice.sv	2026-12-22 02:38:11.430211136 +0000
++++ b/rtl/slice/exu_slice.sv	2026-12-22 02:38:11.434660068 +0000
 @@ -2,6 +2,8 @@
  // A command from the spine reads up to one row from each of the four banks, and the
  // rows gather in one of two operand collectors. After a pass's last command the lanes
@@ -602,9 +602,9 @@ diff -ruN a/rtl/slice/exu_slice.sv b/rtl/slice/exu_slice.sv
      exu_bank u_bank (
        .clk           (core_clk),
 diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
---- a/rtl/top/cabrera_exu.sv	2026-12-20 13:15:24.826988937 +0000
-+++ b/rtl/top/cabrera_exu.sv	2026-12-20 13:16:51.721603791 +0000
-@@ -93,6 +93,7 @@
+--- a/rtl/top/cabrera_exu.sv	2026-12-22 02:38:11.430333074 +0000
++++ b/rtl/top/cabrera_exu.sv	2026-12-22 02:38:11.434792426 +0000
+@@ -95,6 +95,7 @@
    logic [7:0]       head_use_imm;
    logic [7:0][31:0] head_imm;
    logic [7:0][31:0] head_mask;
@@ -612,7 +612,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
    logic [7:0]       head_pop;
    logic             buffer_empty;
  
-@@ -111,6 +112,7 @@
+@@ -113,6 +114,7 @@
      .head_use_imm (head_use_imm),
      .head_imm     (head_imm),
      .head_mask    (head_mask),
@@ -620,7 +620,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
      .pop          (head_pop),
      .empty        (buffer_empty)
    );
-@@ -125,7 +127,7 @@
+@@ -127,7 +129,7 @@
  
    logic             cmd_valid;
    logic             cmd_last;
@@ -629,7 +629,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
    logic [2:0]       cmd_read;
    logic [2:0]       cmd_warp;
    logic [3:0]       cmd_opcode;
-@@ -149,6 +151,7 @@
+@@ -151,6 +153,7 @@
      .head_use_imm       (head_use_imm),
      .head_imm           (head_imm),
      .head_mask          (head_mask),
@@ -637,7 +637,7 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
      .pop                (head_pop),
      .warp_enable        (warp_enable),
      .pending            (pending),
-@@ -249,12 +252,13 @@
+@@ -251,12 +254,13 @@
    logic [1:0]  shuffle_op_pass;
    logic [13:0] shuffle_op_imm;
  
@@ -653,9 +653,9 @@ diff -ruN a/rtl/top/cabrera_exu.sv b/rtl/top/cabrera_exu.sv
      .cmd_imm    (cmd_imm[13:0]),
      .op_valid   (shuffle_op_valid),
 diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
---- a/rtl/top/exu_axil_regs.sv	2026-12-20 13:15:24.827093666 +0000
-+++ b/rtl/top/exu_axil_regs.sv	2026-12-20 13:16:51.718914479 +0000
-@@ -48,7 +48,7 @@
+--- a/rtl/top/exu_axil_regs.sv	2026-12-22 02:38:11.430418585 +0000
++++ b/rtl/top/exu_axil_regs.sv	2026-12-22 02:38:11.434875452 +0000
+@@ -49,7 +49,7 @@
    localparam logic [9:0] ADDR_ISSUE_COUNT = 10'h005;
    localparam logic [9:0] ADDR_CYCLE_COUNT = 10'h006;
  
@@ -665,8 +665,8 @@ diff -ruN a/rtl/top/exu_axil_regs.sv b/rtl/top/exu_axil_regs.sv
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
 diff -ruN a/rtl/top/exu_issue_buffer.sv b/rtl/top/exu_issue_buffer.sv
---- a/rtl/top/exu_issue_buffer.sv	2026-12-20 13:15:24.827206092 +0000
-+++ b/rtl/top/exu_issue_buffer.sv	2026-12-20 13:16:29.628723230 +0000
+--- a/rtl/top/exu_issue_buffer.sv	2026-12-22 02:38:11.430528270 +0000
++++ b/rtl/top/exu_issue_buffer.sv	2026-12-22 02:38:11.435007289 +0000
 @@ -2,7 +2,9 @@
  // An op transfers when issue_valid and the ready bit of its warp are high. It lands in
  // the input register, then moves into its warp's two-entry queue, whose head is offered
@@ -772,21 +772,21 @@ diff -ruN a/rtl/top/exu_issue_buffer.sv b/rtl/top/exu_issue_buffer.sv
  
    assign empty = !input_valid && entry_valid == '0;
 diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
---- a/rtl/top/exu_scheduler.sv	2026-12-20 13:15:24.827432873 +0000
-+++ b/rtl/top/exu_scheduler.sv	2026-12-20 13:16:42.585680866 +0000
+--- a/rtl/top/exu_scheduler.sv	2026-12-22 02:38:11.430720691 +0000
++++ b/rtl/top/exu_scheduler.sv	2026-12-22 02:38:11.435188669 +0000
 @@ -3,7 +3,10 @@
  // in the scoreboard at that moment, so the next pick already sees it. The picked op stays
  // at the head of its warp's buffer until the sequencer sends its first command, in the
  // cycle after the previous op's last one, and the rest are expanded from a small state.
--// An op with no bank conflict therefore leaves every 2 cycles.
+-// An op with no bank conflict therefore leaves every 2 cycles. A load or store that lacks only
 +// An op with no bank conflict therefore leaves every 2 cycles, and a compacted op, which
 +// is a single command, every cycle. A first command waits one cycle when the two commands
 +// before it write a bank that it writes, so no bank takes pipeline writes at three
-+// consecutive edges and load returns keep moving.
++// consecutive edges and load returns keep moving. A load or store that lacks only
+ // operand-queue room when its warp is next in turn takes a claim, and while the claim stands no
+ // other warp's load or store is picked, so the room it needs frees up and it keeps its turn.
  module exu_scheduler (
-   input  logic             clk,
-   input  logic             rst_n,
-@@ -18,6 +21,7 @@
+@@ -20,6 +23,7 @@
    input  logic [7:0]       head_use_imm,
    input  logic [7:0][31:0] head_imm,
    input  logic [7:0][31:0] head_mask,
@@ -794,7 +794,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
    output logic [7:0]       pop,
  
    input  logic [7:0]       warp_enable,
-@@ -35,7 +39,7 @@
+@@ -37,7 +41,7 @@
    // Command issue register
    output logic             cmd_valid,
    output logic             cmd_last,
@@ -803,7 +803,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
    output logic [2:0]       cmd_read,
    output logic [2:0]       cmd_warp,
    output logic [3:0]       cmd_opcode,
-@@ -71,6 +75,7 @@
+@@ -73,6 +77,7 @@
    logic [7:0]      slot_b;
    logic [7:0][1:0] slot_c;
    logic [7:0][1:0] last_slot;
@@ -811,7 +811,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
  
    always_comb begin
      for (int w = 0; w < 8; w++) begin
-@@ -81,6 +86,7 @@
+@@ -83,6 +88,7 @@
        logic [4:0] src_a;
        logic [4:0] src_b;
        logic [4:0] src_c;
@@ -819,7 +819,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
  
        is_alu      = head_opcode[w] <= OP_MAX;
        is_dot      = head_opcode[w] == OP_DOT4 || head_opcode[w] == OP_DOT4U;
-@@ -127,6 +133,17 @@
+@@ -129,6 +135,17 @@
        end else begin
          last_slot[w] = 2'd0;
        end
@@ -837,7 +837,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
      end
    end
  
-@@ -181,6 +198,8 @@
+@@ -228,6 +245,8 @@
    // Picked op
    logic       picked_load;
    logic       picked_store;
@@ -846,7 +846,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
    logic       picked_index_split;
    logic       picked_reads_a;
    logic       picked_reads_b;
-@@ -192,14 +211,17 @@
+@@ -239,14 +258,17 @@
    always_comb begin
      picked_slot_c    = '0;
      picked_last_slot = '0;
@@ -864,7 +864,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
    assign picked_index_split = (grant & is_index_split) != '0;
    assign picked_reads_a = (grant & reads_a) != '0;
    assign picked_reads_b = (grant & reads_b & ~is_store) != '0;
-@@ -209,6 +231,8 @@
+@@ -256,6 +278,8 @@
    assign set_warps = pick ? grant & writes_dst : 8'd0;
  
    // Staged warp and its read schedule
@@ -873,7 +873,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
    logic       staged_store;
    logic       staged_index_split;
    logic       staged_reads_a;
-@@ -236,6 +260,8 @@
+@@ -283,6 +307,8 @@
  
    always_ff @(posedge clk) begin
      if (pick) begin
@@ -882,7 +882,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
        staged_store     <= picked_store;
        staged_index_split <= picked_index_split;
        staged_reads_a   <= picked_reads_a;
-@@ -283,7 +309,18 @@
+@@ -330,7 +356,18 @@
    logic [1:0] active_slot_c;
    logic [1:0] active_last_slot;
  
@@ -902,7 +902,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
    assign op_issued     = first_command;
  
    always_comb begin
-@@ -292,21 +329,21 @@
+@@ -339,21 +376,21 @@
    end
  
    logic       next_last;
@@ -929,7 +929,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
        next_last     = 1'b1;
        next_read[0]  = !active_step[1];
        next_read[1]  = active_step[1];
-@@ -314,14 +351,14 @@
+@@ -361,14 +398,14 @@
        final_command = active_step == 2'd3;
      end else if (active_index_split) begin
        // Index shuffle: index pass 0, index pass 1, data pass 0, data pass 1
@@ -946,7 +946,7 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
        next_last     = active_step == active_last_slot;
        next_read[0]  = active_reads_a && active_step == 2'd0;
        next_read[1]  = active_reads_b && active_step == 2'(active_slot_b);
-@@ -330,16 +367,40 @@
+@@ -377,16 +414,40 @@
      end
    end
  
@@ -989,8 +989,8 @@ diff -ruN a/rtl/top/exu_scheduler.sv b/rtl/top/exu_scheduler.sv
      if (first_command) begin
        active_store     <= staged_store;
 diff -ruN a/rtl/top/exu_scoreboard.sv b/rtl/top/exu_scoreboard.sv
---- a/rtl/top/exu_scoreboard.sv	2026-12-20 13:15:24.827498071 +0000
-+++ b/rtl/top/exu_scoreboard.sv	2026-12-20 13:16:51.715947877 +0000
+--- a/rtl/top/exu_scoreboard.sv	2026-12-22 02:38:11.430780764 +0000
++++ b/rtl/top/exu_scoreboard.sv	2026-12-22 02:38:11.435240947 +0000
 @@ -1,8 +1,9 @@
  // Pending-write scoreboard, one bit per register of each warp.
  // A bit is set when the scheduler picks an op that writes the register, decoded per warp
@@ -1022,8 +1022,8 @@ diff -ruN a/rtl/top/exu_scoreboard.sv b/rtl/top/exu_scoreboard.sv
    // Write-back token delay line
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/top/exu_spine_slice.sv b/rtl/top/exu_spine_slice.sv
---- a/rtl/top/exu_spine_slice.sv	2026-12-20 13:15:24.827613865 +0000
-+++ b/rtl/top/exu_spine_slice.sv	2026-12-20 13:16:51.717865218 +0000
+--- a/rtl/top/exu_spine_slice.sv	2026-12-22 02:38:11.430873368 +0000
++++ b/rtl/top/exu_spine_slice.sv	2026-12-22 02:38:11.435330565 +0000
 @@ -6,7 +6,7 @@
    // Command issue register
    input  logic        cmd_valid,

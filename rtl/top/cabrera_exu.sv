@@ -69,10 +69,12 @@ module cabrera_exu (
     .sync_out (core_reset_n)
   );
 
-  exu_sync2 u_axi_reset_sync (
-    .clk      (axi_clk),
-    .async_in (axi_rst_n),
-    .sync_out (axi_reset_n)
+  // The AXI4-Lite port must drop its ready and valid outputs as soon as axi_rst_n falls, so
+  // this reset asserts without waiting for a clock edge.
+  exu_reset_sync u_axi_reset_sync (
+    .clk           (axi_clk),
+    .async_reset_n (axi_rst_n),
+    .reset_n       (axi_reset_n)
   );
 
   exu_reset_sequencer u_reset_sequencer (

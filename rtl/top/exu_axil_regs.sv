@@ -3,7 +3,8 @@
 // later, and reads are taken one at a time. Core-domain registers live on clk: we read
 // them directly and send each write as a request held for one axi_clk cycle, which the
 // core applies at both of its clk edges. Every response is decided at the handshake
-// edge, so a core reset after that edge does not change it.
+// edge, so a core reset after that edge does not change it. The AXI reset asserts without a
+// clock edge, and the ready and valid outputs are gated with it, so they fall with the pin.
 module exu_axil_regs (
   input  logic        axi_clk,
   input  logic        rst_n,
@@ -91,6 +92,7 @@ module exu_axil_regs (
 
   // Write handshake and response
   logic       write_pending;
+  logic       write_response_valid;
   logic [1:0] write_resp;
 
   always_ff @(posedge axi_clk) begin
@@ -99,10 +101,10 @@ module exu_axil_regs (
       write_pending      <= 1'b0;
       write_resp         <= RESP_OKAY;
       core_write_valid   <= 1'b0;
-      axil_bvalid        <= 1'b0;
+      write_response_valid <= 1'b0;
       axil_bresp         <= RESP_OKAY;
     end else begin
-      write_ready      <= !write_ready && !write_pending && !axil_bvalid && axil_awvalid && axil_wvalid;
+      write_ready      <= !write_ready && !write_pending && !write_response_valid && axil_awvalid && axil_wvalid;
       write_pending    <= write_fire;
       core_write_valid <= write_fire && write_core && core_ready
                        && (!write_select[SELECT_WARP_ENABLE] || axil_wstrb[0]);
@@ -116,16 +118,17 @@ module exu_axil_regs (
         end
       end
       if (write_pending) begin
-        axil_bvalid <= 1'b1;
-        axil_bresp  <= write_resp;
+        write_response_valid <= 1'b1;
+        axil_bresp           <= write_resp;
       end else if (axil_bready) begin
-        axil_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
     end
   end
 
-  assign axil_awready = write_ready;
-  assign axil_wready  = write_ready;
+  assign axil_awready = write_ready && rst_n;
+  assign axil_wready  = write_ready && rst_n;
+  assign axil_bvalid  = write_response_valid && rst_n;
 
   always_ff @(posedge axi_clk) begin
     if (write_fire) begin
@@ -148,12 +151,14 @@ module exu_axil_regs (
   end
 
   // Read decode
+  logic        read_ready;
+  logic        read_response_valid;
   logic        read_fire;
   logic        read_core;
   logic        read_known;
   logic [31:0] read_value;
 
-  assign read_fire = axil_arready && axil_arvalid;
+  assign read_fire = read_ready && axil_arvalid;
 
   always_comb begin
     read_core  = 1'b0;
@@ -190,12 +195,12 @@ module exu_axil_regs (
   // Read handshake and response
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      axil_arready <= 1'b0;
-      axil_rvalid  <= 1'b0;
-      axil_rresp   <= RESP_OKAY;
+      read_ready          <= 1'b0;
+      read_response_valid <= 1'b0;
+      axil_rresp          <= RESP_OKAY;
     end else begin
-      axil_arready <= !read_fire && !(axil_rvalid && !axil_rready);
-      axil_rvalid  <= read_fire || (axil_rvalid && !axil_rready);
+      read_ready          <= !read_fire && !(read_response_valid && !axil_rready);
+      read_response_valid <= read_fire || (read_response_valid && !axil_rready);
       if (read_fire) begin
         if (!read_known) begin
           axil_rresp <= RESP_DECERR;
@@ -207,6 +212,9 @@ module exu_axil_regs (
       end
     end
   end
+
+  assign axil_arready = read_ready && rst_n;
+  assign axil_rvalid  = read_response_valid && rst_n;
 
   always_ff @(posedge axi_clk) begin
     if (read_fire) begin

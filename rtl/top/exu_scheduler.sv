@@ -3,7 +3,9 @@
 // in the scoreboard at that moment, so the next pick already sees it. The picked op stays
 // at the head of its warp's buffer until the sequencer sends its first command, in the
 // cycle after the previous op's last one, and the rest are expanded from a small state.
-// An op with no bank conflict therefore leaves every 2 cycles.
+// An op with no bank conflict therefore leaves every 2 cycles. A load or store that lacks only
+// operand-queue room when its warp is next in turn takes a claim, and while the claim stands no
+// other warp's load or store is picked, so the room it needs frees up and it keeps its turn.
 module exu_scheduler (
   input  logic             clk,
   input  logic             rst_n,
@@ -132,11 +134,17 @@ module exu_scheduler (
 
   // Issue conditions
   logic [7:0] eligible;
+  logic [7:0] room_wait;
+  logic [7:0] pickable;
+  logic       claim_valid;
+  logic [2:0] claim_warp;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       logic blocked;
       logic staged;
+      logic ready;
+      logic held;
 
       blocked = (reads_a[w] && pending[w][head_src_a[w]])
              || (reads_b[w] && pending[w][head_src_b[w]])
@@ -146,7 +154,13 @@ module exu_scheduler (
       // The staged op is still the head of its warp until it starts
       staged = staged_valid && staged_warp == 3'(w);
 
-      eligible[w] = head_valid[w] && warp_enable[w] && has_room[w] && !blocked && !staged;
+      ready        = head_valid[w] && warp_enable[w] && !blocked && !staged;
+      eligible[w]  = ready && has_room[w];
+      room_wait[w] = ready && !has_room[w];
+
+      // Another warp's claim holds back loads and stores
+      held        = claim_valid && claim_warp != 3'(w) && (is_load[w] || is_store[w]);
+      pickable[w] = eligible[w] && !held;
     end
   end
 
@@ -164,7 +178,7 @@ module exu_scheduler (
     end
   end
 
-  assign candidates = (eligible & after_last) != '0 ? eligible & after_last : eligible;
+  assign candidates = (pickable & after_last) != '0 ? pickable & after_last : pickable;
   assign grant      = candidates & ~(candidates - 8'd1);
 
   always_comb begin
@@ -176,7 +190,40 @@ module exu_scheduler (
     end
   end
 
-  assign pick = (!staged_valid || first_command) && eligible != '0;
+  assign pick = (!staged_valid || first_command) && pickable != '0;
+
+  // Room claim: the first warp in turn among those that can go or lack only room
+  logic [7:0] waiting;
+  logic [7:0] turn_candidates;
+  logic [7:0] first_in_turn;
+  logic [2:0] first_warp;
+
+  assign waiting         = eligible | room_wait;
+  assign turn_candidates = (waiting & after_last) != '0 ? waiting & after_last : waiting;
+  assign first_in_turn   = turn_candidates & ~(turn_candidates - 8'd1);
+
+  always_comb begin
+    first_warp = 3'd0;
+    for (int w = 0; w < 8; w++) begin
+      if (first_in_turn[w]) begin
+        first_warp = 3'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_valid <= 1'b0;
+      claim_warp  <= 3'd0;
+    end else if (claim_valid) begin
+      if ((pick && grant_warp == claim_warp) || !waiting[claim_warp]) begin
+        claim_valid <= 1'b0;
+      end
+    end else if ((first_in_turn & room_wait) != '0) begin
+      claim_valid <= 1'b1;
+      claim_warp  <= first_warp;
+    end
+  end
 
   // Picked op
   logic       picked_load;
