@@ -36,7 +36,9 @@ chip reset. In shift mode both pins run at 10 ns, and their chains are
 separate, so their relative phase does not matter there.
 
 Both clocks must run while their resets are held, because the block's flops
-reset synchronously and each reset passes through a two-flop synchronizer.
+reset synchronously. The core reset passes through two plain flops on
+``clk``. The AXI reset's synchronizer asserts asynchronously and releases
+through two flops on ``axi_clk``.
 
 Resets
 ======
@@ -50,9 +52,10 @@ its own clock.
 The two resets need no order between them, and each may be used alone. While
 the core domain is in reset the AXI4-Lite port keeps working and answers
 core-domain registers with SLVERR. While the AXI domain alone is in reset the
-core keeps executing. After ``rst_n`` rises, the block releases its
-partitions first and opens its ports about a dozen ``clk`` cycles after the
-pin rises. The front end should wait for ``issue_ready`` and the LSU for
+core keeps executing. The AXI4-Lite ready and valid outputs go low as soon as
+``axi_rst_n`` falls, without waiting for an ``axi_clk`` edge. After ``rst_n``
+rises, the block releases its partitions first and opens its ports about a
+dozen ``clk`` cycles after the pin rises. The front end should wait for ``issue_ready`` and the LSU for
 ``ld_ret_ready``, or software can poll STATUS.core_ready.
 
 A core reset discards every op, operand beat and load return in flight, and
@@ -191,8 +194,8 @@ Known limits
 * Independent stores issue once every 5.5 cycles, against the 4 cycles that
   a store's four beats take on the operand port, because room in the
   eight-beat operand queue is held from an op's pick until its beats leave.
-* The top's own scan chains hold up to 649 flops, more than the 500 planned,
-  so the top's chains set the tester's shift time.
+* The top's own scan chains hold up to 653 flops (646 in the base revision),
+  more than the 500 planned, so the top's chains set the tester's shift time.
 * Power figures are estimates, because the register-file macros have only a
   typical Liberty view and glitch power is left out.
 

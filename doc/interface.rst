@@ -165,7 +165,8 @@ buffer has room for one more op at the next edge, counting a transfer at the
 current edge, so a transferred op is never lost. A warp whose buffer is full
 therefore never blocks another warp. The block samples ``issue_op`` only at an
 edge where a transfer takes place, so the source may hold, change or withdraw
-an op that was not taken.
+an op that was not taken. An op transferred at edge ``t`` enters its warp's
+buffer at ``t+1`` and can be picked at ``t+2`` at the earliest.
 
 Ops of one warp take effect in the order in which they were transferred. Ops
 of different warps are independent, and their relative order is free. The
@@ -207,6 +208,13 @@ can hold ready low for any number of cycles and no beat is lost, because the
 scheduler issues a memory operation only when the queue has room for all of
 its beats.
 
+A warp whose next op is a load or store that waits only for room keeps its
+turn. While it waits, no other warp's load or store starts, although their
+ALU, dot-product and shuffle ops do. A store among streaming loads of other
+warps therefore starts within one round of the eight warps plus the few tens
+of cycles that its four beats of room take to free. The Cabrera-EXU
+specification (Read schedule and issue interval) gives the exact rule.
+
 =====  =========  ================  ==============================================
 Op     Beat       ``lsu_op_kind``   ``lsu_op_data`` and ``lsu_op_reg``
 =====  =========  ================  ==============================================
@@ -241,13 +249,14 @@ outstanding. Its data and response are held on ``axil_rdata`` and
 ``axil_rresp`` until the read data handshake.
 
 A read returns the register as it was just before the edge of its address
-handshake. A write takes effect at the edge of its handshake for registers in
-the AXI domain, and at both ``clk`` edges of the following ``axi_clk`` cycle
-for registers in the core domain. Reads and writes therefore touch the
-registers in the order of their handshakes, and a read and a write whose
-handshakes complete at the same edge on one register return the old value.
-Because a core-domain write is held for a whole ``axi_clk`` cycle and
-applying it twice gives the same result, the block does not need to know
+handshake, except that STATUS.idle shows the idle conditions of one ``clk``
+cycle earlier (see Register map). A write takes effect at the edge of its
+handshake for registers in the AXI domain, and at both ``clk`` edges of the
+following ``axi_clk`` cycle for registers in the core domain. Reads and writes
+therefore touch the registers in the order of their handshakes, and a read and
+a write whose handshakes complete at the same edge on one register return the
+old value. Because a core-domain write is held for a whole ``axi_clk`` cycle
+and applying it twice gives the same result, the block does not need to know
 which ``clk`` edge is aligned with ``axi_clk``.
 
 Register map
@@ -293,8 +302,16 @@ open, and it is the bit that decides whether a core-domain access is served.
 STATUS.idle is 1 when the core is out of reset, every instruction buffer is
 empty, no op is in the pipeline, no destination is pending in the scoreboard
 (loads awaiting their return included), the load-return queues are empty and
-the operand queue is empty. Both bits read 0 while the core domain is in
-reset.
+the operand queue is empty.
+
+STATUS.idle is registered, so a read shows the idle conditions as they were
+one ``clk`` cycle before its handshake edge, and idle follows core_ready by one
+``clk`` cycle as a core reset takes hold and as it ends. On an idle block, for
+example, a read whose handshake is at the ``clk`` edge after an op's transfer
+still reads 0x3. As a core reset takes hold on an idle block, a read at the
+first ``clk`` edge that sees core_ready 0 reads 0x2, and later reads return 0
+until the release. After the release, a read at the first ``clk`` edge that
+sees core_ready 1 reads 0x1, and an idle block reads 0x3 from the next edge on.
 
 ISSUE_COUNT counts an op once, when the scheduler starts it. CYCLE_COUNT
 counts the ``clk`` edges after the one at which STATUS.core_ready rises. A clear is
@@ -324,42 +341,52 @@ Resets
 
 Each clock domain has its own reset. ``rst_n`` resets the core domain (every
 flop on ``clk``, both partitions included) and ``axi_rst_n`` resets the AXI
-domain. Both are asynchronous and active low at the pins and pass through a
-two-flop synchronizer in their own domain. Each must be held low for at least
-16 cycles of its own clock.
+domain. Both are asynchronous and active low at the pins. The core reset
+passes through a two-flop synchronizer on ``clk``. The AXI reset takes hold as
+soon as ``axi_rst_n`` falls and is released through a two-flop synchronizer on
+``axi_clk``. Each must be held low for at least 16 cycles of its own clock.
 
 A core reset empties the instruction buffers, the scoreboard, the pipeline,
 the load-return queues and the operand queue, and sets WARP_ENABLE to 0xFF and
 both counters to 0. The register file is made of SRAM macros and is not reset,
 so every register of every warp is undefined after a core reset until it is
 written. ``issue_ready``, ``ld_ret_ready`` and ``lsu_op_valid`` are low from
-the fourth ``clk`` edge after ``rst_n`` falls at the latest. After ``rst_n``
-rises the top releases its partitions first and its own logic eight cycles
-later, at the edge where STATUS.core_ready rises, and the ready signals rise
-one edge after that. A testbench should wait for the ready signals rather than
-count these cycles. An op or beat offered in the first cycle in which its
-ready is high is taken and handled normally.
+the fourth ``clk`` edge after ``rst_n`` falls at the latest. STATUS.core_ready
+reads 0, and a core-domain access gets SLVERR, from a handshake at the fourth
+``clk`` edge after ``rst_n`` falls at the latest. After ``rst_n`` rises the
+top releases its partitions first and its own logic eight cycles later, at the
+edge where STATUS.core_ready rises, and the ready signals rise one edge after
+that. A testbench should wait for the ready signals rather than count these
+cycles. An op or beat offered in the first cycle in which its ready is high is
+taken and handled normally.
 
 An AXI reset alone leaves the core executing and all core-domain registers
 unchanged. It clears SCRATCH and drops any outstanding AXI4-Lite transfer
 without a response, so the AXI4-Lite master must be reset together with the
-AXI domain. From the first ``axi_clk`` edge after the synchronized reset
-releases, the slave takes accesses normally.
+AXI domain. A core-domain write that is accepted but not yet answered when
+``axi_rst_n`` falls may or may not take effect, and its response is dropped.
 
-==============  ===================  ======================  ===================  ======================
-Port            During core reset    After core reset        During AXI reset     After AXI reset
-==============  ===================  ======================  ===================  ======================
-issue_ready     0                    0xFF                    Unaffected           Unaffected
-ld_ret_ready    0                    1                       Unaffected           Unaffected
-lsu_op_valid    0                    0 until a memory op     Unaffected           Unaffected
-axil_awready    Served               Served                  0                    Served
-axil_wready     Served               Served                  0                    Served
-axil_arready    Served               Served                  0                    Served
-axil_bvalid     Served               Served                  0                    0 until a write
-axil_rvalid     Served               Served                  0                    0 until a read
-STATUS          Reads 0              core_ready 1, idle 1    Not accessible       Reflects the core
-CONTROL (eco1)  SLVERR               COMPACT_OFF 0           Not accessible       Unchanged
-==============  ===================  ======================  ===================  ======================
+When ``axi_rst_n`` falls, ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` go low at once, without waiting for an
+``axi_clk`` edge, and they stay low at every ``axi_clk`` edge while
+``axi_rst_n`` is low. The synchronized reset releases at the second
+``axi_clk`` edge after ``axi_rst_n`` rises, and from the first ``axi_clk``
+edge after that the slave takes accesses normally.
+
+==============  ===========================  ==================================  ===================  ======================
+Port            During core reset            After core reset                    During AXI reset     After AXI reset
+==============  ===========================  ==================================  ===================  ======================
+issue_ready     0                            0xFF                                Unaffected           Unaffected
+ld_ret_ready    0                            1                                   Unaffected           Unaffected
+lsu_op_valid    0                            0 until a memory op                 Unaffected           Unaffected
+axil_awready    Served                       Served                              0                    Served
+axil_wready     Served                       Served                              0                    Served
+axil_arready    Served                       Served                              0                    Served
+axil_bvalid     Served                       Served                              0                    0 until a write
+axil_rvalid     Served                       Served                              0                    0 until a read
+STATUS          Reads 0, idle a cycle later  core_ready 1, idle 1 a cycle later  Not accessible       Reflects the core
+CONTROL (eco1)  SLVERR                       COMPACT_OFF 0                       Not accessible       Unchanged
+==============  ===========================  ==================================  ===================  ======================
 
 "Served" means the AXI4-Lite port works normally, with the responses of the
 register map. A core reset in the middle of a store can leave the LSU with
@@ -381,14 +408,14 @@ Op offered for a warp whose buffer is full                        No transfer
 Op transfer and scheduler pick on one warp's buffer at one edge   Both take place
 Two ops of one warp                                               Take effect in transfer order
 Ops of different warps                                            Order free
-Write to WARP_ENABLE while a warp's op is being started           An op already started completes, later ops follow the new value
+Write to WARP_ENABLE while a warp's op is chosen or starting      WARP_ENABLE takes the new value at the first ``clk`` edge after the write handshake. An op chosen before then starts and completes, and later ops follow the new value
 Two AXI4-Lite writes                                              Serialized in order of acceptance
 AXI4-Lite read and write on one register, handshakes at one edge  The read returns the old value
 AXI4-Lite read and write on one register at different edges       The later handshake sees the earlier one's effect
 Counter clear and a count at one edge                             The clear wins
 Core-domain access while STATUS.core_ready is 0                   SLVERR, read data 0, no effect
 Core reset after an access is accepted                            Response as decided at acceptance, register then reset
-Any access while the AXI domain is in reset                       Not accepted (all ready and valid outputs low)
+Any access while the AXI domain is in reset                       Not accepted (all ready and valid outputs low from the fall of ``axi_rst_n``)
 CONTROL (eco1) set while ops that can run in one pass wait        Ops chosen after the edge at which ``axil_bvalid`` rises run in two passes, and an op chosen before completes in one pass
 CONTROL (eco1) cleared while such ops wait                        Ops that were first in their warp's buffer while the bit was set, or became first as it cleared, run in two passes, and the others run in one pass again
 CONTROL (eco1) written while the core domain is in reset          SLVERR, no effect
@@ -397,6 +424,7 @@ CONTROL (eco1) accessed in the first cycle after the core reset   SLVERR, read d
 CONTROL (eco1) accessed in the first cycle after the AXI reset    Served normally
 CONTROL (eco1) written with ``axil_wstrb[0]`` clear               OKAY, no change
 ``lsu_op_ready`` low while a beat is on the port                  The beat stays, the queue fills, and memory ops wait for room
+Next warp in turn has a load or store that waits only for room    No other warp's load or store starts until it has started, and other ops go on
 ================================================================  ============================================================
 
 Scan
@@ -575,8 +603,9 @@ ID                          0xCAB0E001                          0xCAB0E002
 Op starts (ISSUE_COUNT)     At most one every 2 cycles          At most one per cycle, while the ops run in
                                                                 one pass
 Starts of one warp          At least 2 cycles apart             At least 2 cycles apart
-Order of starts             Round robin over ready warps        Round robin, and a start can come one cycle
-                                                                late (see below)
+Order of starts             Round robin over ready warps, and   Same rule, and a start can come one cycle
+                            a load or store that waits only     late (see below)
+                            for room keeps its warp's turn
 ``issue_ready``             As in Issue port                    Same rule
 Operand port                Beats in issue order                Unchanged, because LD and ST never run in one
                                                                 pass

@@ -164,20 +164,21 @@ cycle, and sends them down the spine. A command reads at most one row per
 bank in each slice.
 
 The distinct sources of an op are the registers it reads, with equal register
-numbers counted once. Its conflict degree ``k`` is the largest number of
-distinct sources that share one value of ``r mod 4``, and is 1 for an op with
-no source or one. Pass 0 then takes ``k`` commands and pass 1 another ``k``.
-Command ``i`` of a pass reads the ``i``-th source of each bank group, in the
-order a, b, c, and the last command of each pass is marked (``op_last``). An
-op therefore occupies ``2k`` cycles, and the next op starts in the cycle after
-its last command. A store is an exception and always takes four commands,
-each reading one source: a for pass 0 and pass 1, then b for pass 0 and
-pass 1. An index shuffle whose a and b are different registers in one bank
-group is the other exception. It also takes four commands, b for pass 0 and
-pass 1 and then a for pass 0 and pass 1, and only the last two are marked, so
-the shuffle unit sees its two passes on consecutive cycles as always. Each
-slice holds the index rows of the first two commands until the data rows
-follow.
+numbers counted once. The command that reads a register named by two fields
+sets the ``op_read`` bits of both. Its conflict degree ``k`` is the largest
+number of distinct sources that share one value of ``r mod 4``, and is 1 for
+an op with no source or one. Pass 0 then takes ``k`` commands and pass 1
+another ``k``. Command ``i`` of a pass reads the ``i``-th source of each bank
+group, in the order a, b, c, and the last command of each pass is marked
+(``op_last``). An op therefore occupies ``2k`` cycles, and the next op starts
+in the cycle after its last command. A store is an exception and always takes
+four commands, each reading one source and each marked (``op_last``): a for
+pass 0 and pass 1, then b for pass 0 and pass 1. An index shuffle whose a and
+b are different registers in one bank group is the other exception. It also
+takes four commands, b for pass 0 and pass 1 and then a for pass 0 and pass 1,
+and only the last two are marked, so the shuffle unit sees its two passes on
+consecutive cycles as always. Each slice holds the index rows of the first two
+commands until the data rows follow.
 
 ============================  ===============  ==========  =================
 Op                            ``r mod 4``      ``k``       Issue interval
@@ -202,6 +203,21 @@ warp's instruction buffer, neither its sources nor, if it writes, its
 destination is pending in the scoreboard, and for a load or store the operand
 queue has room for all its beats (2 or 4), counting beats still in flight.
 Warps are served round robin, starting after the last warp picked.
+
+While the next warp in turn waits only for room, no other warp's load or store
+is picked. A warp lacks only room when its head op is a load or store that
+meets every condition above except room in the operand queue. Each cycle the
+scheduler looks at the warps in round-robin order after the last warp picked,
+among those whose head op could be picked or lacks only room. When no claim is
+held and the first such warp lacks only room, that warp takes a claim at the
+next ``clk`` edge. While the claim is held, other warps' ALU, dot-product and
+shuffle ops are still picked but their loads and stores are not, and the
+queue's free count rises until the claimant's op fits. The claim ends at the
+edge at which the claimant's op is picked, or when that warp no longer has an
+op that could be picked or lacks only room (for instance when WARP_ENABLE
+turns it off). A store among streaming loads of other warps therefore starts
+within one round of the eight warps plus the time that its four beats of room
+take to free (a few tens of cycles), whatever the other warps have waiting.
 
 Pipeline
 ========
@@ -315,12 +331,14 @@ slice's port register, and each slice's share of the data and mask to its
 own. The strip keeps only the handshake and the credits below.
 
 Each bank's queue holds 4 entries. A slice writes at most one queue entry per
-edge, picked in turn among the banks whose write port is free, so that every
-write has its own report on the single ``ld_ret_done`` port. The four slices
-see the same beats and the same pipeline writes, so their queues move in
-lockstep, and the top listens to slice 0 only. For this to hold, a pipeline
-write occupies its bank in every slice even where the slice's mask is zero,
-and every beat enters every slice's queue even with a zero mask.
+edge, so that every write has its own report on the single ``ld_ret_done``
+port. The entry is picked in turn among the banks whose write port is free,
+starting with the bank after the one written last, and with bank 0 after a
+reset. The four slices see the same beats and the same pipeline writes, so
+their queues move in lockstep, and the top listens to slice 0 only. For this
+to hold, a pipeline write occupies its bank in every slice even where the
+slice's mask is zero, and every beat enters every slice's queue even with a
+zero mask.
 
 The top keeps four credits per bank. It takes one at the edge after it
 accepts a beat and returns one two edges after slice 0's report, and
@@ -357,22 +375,24 @@ scheduler issues a memory op only when the queue has room for all of its
 beats, counting beats in flight. A load issued at edge ``I`` can offer its
 first beat on the pins in the cycle after ``I+5``.
 
-Room is held from a memory op's pick until its beats are popped, about 9 cycles
-for a load and 11 for a store with ``lsu_op_ready`` high. Eight beats of room
-therefore give one independent load every 2.25 cycles and one store every 5.5
-cycles, against 2 and 4 on the port itself (the memory run measures both).
-Stores at the port's rate would need about 11 beats.
+Room is held from a memory op's pick until its beats are popped, about 9
+cycles for a load and 11 for a store with ``lsu_op_ready`` high. Room freed by
+a beat that leaves at edge ``P`` can be taken by a pick at ``P+1``. Eight
+beats of room therefore give one independent load every 2.25 cycles and one
+store every 5.5 cycles, against 2 and 4 on the port itself (the memory run
+measures both). Stores at the port's rate would need about 11 beats.
 
 Scoreboard
 ==========
 
 The scoreboard keeps one pending bit per register of each warp, 8 x 32 bits.
 An op that writes sets its destination's bit when the scheduler picks it, at
-edge ``I-1``. A lane op or
-shuffle clears it at the edge of its pass-1 bank write, through a token that
-the top delays by the fixed latency. A load clears it once slice 0 has
-reported both halves written, and each register keeps a half-written bit for
-this. Because an op starts only when its sources and its destination are
+edge ``I-1``. A lane op or shuffle clears it at the edge of its pass-1 bank
+write, through a token that the top delays by the fixed latency. A load clears
+it once slice 0 has reported both halves written, and each register keeps a
+half-written bit for this. The pending bit clears at the third ``clk`` edge
+after slice 0 writes the second half, so a dependent op can be picked at the
+fourth. Because an op starts only when its sources and its destination are
 clear, a reader never sees a stale row, two writers of one register are never
 in flight together, and a late load return cannot overwrite a newer result.
 
@@ -429,11 +449,11 @@ case analysis in each mode.
 Scan and clock gating
 =====================
 
-Every flop is a scan flop after layout. Chains stay inside one level and one
-clock domain and hold about 500 flops each. The top-level pins provide 10
-chains per slice, 6 in the shuffle unit, 11 in the top's ``clk`` domain and 1
-in its ``axi_clk`` domain. Each chain reaches its own pair of top-level scan
-pins.
+Every flop but those of the reset synchronizers is a scan flop after layout.
+Chains stay inside one level and one clock domain and hold about 500 flops
+each. The top-level pins provide 10 chains per slice, 6 in the shuffle unit,
+11 in the top's ``clk`` domain and 1 in its ``axi_clk`` domain. Each chain
+reaches its own pair of top-level scan pins.
 
 Each slice has a clock gate at its root and one per lane. The root gate is
 enabled during reset, while a command or pass is in flight and while the
@@ -860,7 +880,8 @@ base revision. The pick at ``E+1`` sees the pending bit that the pick at ``E``
 set, because the scoreboard sets it at the pick edge. The pick enable needs to
 know only whether the staged op has one command and whether it is held, and
 both come from registers (its stored compact flag, its write banks and the two
-history masks below).
+history masks below). A warp whose load or store waits only for room in the
+operand queue keeps its turn as in the base revision.
 
 An op leaves its warp's buffer at the edge of its first command, not at its
 pick, and the pick never takes the warp of the staged op. Starts of one warp
@@ -1031,16 +1052,16 @@ final revision was synthesized. The measured ones are in the README.
 The testbench's compaction cases run at the end of its masks run, and alone
 with ``+test=compaction``. The first measures the issue interval of
 compactable warps on two-source operations without bank conflicts. All eight
-warps are
-enabled, and each alternates ADD r4 = r5 + r8 with mask 0x0F0F0F0F and
-XOR r9 = r3 ^ r14 with mask 0xF0F0F0F0, 30 ops a warp. The interval is the
-number of cycles per op transferred at the issue port, counted from the 40th op
-to the 16th before the last. The first ops fill the instruction buffers faster
-than ops start, which is why the window opens late. The run prints
-``FIGURE compact_issue_interval``, which must be 2 within 3% in the base
-revision and 1 within 3% in the final revision. The destinations are part of
-the measure. With r4 for both ops each warp waits for its own r4, and the
-interval is about 1.4 cycles.
+warps are enabled, and each alternates ADD r4 = r5 + r8 with mask 0x0F0F0F0F
+and XOR r9 = r3 ^ r14 with mask 0xF0F0F0F0, 30 ops a warp. The ops are offered
+one per warp in turn, warp 0 to warp 7, to a block that is idle at the start.
+The interval is the number of cycles per op transferred at the issue port,
+counted from the 40th op to the 16th before the last. The first ops fill the
+instruction buffers faster than ops start, which is why the window opens late.
+The run prints ``FIGURE compact_issue_interval``, which must be 2 within 3% in
+the base revision and 1 within 3% in the final revision. The destinations are
+part of the measure. With r4 for both ops each warp waits for its own r4, and
+the interval is about 1.4 cycles.
 
 The final revision's testbench runs on the base RTL as well, with
 ``+revision=base``, which expects the base's ID and intervals. The base figure
