@@ -6,7 +6,7 @@ LEVEL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
   $(if $(filter cabrera_exu,$*),$(BUILD)/exu_slice/exu_slice.lef $(BUILD)/exu_shuffle/exu_shuffle.lef)
 
 # Checks of sign-off that need only the sources, at every level
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-lock ci-function ci-early ci-targets targets-%
 ci: ci-lock ci-function bench-shuffle-latency bench-bound ci-final ci-eco1 ci-flow equivalence-slice ci-early ci-targets
@@ -23,15 +23,15 @@ ci-function:
 # changed levels, every run with the bound checkers, and the compacted issue interval
 .PHONY: ci-final
 ci-final: final-src
-	signoff run signoff/exu_slice_final.toml --only design,bench --out $(SIGNOFF_OUT)/ci_exu_slice_final
-	signoff run signoff/cabrera_exu_final.toml --only design,bench --out $(SIGNOFF_OUT)/ci_cabrera_exu_final
+	signoff run signoff/exu_slice_final.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_exu_slice_final
+	signoff run signoff/cabrera_exu_final.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_cabrera_exu_final
 	$(MAKE) final-bench compact-interval
 
 # ECO 1: its patches on the final revision's copy, its bench in the sign-off command and every run
 # with the bound checkers
 .PHONY: ci-eco1
 ci-eco1: eco1-src
-	signoff run signoff/cabrera_exu_eco1.toml --only design,bench --out $(SIGNOFF_OUT)/ci_cabrera_exu_eco1
+	signoff run signoff/cabrera_exu_eco1.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_cabrera_exu_eco1
 	$(MAKE) eco1-bench
 
 # Constraints and taps before routing: the lane slice on its placed DEF, the others on their netlists
