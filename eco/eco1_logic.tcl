@@ -14,7 +14,7 @@ existing sel0_n       {u_axil_regs.core_write_select[0]$_DFFE_PP_} QN
 existing sel1_n       {u_axil_regs.core_write_select[1]$_DFFE_PP_} QN
 existing sel2_n       {u_axil_regs.core_write_select[2]$_DFFE_PP_} QN
 existing data0_n      {u_axil_regs.core_write_data[0]$_DFFE_PP_} QN
-existing arready_n    {u_axil_regs.axil_arready$_DFF_P_} QN
+existing read_ready_n {u_axil_regs.read_ready$_SDFF_PP0_} QN
 
 # The core reset of the core-domain registers, either polarity, from its tree
 tree core_ready       {u_reset_sequencer.core_ready$_DFF_P_} QN inverted
@@ -25,10 +25,10 @@ existing write_fire   {u_axil_regs.write_pending$_SDFF_PP0_} D
 
 # The D logic of the flops whose next state changes
 existing cwv_old      {u_axil_regs.core_write_valid$_SDFF_PP0_} D
-existing wresp0_old   {u_axil_regs.write_resp[0]$_DFFE_PP_} D
-existing wresp1_old   {u_axil_regs.write_resp[1]$_DFFE_PP_} D
-existing rresp0_old   {u_axil_regs.axil_rresp[0]$_DFFE_PP_} D
-existing rresp1_old   {u_axil_regs.axil_rresp[1]$_DFFE_PP_} D
+existing wresp0_old   {u_axil_regs.write_resp[0]$_SDFFE_PP0P_} D
+existing wresp1_old   {u_axil_regs.write_resp[1]$_SDFFE_PP0P_} D
+existing rresp0_old   {u_axil_regs.axil_rresp[0]$_SDFFE_PP0P_} D
+existing rresp1_old   {u_axil_regs.axil_rresp[1]$_SDFFE_PP0P_} D
 existing rdata0_old   {u_axil_regs.axil_rdata[0]$_DFFE_PP_} D
 
 port wstrb0  {axil_wstrb[0]}
@@ -63,7 +63,7 @@ gate off         inv   {A off_n}
 # reset, in place of DECERR. The read's port paths are the longest of the change, so they take
 # their spares first. An AO22 with both inputs of a pair on one net is an OR with an AND term.
 gate arvalid_n   inv   {A arvalid}
-gate rfire       nor2  {A arready_n B arvalid_n}
+gate rfire       nor2  {A read_ready_n B arvalid_n}
 gate rf_h2       ao22  {A1 rfire A2 ar_h2}
 gate rfire7      ao22  {A1 rf_h2 A2 ar_h1}
 gate ready_off   ao22  {A1 core_ready A2 off}
@@ -102,8 +102,8 @@ foreach side {aw ar} {
 }
 
 drive {u_axil_regs.core_write_valid$_SDFF_PP0_} D cwv_new
-drive {u_axil_regs.write_resp[0]$_DFFE_PP_} D wresp0_new
-drive {u_axil_regs.write_resp[1]$_DFFE_PP_} D wresp1_new
-drive {u_axil_regs.axil_rresp[0]$_DFFE_PP_} D rresp0_new
-drive {u_axil_regs.axil_rresp[1]$_DFFE_PP_} D rresp1_new
+drive {u_axil_regs.write_resp[0]$_SDFFE_PP0P_} D wresp0_new
+drive {u_axil_regs.write_resp[1]$_SDFFE_PP0P_} D wresp1_new
+drive {u_axil_regs.axil_rresp[0]$_SDFFE_PP0P_} D rresp0_new
+drive {u_axil_regs.axil_rresp[1]$_SDFFE_PP0P_} D rresp1_new
 drive {u_axil_regs.axil_rdata[0]$_DFFE_PP_} D rdata0_new
