@@ -31,8 +31,8 @@ the locked limits is 28,000 own cells.
 Size by unit
 ------------
 
-The table below gives each unit's own cells, from a synthesis of the signed-off
-RTL that keeps every module's boundary (``make unit-cells``, with the same
+The table below gives each unit's own cells, from a synthesis of the RTL of
+commit 9997021 that keeps every module's boundary (``make unit-cells``, with the same
 libraries, constraints and options as the flow's synthesis). Keeping the
 boundaries stops some optimization across them, so the level totals come out
 within 3% of the flat netlists' counts above. Flops are counted as cells, and
@@ -41,18 +41,18 @@ a macro or clock gate is one cell.
 =============  =====================================  =========  =====  ===========
 Level          Unit                                   Instances  Flops  Own cells
 =============  =====================================  =========  =====  ===========
-Top            Operand queue (8 beats of 540 bits)    1          4,322  15,374
-Top            Instruction buffers (8 warps x 2)      1                 5,346
-Top            Scoreboard                             1                 3,119
-Top            Scheduler and command sequencer        1                 2,539
+Top            Operand queue (8 beats of 540 bits)    1          4,322  15,359
+Top            Instruction buffers (8 warps x 2)      1                 5,329
+Top            Scoreboard                             1                 3,103
+Top            Scheduler and command sequencer        1                 2,629
 Top            Spine to the slices                    4                 4 x 197
 Top            Spine to the shuffle unit              1                 45
-Top            AXI4-Lite registers                    1                 357
-Top            Core-domain registers                  1                 351
-Top            Load-return control                    1                 107
-Top            Reset sequencer and synchronizers      1 + 2             29 + 8
+Top            AXI4-Lite registers                    1                 359
+Top            Core-domain registers                  1                 343
+Top            Load-return control                    1                 106
+Top            Reset sequencer and synchronizers      1 + 2             29 + 4 + 2
 Top            Top glue                               1                 40
-Top            Total                                                    28,103
+Top            Total                                                    28,136
 Lane slice     Load-return queues (one per bank)      4                 4 x 2,161
 Lane slice     Lanes (control, ALU, dot product)      4                 4 x 2,063
 Lane slice     Operand collectors (both)              1                 3,110

@@ -108,6 +108,15 @@ Extraction, final timing, GDS and the timing views follow with the final revisio
 ``signoff/cabrera_exu_eco1.toml`` signs it off, its ``[frozen]`` table holding the base layers,
 pins, pin order and outline to the final top's routed DEF.
 
+Release 1.1's ECO 1
+-------------------
+
+``release_1_1/`` keeps ECO 1's gate list, spare map and RTL patch as they were made on release
+1.1's final top. The final top has been laid out again since, so its spares and some flop names
+differ and these files no longer apply to it. They run at commit 4d9c3d1, where they stand as
+``eco1_logic.tcl``, ``eco1_map.tcl`` and ``eco1_rtl.patch``. Neither ``make`` nor CI reads them
+here.
+
 Targets
 -------
 
