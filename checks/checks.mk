@@ -245,12 +245,15 @@ fault-ir-budget:
 	$(call expect_failure,ir_budget,$(call ir_budget,tests/cases/ir_budget/over,$(FAULTS_OUT)/ir_over.rpt),^FAIL ir/end_to_end/VSS)
 
 # Shuffle latency bound at every slice's ports. The checker is bound into the slices, which the
-# sign-off bench may not do, so this run of the shuffle test stands beside it.
+# sign-off bench may not do, so this run of the shuffle test stands beside it. On a failure the
+# latency checker's own lines are printed first, because the port checkers see a late row at the
+# same edge and print ahead of it.
+LATENCY_FAILS := BENCH FAIL shuffle \(pass [01] row\|written\|destination row\)
 .PHONY: bench-shuffle-latency
 bench-shuffle-latency:
 	@mkdir -p $(CHECKS_OUT)
 	$(call SIM_RUN,tb/bench.f,cabrera_exu_tb) +test=shuffle > $(CHECKS_OUT)/shuffle_latency.log 2>&1 \
-	  || { grep -m 3 "BENCH FAIL" $(CHECKS_OUT)/shuffle_latency.log; exit 1; }
+	  || { grep -m 3 "$(LATENCY_FAILS)" $(CHECKS_OUT)/shuffle_latency.log; grep -m 3 "BENCH FAIL" $(CHECKS_OUT)/shuffle_latency.log; exit 1; }
 	@grep "shuffle rows timed" $(CHECKS_OUT)/shuffle_latency.log
 	@tail -1 $(CHECKS_OUT)/shuffle_latency.log | grep -qx "BENCH PASS"
 
