@@ -151,6 +151,47 @@ while 1 {
     [get_full_name $endpoint] $name $twin $setup $hold]
 }
 
+# Slew
+# Routed wires can leave a pin over its Liberty slew limit at SS, which the stages before do not
+# repair. The net's driver goes from RVT to LVT, whose stronger output keeps the footprint and the
+# wires, as long as hold holds as above. The violators are read from the timer's report.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+set slew_file $reports/5_4_eco_final_slew.rpt
+set unmended {}
+foreach pin [slew_violators $slew_file] {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+  set cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+  set hold_limit [expr {min([worst_slack -min -corner fast], $hold_floor)}]
+  if {$cell eq "" || ![regexp {^(.*_)R$} [get_property $cell ref_name] -> stem]} {
+    lappend unmended $pin
+    continue
+  }
+  set master [get_property $cell ref_name]
+  replace_cell $cell ${stem}L
+  if {[worst_slack -min -corner fast] < $hold_limit - 0.05} {
+    replace_cell $cell $master
+    lappend unmended $pin
+    continue
+  }
+  incr swaps
+  puts $report [format "%s: slew, %s to %s, worst hold %.1f ps" $pin [get_full_name $cell] ${stem}L \
+    [worst_slack -min -corner fast]]
+}
+set left [slew_violators $slew_file]
+puts $report "slew violators left: [llength $left] [lrange $left 0 3]"
+
 puts $report "swaps: $swaps"
 puts $report [format "after: setup %.1f ps, hold %.1f ps" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
