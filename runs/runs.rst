@@ -470,3 +470,113 @@ standard-cell area without macros.
      - 0
      - 0
      - 5,376
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 3efa1de
+     - cabrera_exu
+     - routed and final timing with the room claim and the AXI reset synchronizer
+     - +24.4 (flow)
+     - 0
+     - +6.3 (flow)
+     - 0
+     - n/a
+     - 5,382
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - c2813ca
+     - cabrera_exu
+     - whole sign-off run with ``--record``, SIGNOFF FAIL on faults (the planted late shuffle row caught, but the latency checker's line not printed)
+     - +25.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,382
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - c2813ca
+     - cabrera_exu (final)
+     - whole sign-off run stopped after electrical failed (rebuffer7698/A 339.7 ps against 320 ps at SS)
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 5,497
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 176fe45
+     - cabrera_exu (final)
+     - routed and final timing with the slew swap in the timing ECO
+     - +6.4 (flow)
+     - 0
+     - +7.3 (flow)
+     - 0
+     - n/a
+     - 5,497
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 176fe45
+     - cabrera_exu (eco1)
+     - metal-only ECO and final timing, 56 spares, map unchanged
+     - +5.8 (flow)
+     - 0
+     - +7.4 (flow)
+     - n/a
+     - 0
+     - n/a
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 3efa1de
+     - exu_slice
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,150
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 3efa1de
+     - exu_shuffle
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,062
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 3efa1de
+     - exu_slice (final)
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,611
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - b7172c8
+     - cabrera_exu
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +25.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,382
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 176fe45
+     - cabrera_exu (final)
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,497
+   * - `claim-reset-1 <claim_reset_1.rst>`_
+     - 176fe45
+     - cabrera_exu (eco1)
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 0 cells changed, 141 nets rerouted
+     - +6.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 5,497
