@@ -132,10 +132,10 @@ is held to 2.5% per rail from those pins down to the cells, shared as 1.5% in
 the top and 1.0% in each partition. The chip's own drop up to the pins is
 outside that share and must be budgeted by the chip. For the grid, each of
 the 32 register-file macros is counted at 1.5 mW, 48 mW in all. The block's
-power in release-1 is 323.6 mW at the typical corner with the sustained
+power in claim-reset-1 is 323.6 mW at the typical corner with the sustained
 workload's activity, of which each lane slice takes 75.6 mW (60.3 mW of it in
 its eight macros) and the shuffle unit 5.4 mW from the shuffle run. The final
-revision takes 328.8 mW, each of its slices 76.9 mW. These figures are
+revision and ``eco1`` take 328.9 mW, each of their slices 76.9 mW. These figures are
 estimates, because they rest on the macro's typical-only Liberty
 view and leave glitch power out.
 
@@ -184,9 +184,9 @@ revision's in ``build/handoff/final/LEVEL``. The final revision's shuffle unit
 is the base's, copied. The chip integrates the top's views. The partitions'
 views serve flat timing, IR analysis and debug.
 
-The views of release 1.0 come from the layouts of its sign-off run, which
-passed at every level of both revisions, and are rebuilt by ``make handoff``
-from a checkout of that commit.
+``make handoff`` builds the views from the layouts of the checkout it runs in.
+The layouts of claim-reset-1 passed sign-off at every level of the three
+revisions, and each release's views are rebuilt from a checkout of its commit.
 
 Known limits
 ============
@@ -194,7 +194,7 @@ Known limits
 * Independent stores issue once every 5.5 cycles, against the 4 cycles that
   a store's four beats take on the operand port, because room in the
   eight-beat operand queue is held from an op's pick until its beats leave.
-* The top's own scan chains hold up to 653 flops (646 in the base revision),
+* The top's own scan chains hold up to 653 flops (647 in the base revision),
   more than the 500 planned, so the top's chains set the tester's shift time.
 * Power figures are estimates, because the register-file macros have only a
   typical Liberty view and glitch power is left out.
