@@ -88,7 +88,12 @@ outputs, so they keep only 100 ps outside, and chain 57 is timed against
 ``axi_clk`` instead of ``clk``. The two resets are asynchronous and carry no budget. ``scan_en`` is held at 0 in
 functional mode and at 1 in shift mode, and is not timed in either. Every
 ready output comes from a flop and every ready input lands in one, so no path
-runs combinationally from an input pin to an output pin.
+runs combinationally from an input pin to an output pin, except that a fall of
+``axi_rst_n`` drives ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` low through the asynchronous set of the
+AXI reset synchronizer's second flop. The block's constraints bound that path
+with the reset's own limit of one ``axi_clk`` period (1818 ps) and give it no
+hold check.
 
 The clocks, resets, issue, AXI4-Lite and scan pins are on the west edge,
 above the slices. The load-return and operand ports are on the south edge,
