@@ -91,9 +91,12 @@ ready output comes from a flop and every ready input lands in one, so no path
 runs combinationally from an input pin to an output pin, except that a fall of
 ``axi_rst_n`` drives ``axil_awready``, ``axil_wready``, ``axil_arready``,
 ``axil_bvalid`` and ``axil_rvalid`` low through the asynchronous set of the
-AXI reset synchronizer's second flop. The block's constraints bound that path
-with the reset's own limit of one ``axi_clk`` period (1818 ps) and give it no
-hold check.
+AXI reset synchronizer's second flop. The block's constraints bound every path
+from ``axi_rst_n`` by one ``axi_clk`` period (1818 ps), which leaves these five
+outputs 1018 ps after their 800 ps budget, and give them no hold check. A timer
+follows that path only through the flop's set arc, which OpenSTA leaves out
+unless ``sta_preset_clear_arcs_enabled`` is set, so the chip's timing must set
+it to see the path.
 
 The clocks, resets, issue, AXI4-Lite and scan pins are on the west edge,
 above the slices. The load-return and operand ports are on the south edge,
