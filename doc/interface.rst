@@ -358,7 +358,9 @@ top releases its partitions first and its own logic eight cycles later, at the
 edge where STATUS.core_ready rises, and the ready signals rise one edge after
 that. A testbench should wait for the ready signals rather than count these
 cycles. An op or beat offered in the first cycle in which its ready is high is
-taken and handled normally.
+taken and handled normally. Nothing of an op that the reset cut short remains,
+so the first ops after a core reset keep the timing of the Cabrera-EXU
+specification (Read schedule and issue interval) wherever the reset fell.
 
 An AXI reset alone leaves the core executing and all core-domain registers
 unchanged. It clears SCRATCH and drops any outstanding AXI4-Lite transfer

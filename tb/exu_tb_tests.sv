@@ -712,6 +712,54 @@ package exu_tb_tests_pkg;
       drain();
     endtask
 
+    // Warp 0 defines r1 with a MOV and stores it at itself. Returns the cycles from the MOV's
+    // transfer to the store's first beat.
+    task mov_store_latency(bit [31:0] base, output longint unsigned latency);
+      first_accept_cycle = 0;
+      store_start_cycle[0] = 0;
+      push_op(make_op(0, OP_MOV, 1, 0, 0, 0, 1'b1, base, FULL_MASK));
+      push_op(make_op(0, OP_ST, 0, 1, 1, 0, 1'b0, 32'h0, FULL_MASK));
+      drain();
+      if (first_accept_cycle == 0 || store_start_cycle[0] <= first_accept_cycle) begin
+        fail("MOV and store of warp 0 did not both leave");
+        latency = 0;
+      end else begin
+        latency = store_start_cycle[0] - first_accept_cycle;
+      end
+    endtask
+
+    // Core resets at each phase of a stream of four-command IDX shuffles, whose a and b share a bank
+    // group. Every register is undefined after a core reset, so the first op after each one is a
+    // MOV, and its store must leave exactly as soon as after a reset of an idle core, since a
+    // one-command pass takes one cycle whatever the op before the reset was doing.
+    task first_op_after_split_reset();
+      longint unsigned idle_latency;
+      longint unsigned latency;
+      lsu_ready_mode = READY_ALWAYS;
+      drain();
+      pulse_core_reset();
+      mov_store_latency(32'h3400_0000, idle_latency);
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int w = 0; w < 8; w++) begin
+          set_thread_ramp(w, 23, 32'h3C00_0000 | (w << 16), 32'h0000_0101);
+          set_thread_ramp(w, 27, 32'h0000_001F, 32'hFFFF_FFFF);
+        end
+        drain();
+        for (int i = 0; i < 4; i++)
+          for (int w = 0; w < 8; w++)
+            push_op(make_op(w, OP_SHFL, 16 + i, 23, 27, 0, 1'b0, shuffle_imm(SHFL_IDX, 5, 0), FULL_MASK));
+        wait_ops(ops_accepted + 16);
+        wait_cycles(offset);
+        pulse_core_reset();
+        mov_store_latency(32'h3400_0000 + (offset + 1) * 32'h100, latency);
+        $display("core reset %0d cycles into IDX shuffles: store %0d cycles after the first MOV, %0d after an idle reset",
+                 offset, latency, idle_latency);
+        if (latency != idle_latency)
+          fail($sformatf("first op after a core reset in IDX shuffles: store %0d cycles after the MOV, %0d after an idle reset",
+                         latency, idle_latency));
+      end
+    endtask
+
     // Every shuffle mode and width, back to back, IDX with per-thread indices, then reductions and
     // scans across passes
     task test_shuffle();
@@ -1322,6 +1370,7 @@ package exu_tb_tests_pkg;
       // rather than in the shuffle run, whose activity gives the shuffle unit's power.
       for (int mode = 0; mode < 4; mode++)
         shuffle_across_reset(mode, mode);
+      first_op_after_split_reset();
       init_all();
       drain();
       axi_reset_outputs();
